@@ -412,9 +412,11 @@ in one of two ways:
   ever staged after it. The new descriptor is then fetched, decoded and
   staged.
 
-A new request for a slot is held in the request register while an accepted
-texture issue for that slot has not yet read the staging memories. pref_ready
-is low while the request register is held.
+A new request for a slot is held while an accepted texture issue for that
+slot has not yet read the staging memories. It waits in a one-entry parking
+register, so requests for other slots keep flowing, and no further texture
+issue is accepted until the parked request has been applied. pref_ready may
+fall while a request is parked.
 
 6.2 Texture issues
 ------------------

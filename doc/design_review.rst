@@ -1,0 +1,96 @@
+.. ===========================================================================
+.. design_review.rst : review findings of the dfu plan
+.. ===========================================================================
+
+=============================================
+Sandakan-DFU design review
+=============================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work began,
+and every finding in the table below was fixed except R13, which was
+rejected for the reason given.
+
+=====  =========  ============================================  ============================================  ==========================
+No.    Severity   Failing case                                  Fix or reason                                 Covered by
+=====  =========  ============================================  ============================================  ==========================
+R1     high       With ureg_ready or miss_ready registered,     Both ready inputs drive the advance enable    test=hits, test=fills,
+                  the output register learns of a transfer one  of their output register directly.            ready paths at SS
+                  edge late, so it repeats a uniform register
+                  write or sends one miss request twice under
+                  the same ID.
+R2     high       A single fill buffer is overwritten when      No fill buffer. The fill writes the banks     test=fills, message model
+                  fills arrive on consecutive cycles, so the    and the tag, the allocating waiter takes its
+                  waiters of the first line receive the         slice from the fill register, and the other
+                  second.                                       waiters replay as hits.
+R3     high       A fill replaces the way that a lookup         A lookup never waits between tag read and     test=fills, pipeline model
+                  matched before its bank read, so the lookup   bank read. A stall there, or a fill of its
+                  stages a slice of the new line.               set, returns it to pending.
+R4     high       A waiter carries no sequence, so the fill     A replacing request drops its slot and kind   test=replace
+                  for a wave that has exited is staged for the  from every stage and clears its bit in every
+                  new wave in the same slot.                    waiter mask. Replays use the current index.
+R5     high       Misses outstanding at a base change install   The core keeps a copy loaded by a commit,     test=config, crossings
+                  stale lines after the tag walk, and a base    drains the lookup pipe and the miss entries   check
+                  written in two packets is half new in         before the load, and walks the tags on a
+                  between.                                      base change.
+R6     high       A registered unit gate enable opens one edge  The unit gate enable is combinational from    test=wake on RTL and
+                  after the handshake, so the first transfer    the raw valid, ORed with busy, the            netlist, gate enables at
+                  after idle is lost, and a lost fill hangs     synchronized reset and the force bit.         SS
+                  its waves.
+R7     high       A synchronous reset misses the flops behind   The synchronized reset forces every gate of   test=resets, netlist runs
+                  closed gates, so miss entries stay valid      its domain open. Each reset lasts at least 8  from random and all-ones
+                  after a core reset and the tracker stays      cycles of its own clock.                      starts
+                  full.
+R8     high       After a core reset alone, the fill of a miss  A core reset covers the L1. Fills in reset    test=resets, test=fills
+                  sent before the reset is taken by a new       or for an entry that is not waiting are
+                  entry with the same ID and written under its  dropped and counted. An issue with nothing
+                  tag.                                          requested returns the null descriptor.
+R9     medium     A registered ready stays high into reset and  pref_ready and tex_ready are cleared          test=resets
+                  accepts a transfer at the first edge of the   asynchronously by the raw core reset.
+                  reset.
+R10    medium     A BIST started under traffic loses fills and  A BIST start drains like a commit, holds      test=bist
+                  leaves staged bits set over March patterns.   both ready outputs low, and ends by clearing
+                                                                the staged bits and walking the tags.
+R11    medium     A large count times a large stride passes 2   Out of range at the count or at a 2 GB        test=config
+                  GB and aliases in the line offset, and a      offset. Resource strides are in 32-byte
+                  48-byte resource stride puts a descriptor     units and sampler strides in 16-byte units.
+                  across two banks.
+R12    medium     Five hold buffers on each of the 1,338 macro  Macro clock pins are tapped 30 to 40 ps       hold repair at FF in every
+                  inputs take 488 um2, 7% of the cell area,     ahead of their registers, and two buffers     mode, hold buffer area
+                  and 175 ps on every path into a macro.        per input are budgeted.                       against 8%
+R13    rejected   Setting MISS_ENTRIES to reach 50,000          Not taken, because the entry count is         first synthesis count,
+                  instances was taken for logic added to reach  configuration within the accepted range, for  test=allmiss figures
+                  a size.                                       which that count is the estimate. The
+                                                                related fault was taken. At 12 entries a
+                                                                line takes exactly 17.0 cycles, so the range
+                                                                is 13 to 24.
+R14    low        The ureg wires cannot cross the staging       The wires cross on M6.                        global route congestion
+                  macros on M5 or M7, which run north to                                                      over the staging macros
+                  south.
+S1     high       A new request left the old staged bit set.    A request that is not coalesced clears the    test=replace
+                  Slot 5 staged index 10, was then requested    staged bit of its slot and kind. Only its
+                  with index 20, which missed, and an issue 20  own staging write or null result sets it
+                  cycles later read index 10.                   again.
+S2     high       The ring could not address 96 identical       Node field [45:39] and address [38:32]. Each  test=config
+                  nodes, since no node knows its number, and    node decrements the node field of a request
+                  the 6-bit node field [45:40] could not count  and takes it at zero, and responses
+                  them.                                         increment it.
+S3     high       A later request replaced the descriptor that  A new-index request is held in the request    test=replace
+                  an accepted texture issue was still waiting   register until every accepted issue for that
+                  for, so the issue read the newer one.         slot has read staging.
+S4     high       The drain before a heap change or a BIST      With pref_ready low the picker runs until     test=config, test=bist
+                  stopped the picker with requests still        the pending bits, the lookup pipe and the
+                  pending, which then read the new heap or a    miss entries are empty. A BIST discards
+                  BIST pattern.                                 staged descriptors.
+S5     medium     With a toggle handshake, a ring reset alone   A four-phase request whose reset value means  test=resets
+                  after an odd number of commits changes the    idle. The core abandons a commit whose
+                  request level and looks like a commit.        request falls before the load.
+S6     high       Ring writes during a commit's drain changed   The high-word write takes a snapshot of that  test=config
+                  the registers being committed, so the core    heap's base, stride and count, fixed until
+                  could load a base mixing old and new words.   the core acknowledges. Commits arriving
+                                                                meanwhile are remembered.
+=====  =========  ============================================  ============================================  ==========================
+
+Run names follow the testbench's run list.

@@ -1,0 +1,642 @@
+.. ===========================================================================
+.. spec.rst : design specification of dfu
+.. ===========================================================================
+
+=============================================
+Sandakan-DFU design specification
+=============================================
+
+The descriptor fetch unit ``dfu`` prefetches the bindless resource and
+sampler descriptors of the waves of one shader core, decodes each of them
+once and stages it by wave slot, so that a texture instruction reads its
+decoded descriptors in one cycle. It is one flat block in ASAP7, clocked at
+1.1 GHz (0.909 ns) and closed at SS (0.63 V, 100 C). It contains eleven SRAM
+macros and an estimated 50,000 placed standard cells. The GPU holds 96
+copies of the block, one per shader core, so its area is paid 96 times. The
+top module, the sign-off level and its configuration are all named ``dfu``.
+
+This document gives the internal organisation, the floorplan and the
+clocking. What is seen at the ports and registers is given in the interface
+specification, to which this document refers by section.
+
+1 Units
+=======
+
+Data flows from west to east. A prefetch request enters the prefetch queue,
+looks up the tags, reads the data banks or allocates a miss entry, passes
+the field decoder and is written to staging. A texture issue reads staging
+and writes the uniform registers. Each unit is one module in its own file
+with its own unit clock gate. The units are listed below.
+
+==============  ==============================================================  ======================
+Module          Function                                                        Macros
+==============  ==============================================================  ======================
+dfu_pfq         request register, coalescing, pending bits, slot picker         1 x fakeregfile_64x64
+dfu_lookup      address, bounds check, tag read and compare, LRU, victim        4 x fakeram7_64x21
+dfu_mshr        miss entries, match and allocate, miss request, fill match,     none
+                waiter release
+dfu_data        data banks, slice select, fill write                            4 x fakeram_256x128
+dfu_decode      field decoder, three stages                                     none
+dfu_stage       staging, staged bits, staging port arbitration                  2 x fakeram7_64x256
+dfu_issue       texture issue, uniform register write, skid buffer              none
+dfu_mbist       March C- test of the eleven macros                              none
+dfu_ring        ring node, ring registers, crossings, core sequencer            none
+dfu_clkrst      reset synchronizers, unit clock gates                           none
+==============  ==============================================================  ======================
+
+Every macro, clock gate, synchronizer and reset synchronizer is instantiated
+through a wrapper (dfu_sram_queue, dfu_sram_tag, dfu_sram_bank,
+dfu_sram_stage, dfu_icg, dfu_sync, dfu_rst_sync). Each memory wrapper also
+holds the multiplexer that gives the macro to the BIST. The macros are the
+kit's fakeram views. The kit ships no usable simulation model for
+fakeregfile_64x64 and fakeram7_64x256, so the testbench uses models of all
+four macro types written by the project. The only parameter is
+MISS_ENTRIES, set at the top (section 5.3).
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Their constraints are given
+below.
+
+==========  =========  ===========  ===========  ==================================================
+Clock       Period     Setup unc.   Hold unc.    Contents
+==========  =========  ===========  ===========  ==================================================
+core_clk    0.909 ns   27.3 ps      8 ps         every unit except the ring side of dfu_ring
+ring_clk    5.0 ns     150 ps       8 ps         ring node, ring registers, snapshot and holding
+                                                 registers, BIST request and status
+==========  =========  ===========  ===========  ==================================================
+
+2.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through dfu_rst_sync, a
+two-flop synchronizer in its own domain. The reset sets both flops at once,
+and the release shifts a zero through them. In scan mode the synchronizer
+output follows the reset pin, so that test controls it. Control flops take a
+synchronous reset from the synchronizer, because no ASAP7 scan flip-flop has
+an asynchronous reset. Datapath registers have no reset.
+
+The synchronized reset is ORed into the enable of every unit gate and every
+local gate of its domain, so every gate is open during reset and the
+synchronous reset reaches the flops behind it. pref_ready and tex_ready are
+the only functional flops with an asynchronous clear, which comes from the
+raw core_rst_n, so neither port accepts a transfer while the logic behind it
+is in reset. ASAP7 has no scan flop with an asynchronous clear, so these two
+flops stay off the scan chains.
+
+The minimum length is derived in cycles of the domain's own clock. Counted
+as two stages, although its asynchronous set is faster, the synchronizer
+takes 2 cycles. The forced gates open at the next edge and the synchronous
+reset is taken at the edge after, which makes 4 cycles. Twice that gives a
+minimum of 8 cycles, which is 7.3 ns for a core reset and 40 ns for a ring
+reset. When both are asserted together, the 40 ns of the ring governs. The
+crossings carry levels, which the other domain still reads correctly after
+the reset ends, so neither reset has to outlast the other domain's
+synchronizers. What each reset does at the ports is given in the interface
+specification, section 7.
+
+After a core reset the sequencer in dfu_ring holds both ready outputs low,
+reloads the configuration from the ring (section 6.1), clears every tag valid
+bit in a walk of the 64 sets and then raises both ready outputs.
+
+2.3 Modes
+---------
+
+Three modes are timed, under the names that the specification's limits use.
+
+=======  ======================================  ================================================
+Mode     Clocks                                  Case analysis
+=======  ======================================  ================================================
+func     core_clk 0.909 ns, ring_clk 5.0 ns      scan_mode 0, scan_en 0, BIST multiplexers off
+shift    core_clk and ring_clk 10 ns             scan_mode 1, scan_en 1
+mbist    core_clk 0.909 ns, ring_clk 5.0 ns      scan_mode 0, scan_en 0, BIST multiplexers on
+=======  ======================================  ================================================
+
+The BIST multiplexers are selected by the flop active_reg in dfu_mbist, on
+which the case analysis is set, so the flop must keep that name through
+synthesis.
+
+3 Pipeline
+==========
+
+The prefetch queue holds one 64-bit entry per wave slot, with the resource
+index in bits [31:0] and the sampler index in bits [63:32]. A request writes
+its half through the write mask and sets the pending bit of that half. A
+coalesced request (interface specification, section 6.1) makes no lookup.
+
+A request that is not coalesced replaces the old index. Every pipeline stage
+that holds the same slot and kind drops its lookup, and the bit of that slot
+and kind is cleared in every waiter mask. The request also clears the staged
+bit of its slot and kind, and only its own staging write, or its null
+result, sets that bit again. A new-index request is held in the request
+register, with pref_ready low, until every accepted texture issue for the
+same slot has read staging. The picker and the lookup pipeline keep running
+meanwhile, so the issue that holds the request always completes.
+
+The picker serves replays first, then a round robin over the 128 pending
+bits, and reads the picked entry one cycle later. An idle queue bypasses the
+regfile read. A lookup never waits between its tag read and its bank read. A
+stall in that window, or a fill that writes its set in that window, returns
+the lookup to pending, and it is picked again. The tag is {valid, heap, line
+offset [24:6]}, 21 bits, and the set is line offset [5:0]. LRU is a 3-bit
+tree per set, held in 192 flops.
+
+Without contention a hit and a texture issue whose descriptors are staged
+pass through the cycles below, counted from the acceptance edge as cycle 1.
+
+=======  ============================================  ========================================
+Cycle    Request path (hit)                            Issue path
+=======  ============================================  ========================================
+1        request register (dfu_pfq)                    issue register (dfu_issue)
+2        coalesce, queue write, pick (dfu_pfq)         staging read, both macros (dfu_stage)
+3        index x stride (dfu_lookup)                   read data register (dfu_issue)
+4        add base, bounds check, tag read              ureg_valid from its output register
+5        tag compare, miss entry match, bank read
+6        bank data register, slice select (dfu_data)
+7 to 9   field decoder (dfu_decode)
+10       staging write (dfu_stage)
+=======  ============================================  ========================================
+
+A hit is staged in cycle 10, two cycles inside the texture pipe's limit of
+12. The issue path meets the limit of 4 with no spare cycle, so no stage can
+be added to it. An issue whose descriptors are not yet staged waits in the
+issue register with tex_ready low.
+
+Staging writes come only from the decoder, whose output is known three cycles
+ahead, and the decoder never stalls, so a write has priority at the staging
+port. tex_ready is low in the cycle before a staging write, so a newly
+accepted issue never meets one, and a waiting issue reads in the first cycle
+without a write. A hit accepted in cycle n writes staging in cycle n + 9 and
+an issue accepted in cycle m reads it in cycle m + 1. Requests and issues
+that alternate are accepted in cycles of opposite parity, so they never meet
+at staging.
+
+The read data register and the skid buffer hold results while ureg_ready is
+low, and tex_ready falls when the skid buffer has no room for another issue.
+
+4 Memories
+==========
+
+The eleven macros are listed below with their sizes from the kit's LEF views.
+
+===================  =====  ================  ==========  ==========  ============  ==========
+Macro                Count  Size (um)         Each (um2)  All (um2)   Rows          Unit
+===================  =====  ================  ==========  ==========  ============  ==========
+fakeregfile_64x64    1      8.36 x 28.00      234.1       234.1       slot          dfu_pfq
+fakeram7_64x21       4      5.51 x 11.20      61.7        246.8       set           dfu_lookup
+fakeram_256x128      4      16.72 x 84.00     1,404.5     5,617.9     {set, way}    dfu_data
+fakeram7_64x256      2      33.25 x 46.80     1,556.1     3,112.2     slot          dfu_stage
+Total                11                                   9,211.0
+===================  =====  ================  ==========  ==========  ============  ==========
+
+Tag macro w holds way w of every set. Data bank b holds the 16-byte slice b
+of every line, with the set in the upper six address bits. Staging macro R
+holds decoded resources and macro S decoded samplers. Each macro is used in
+the cycles below, numbered as in section 3.
+
+===============  =============================================  ==============================================
+Macros           Read                                           Write
+===============  =============================================  ==============================================
+queue            cycle after a pick, unless bypassed            cycle 2 of a request that is not coalesced
+tags             cycle 4, all four ways                         fill write (victim way), tag walk (all ways)
+data banks       cycle 5, banks {0,1} or {2,3} for a resource,  fill write, all four banks
+                 one bank for a sampler
+staging          issue cycle 2, both macros                     decoder output, R or S
+===============  =============================================  ==============================================
+
+A chip enable is asserted only in a cycle that reads or writes its macro, so
+no enable is asserted in idle and a data bank is enabled only in a cycle that
+reads or fills it. The tag, bank and staging macros are single-port. A fill
+write cannot wait, so a lookup that needs the same tag or bank macro in that
+cycle returns to pending. Read data appears at rd_out in the cycle after the
+edge that samples the chip enable, and rd_out holds while the chip enable is
+low. During a BIST the wrapper multiplexers give every port to dfu_mbist.
+
+5 Miss tracking and throughput
+==============================
+
+5.1 Miss entries and fills
+--------------------------
+
+Each of the MISS_ENTRIES entries holds {valid, heap, line offset, line
+address}, whether its miss request has been sent, a 128-bit waiter mask over
+(slot, kind), and the slot and kind of the waiter that allocated it with a
+flag that a later clear or replacement of that waiter resets. An entry is
+about 200 flops, and its number is the miss ID. In cycle 5 a miss compares
+its line with every entry and with the allocation of the previous cycle, and
+merges or allocates in the same cycle. A lookup that finds every entry in
+use returns to pending.
+
+The fill is registered at the north edge. In the next cycle it is written to
+all four banks and to the tag of the LRU victim, and the entry is freed. The
+allocating waiter, if its flag still stands, takes its slice from the fill
+register into the field decoder. Every other waiter returns to pending and
+replays as a hit, with priority in the picker. A replay that misses again,
+because its line was evicted meanwhile, allocates again. Every fill serves
+its allocating waiter unless that waiter was replaced, so every waiter makes
+progress. There is no fill buffer, so fills on consecutive cycles are safe.
+
+5.2 All-miss throughput
+-----------------------
+
+An entry is held from its allocation to its reuse after the fill. The round
+trip is derived below against the 200-cycle fill of the L1.
+
+==================================================  ========
+Step                                                Cycles
+==================================================  ========
+Miss request register after allocation              1
+L1 fill latency                                     200
+Fill register at the north edge                     1
+Fill write and release of the entry                 1
+Allocation of the released entry                    1
+Round trip                                          204
+==================================================  ========
+
+With E entries the unit returns one line every 204 / E cycles on an all-miss
+stream. The specification's goals allow at most 17.0 cycles a line and at
+most 208 for the product of cycles a line and entries in use. The rate over
+the range is given below.
+
+==========  ================  ==================
+Entries     Cycles a line     Margin to 17.0
+==========  ================  ==================
+12          17.00             0
+13          15.69             1.31
+16          12.75             4.25
+24          8.50              8.50
+==========  ================  ==================
+
+At 12 entries any extra cycle in the round trip, from a retried lookup or a
+stall on miss_ready, breaks the goal. The accepted range is therefore 13 to
+24 entries.
+
+5.3 Choice of MISS_ENTRIES
+--------------------------
+
+The planned value, and the RTL default, is 16. After the first synthesis,
+MISS_ENTRIES is set within 13 to 24 to bring the placed instance count
+nearest 50,000, which is the estimate given for that range. Each entry adds
+about 200 flops and its comparators. The chosen value and the synthesized
+and placed counts are set after the first synthesis.
+
+No port width follows MISS_ENTRIES. The miss ID field is 6 bits wide for the
+L1's client interface, and its bits above the highest entry number are
+constant and listed with that reason. The interface specification gives the
+figures for 16 entries (sections 3.4, 6.3 and 6.5), which follow the chosen
+value.
+
+6 Configuration and ring
+========================
+
+6.1 Commit and reload
+---------------------
+
+Nodes are addressed by their position on the ring (interface specification,
+section 4.1), so every copy of the block has the same netlist. The core
+keeps its own copy of both heaps' base, stride and count and of the gate
+overrides. A write to RES_BASE_HI, SMP_BASE_HI or GATE_FORCE takes a
+snapshot of that heap's base, stride and count, or of the overrides, into
+snapshot registers. A snapshot is fixed until the core acknowledges it, so
+ring writes during a drain change only the working registers. A commit
+written while another is in transfer is remembered and sent when that one
+ends.
+
+The snapshot crosses by a four-phase request and acknowledge. The reset
+value of the request means idle, so a ring reset alone never looks like a
+commit. On a synchronized request the core lowers pref_ready and stops
+taking requests. The picker keeps running until the request register, every
+pending bit, the lookup pipeline, the decoder and every miss entry are
+empty, so every accepted request is served from the old configuration.
+The core then checks that the request still stands, and abandons the commit
+if it has fallen. Otherwise it loads the copy, clears the live state of
+every slot and kind, walks the tags if either base changed, and
+acknowledges.
+
+After each acknowledge the ring keeps the acknowledged configuration in
+holding registers. They have no reset, to keep reset logic off about 180
+bits of data, and a flag that the ring reset clears marks them valid. After
+a core reset the core requests a reload, and the ring answers with the
+holding registers over the commit handshake, or with zeros when the flag is
+clear. The rules seen at the registers are given in the interface
+specification, section 4.3.
+
+6.2 Crossings
+-------------
+
+Every crossing between the clock domains uses one of the schemes below.
+
+==========================  ===============  ================================================
+Signal                      Direction        Scheme
+==========================  ===============  ================================================
+commit request              ring to core     dfu_sync, four-phase
+commit acknowledge          core to ring     dfu_sync, four-phase
+reload request              core to ring     dfu_sync, answered by a commit
+snapshot or holding data    ring to core     qualified, stable while the request stands
+BIST start and done         both             dfu_sync, four-phase
+BIST status                 core to ring     qualified, stable while the acknowledge stands
+error counters              core to ring     8-bit Gray code, each bit through dfu_sync
+==========================  ===============  ================================================
+
+7 Clock gating
+==============
+
+Every flop is behind a clock gate except the synchronizers and the ring
+packet registers, and the target is at least 92% of all flops. Gating has two
+levels. Under the root, dfu_clkrst holds one unit gate for each of the nine
+core units in the order of GATE_FORCE (interface specification, section 4.2)
+and one for the ring side of dfu_ring. Below each unit gate, every register
+group with a common enable has a local dfu_icg. The test enable of every
+gate is scan_en.
+
+A unit gate's enable is combinational. It is the OR of the raw valid
+arriving at the unit's boundary (the pins pref_valid, tex_valid and
+fill_valid where they feed the unit), the unit's registered busy state, the
+synchronized reset and the GATE_FORCE bit. A registered enable would open the
+gate one edge after the handshake and lose the first transfer after idle,
+and a lost fill cannot be retried. A local gate's enable is ORed with the
+synchronized reset.
+
+The fill enable has about 290 ps (section 11.1), so the unit gate of
+dfu_data is placed near the fill pins. The clock pins of the macros are
+tapped from the register tree 30 to 40 ps ahead of the registers that drive
+them, which eases hold at the macro inputs and setup at the macro outputs.
+
+8 Scan and BIST
+===============
+
+Scan uses nine chains, eight on core_clk and one on ring_clk, so no chain
+crosses a domain. The flops are replaced by scan flops after the floorplan,
+and the chains are stitched by location after the first global placement.
+The scan ports are declared in the RTL with scan_out tied low and scan_in
+unread, and are listed as inserted in the sign-off configuration. Shift runs
+at 100 MHz on both clocks.
+
+A BIST start is drained like a commit, except that both ready outputs fall
+and every accepted texture issue is served as well. dfu_mbist then runs a
+March C- test on one macro at a time, in the numbering of the interface
+specification, section 4.2, over each macro's depth (256 rows for a data
+bank, 64 for the others). The queue regfile is written through its write
+port and read through its read port. March C- has ten operations per row,
+so at one operation a cycle the test takes 10 x (4 x 256 + 7 x 64) = 14,720
+cycles, about 13.4 us. The BIST ends by clearing every staged bit, which
+discards the staged descriptors, and walking the tags.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a 1.6:1 rectangle, wider than tall, at 56% utilization of
+standard cells and macros. Its first estimate is derived below.
+
+==============================================  ==================
+Item                                            Value
+==============================================  ==================
+Macros (section 4)                              9,211 um2
+Standard cells, first estimate                  7,000 um2
+Total                                           16,211 um2
+Core at 56% utilization                         28,950 um2
+Core at 1.6:1                                   215.2 x 134.5 um
+==============================================  ==================
+
+The outline is recomputed from the synthesized cell area at the chosen
+MISS_ENTRIES and fixed at RTL freeze, when it joins the specification's
+limits.
+
+9.2 Macros and pins
+-------------------
+
+The macros are placed along the data flow as follows:
+
+* The four data banks stand along the north edge under the fill_data pins,
+  in two mirrored pairs whose pins face a common channel. Each bank is 84 um
+  tall, so the banks reach 84 um down from the north edge.
+* The two staging macros are stacked at the east edge, pins facing west, and
+  take 93.6 um of the 134 um edge. The ureg output registers sit in the
+  channel west of them.
+* The prefetch queue regfile sits at the middle of the west edge, and the
+  four tag macros sit in a cluster between it and the banks.
+* Miss tracking sits in the north-west near the miss pins. The decoder sits
+  below the banks. The ring node and the BIST sit at the south edge.
+
+Every macro has its pins on M4 along one long side, so macros are mirrored
+where needed but never turned by 90 degrees. The pins are placed on the
+edges that the interface specification, section 2.1, names, with the density
+given below.
+
+======  ===================================  ======  ===========  =============  ========
+Edge    Interfaces                           Pins    Length (um)  Spacing (um)   Layers
+======  ===================================  ======  ===========  =============  ========
+West    prefetch request, texture issue      76      134          1.76           M4, M6
+East    uniform register write               514     134          0.26           M4, M6
+North   miss request, fill return            573     215          0.38           M5, M7
+South   ring, test, clocks and resets        122     215          1.76           M5, M7
+======  ===================================  ======  ===========  =============  ========
+
+The east edge is the densest. Behind the staging macros only M6 is free,
+because the macros obstruct M1 to M4, and one pin every 0.26 um is one pin
+every four M6 tracks.
+
+9.3 Halos
+---------
+
+The halo on the pin side of each macro holds five BUFx2 (0.073 um2 each) per
+macro input, placed at 60% density, so that hold repair at FF in every mode
+finds room. The depths needed for the 1,338 macro inputs are derived below.
+
+===================  ========  ===============  =============
+Macro                Inputs    Pin side (um)    Halo (um)
+===================  ========  ===============  =============
+fakeram_256x128      138       84.0             1.0
+fakeram7_64x21       29        11.2             1.6
+fakeregfile_64x64    142       28.0             3.1
+fakeram7_64x256      264       46.8             3.4
+===================  ========  ===============  =============
+
+9.4 Routing layers
+------------------
+
+Signals are routed on M1 to M7. M4 and M6 run east to west, and M5 and M7
+north to south. The ureg wires cross the staging macros on M6, the only
+horizontal signal layer above the macros' obstructions. The worst congestion
+is expected in the channels where the 512-bit fill bus reaches the four
+banks and the decoder.
+
+9.5 Power grid and bumps
+------------------------
+
+The grid has rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and
+M9, which carry power only. Bumps stand on a 50 um array, with VDD and VSS
+alternating in a checkerboard and the first VDD bump at (25, 25) um from the
+lower-left corner of the die. Each bump feeds the M9 straps under its 20 um
+pad. An outline of about 215 x 134 um holds four columns and three rows of
+bumps, six of each net.
+
+Static IR drop is judged at the power of the full-load workload. Drop is
+linear in current, so the required 3% at 1.25 times full load is 2.4% at
+full load, which is the specification's limit for each rail. Macro power for
+IR is taken as 1.4 mW per data bank and 0.5 mW per other macro, as if every
+macro were enabled in every cycle, which is 9.1 mW for the eleven.
+
+10 Power targets and workloads
+==============================
+
+Standard-cell power is measured on the final netlist with extracted
+parasitics, on the activity of the runs test=workload, test=quarter and
+test=idle (section 12.1). Idle standard-cell power must be at most 15% and
+quarter-load power at most 40% of full-load power. No SRAM enable is
+asserted in idle, and at any load a data bank is enabled only in the cycles
+that read or fill it. At full load one request in six of one every two
+cycles misses, so a new line is needed every 12 cycles. That is faster than
+the 12.75 cycles a line of 16 entries, so every miss entry stays in use.
+
+11 Timing budgets
+=================
+
+11.1 Ready and fill enables
+---------------------------
+
+The port budgets are given in the interface specification, section 8.
+ureg_ready and miss_ready feed the advance enable of their output register
+directly (load when not valid or ready), because a registered ready would
+either repeat a transfer or halve the rate. The time left inside the block
+is derived below.
+
+==================================  ========  =======  ===========  ========
+Path                                Period    Port     Setup unc.   Left
+==================================  ========  =======  ===========  ========
+ureg_ready to ureg output register  909 ps    320 ps   27 ps        562 ps
+miss_ready to miss output register  909 ps    450 ps   27 ps        432 ps
+fill_valid to dfu_data unit gate    909 ps    380 ps   27 ps        502 ps
+==================================  ========  =======  ===========  ========
+
+The time left covers the input buffer, the enable logic, the buffer tree to
+the 513 flops of the ureg output register (53 for miss) and their setup.
+Each ready input drives the load multiplexers of its register. A local gate
+on that register would lose its own setup and early clock from the path, so
+its enable must not depend on the ready input.
+
+The unit gate of dfu_data sees its clock ahead of the registers by the delay
+of the gate and the subtree below it, taken as 150 ps until the clock tree
+is built, and needs about 60 ps of enable setup at SS. That leaves
+502 - 150 - 60 = 292 ps, about 290 ps, for the fill_valid path to the gate.
+These figures come before the 5% OCV derate of sign-off.
+
+11.2 SRAM timing
+----------------
+
+The fakeram Liberty views are typical only, with 218 ps from clk to rd_out
+and 50 ps of setup on every input. They are used at every corner, with a
+late derate of 10% on the macro arcs at SS (240 ps and 55 ps), and every
+figure that rests on them, slack through a macro included, is an estimate.
+
+With the macro clock 30 to 40 ps ahead of its registers, a macro output has
+909 + 30 - 240 - 27 = 672 ps to its register, less that register's setup,
+and a register has 909 - 40 - 55 - 27 = 787 ps to a macro input, less its
+clock to output. The tightest macro path is in cycle 5, from the tag outputs
+through the four-way compare and the way choice to the bank row address,
+with 909 - 240 - 55 - 27 = 587 ps.
+
+11.3 Hold and threshold mix
+---------------------------
+
+Hold is repaired after the clock tree at FF in every mode and closed at SS
+with OCV. The budget is two BUFx2 per macro input, 1,338 x 2 x 0.073 = 195
+um2, which is 2.8% of the first cell estimate, against the specification's
+limit of 8% of cell area for hold buffers. SLVT cells are at most 25% of all
+cells.
+
+12 Verification plan
+====================
+
+12.1 Testbench and reference model
+----------------------------------
+
+The testbench is self-checking and is written from the interface
+specification by an engineer other than the author of the RTL. Its
+reference model predicts every uniform register write from the accepted
+requests and issues, the memory image and the committed configuration, and
+the testbench compares every write in order. The L1 model returns each fill
+200 cycles after its miss request, fails on a miss ID that is already
+outstanding, and discards its outstanding misses on a core reset. The runs
+below keep within the sign-off command's limit of twelve runs and 40 s in
+all.
+
+================  ==========================================================================
+Run               Content
+================  ==========================================================================
+test=workload     full load: requests and texture issues alternating every cycle, one
+                  request in six missing, fills at the miss-tracking limit
+test=quarter      quarter load: a request every fourth cycle, one in eight missing
+test=idle         idle: no requests, ring running, no SRAM enable asserted
+test=allmiss      all-miss stream against a 200-cycle fill
+test=hits         all hits, requests and issues offered every cycle, ureg_ready held high,
+                  toggling and random (R1)
+test=wake         single valid pulses on pref, tex and fill after 20 or more idle cycles (R6)
+test=fills        fills on consecutive cycles with merged waiters, a victim equal to the
+                  matched way alone and under a stall, stray fill IDs, miss_ready patterns
+                  (R1, R2, R3, R8)
+test=replace      slot reuse with a miss in flight, random replacement traffic, a new index
+                  after a staged one, a request behind a waiting issue (R4, S1, S3)
+test=config       commits with misses outstanding, ring writes during a drain, bounds at
+                  count - 1, count and 2 GB with the largest stride, ring forwarding and
+                  responses (R5, R11, S2, S4, S6)
+test=resets       each reset alone in mid-traffic and in each cycle of a commit, both
+                  together, at minimum length, valid high at assertion, an access in the
+                  first cycle after release (R7, R8, R9, S5)
+test=bist         BIST start under full load, then traffic against the reference model
+                  (R10, S4)
+================  ==========================================================================
+
+Each counterexample of the protocol models is repeated as a case in one of
+these runs. The numbers in brackets name findings of the design review.
+The runs print the figures below, which sign-off checks against the
+specification's goals.
+
+==================================  ==============  =========================================
+Line                                Run             Goal
+==================================  ==============  =========================================
+FIGURE miss_line_cycles             test=allmiss    at most 17.0
+FIGURE miss_entries                 test=allmiss    product with miss_line_cycles at most 208
+FIGURE hit_accepts_per_cycle        test=hits       at least 0.98
+==================================  ==============  =========================================
+
+12.2 Protocol models
+--------------------
+
+The miss protocol (miss, merge, fill and waiter release) is model-checked in
+Murphi before dfu_mshr is written, at the smallest size at which requests
+collide. A message model treats every message that a state does not expect
+as an error. A pipeline model follows the lookup pipeline cycle by cycle
+with the tag, bank and miss tables, and has only the stalls and bypasses
+that this document states. Each rule that the pipeline model covers can be
+switched off in it, to show that the model then fails. ``make model`` runs
+both outside CI. What they check and what they leave out is given in the
+protocol models document.
+
+12.3 Checks and sign-off
+------------------------
+
+Sign-off is the installed ``signoff`` command with signoff/dfu.toml, which
+includes the locked signoff/dfu.limits.toml. ``make signoff`` rebuilds the
+block from a clean checkout to GDS and runs it. CI runs the lock, design and
+bench checks, the flow through global placement with an equivalence check of
+its netlist against the RTL, and the early sign-off of the placed design.
+
+The project's own scripts cover what the command does not measure. They
+simulate a scan shift through every chain, run a four-state simulation in
+which no control output may be unknown after reset, compare idle and
+quarter-load power with full load, check the SRAM enables, and measure the
+share of gated flops, the hold buffer area and the SLVT share. A script in
+CI holds the placed design to the floorplan and scan targets (utilization,
+halos, pin sides, macro orientation, chains and routing layers).
+
+A target that is not yet met stands in signoff/pending with its figure. The
+block is signed off when one run of ``make signoff`` gives SIGNOFF PASS and
+these scripts pass.
