@@ -1,0 +1,50 @@
+# ==============================================================================
+# Makefile  Build, test and sign-off of the dfu block
+# ==============================================================================
+
+.DEFAULT_GOAL := help
+
+SIGNOFF_CONFIG = signoff/dfu.toml
+
+include flow/flow.mk
+-include model/protocol/model.mk
+
+.PHONY: help check-tools bench test early signoff
+
+help:
+	@echo "make test         CI: lock, design and bench sign-off checks, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make bench        lock, design and bench sign-off checks"
+	@echo "make place        synthesis, floorplan and placement"
+	@echo "make model        protocol models (outside CI)"
+	@echo "make signoff      every level from a clean checkout to GDS, then the whole sign-off"
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+check-tools:
+	@for tool in $(SYNTHESIS_EXE) $(LAYOUT_EXE) $(SIMULATOR_EXE) $(EQUIVALENCE_EXE) signoff openroad; do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+BENCH_CHECKS ?= lock,design,bench
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
+
+# ------------------------------------------------------------------------------
+# Constraints before routing
+# ------------------------------------------------------------------------------
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+test: bench place check-floorplan check-floorplan-case early

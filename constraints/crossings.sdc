@@ -1,0 +1,40 @@
+# ==============================================================================
+# crossings.sdc  Bounds between the clocks and on asynchronous resets
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# core_clk and ring_clk
+# ------------------------------------------------------------------------------
+
+# The clocks are asynchronous and every crossing goes through a synchronizer or
+# a toggle handshake. A bound of one core period keeps qualified data ahead of
+# its synchronized toggle.
+set crossing_bound [expr {min($core_period, $ring_period)}]
+
+# Ring registers into core synchronizers and the configuration copy.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# No hold relation exists between the asynchronous clocks.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# BIST status and core state into ring synchronizers.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# No hold relation exists between the asynchronous clocks.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# Each reset is asserted asynchronously and released through a two-flop
+# synchronizer, so the raw reset only has to reach its flip-flops within one
+# period of its own clock.
+
+# Raw core reset to the core synchronizer and the ready flip-flops.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+# Assertion is asynchronous, so there is no removal check.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# Raw ring reset to the ring synchronizer.
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
+# Assertion is asynchronous, so there is no removal check.
+set_false_path -hold -from [get_ports ring_rst_n]

@@ -1,0 +1,80 @@
+# ==============================================================================
+# config.mk  Layout settings of dfu on ASAP7
+# ==============================================================================
+
+export DESIGN_NAME         = dfu
+export DESIGN_NICKNAME     = dfu
+export PLATFORM            = asap7
+export SDC_FILE            = constraints/dfu.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+# RVT gives the flip-flops, taps and fill. Synthesis maps to RVT and LVT, and
+# SLVT is left to timing repair.
+export ASAP7_USE_VT        = RVT LVT SLVT
+export CORNER              = WC
+export CORNERS             = slow fast
+
+include flow/sram.mk
+
+SRAM_LIBS                  = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS     = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS     = $(SRAM_LIBS)
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# The platform's own list is replaced, so that DFFHQx4 (no scan twin) stays
+# out of repair as well.
+override DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+export DONT_USE_CELLS
+
+export GDS_ALLOW_EMPTY     = fake.*
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL   = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL  = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export TAPCELL_TCL         = flow/taps.tcl
+export PDN_TCL             = flow/pdn.tcl
+
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = flow/pins.tcl
+
+# Pins on the east and west edges use M6, which crosses the SRAMs, whose
+# obstructions reach M4.
+export IO_PLACER_H         = M6
+export IO_PLACER_V         = M5
+export PLACE_DENSITY       = 0.60
+export BUFFER_PORTS_ARGS   = -buffer_cell BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+# The hooks are inputs of their stages, so that an edit reruns the flow from
+# the stage that reads it.
+$(RESULTS_DIR)/2_1_floorplan.odb:        flow/config.mk flow/sram.mk flow/floorplan.tcl flow/scan_swap.tcl
+$(RESULTS_DIR)/2_2_floorplan_macro.odb:  flow/macros.tcl
+$(RESULTS_DIR)/2_3_floorplan_tapcell.odb: flow/taps.tcl
+$(RESULTS_DIR)/2_4_floorplan_pdn.odb:    flow/pdn.tcl
+$(RESULTS_DIR)/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl
+$(RESULTS_DIR)/3_2_place_iop.odb:        flow/pins.tcl

@@ -1,0 +1,55 @@
+# ==============================================================================
+# pdn.tcl  Power grid of dfu from M1 rails to the M9 mesh
+# ==============================================================================
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Bump alignment
+# ------------------------------------------------------------------------------
+
+# Bumps stand on a 50 um checkerboard from (25, 25) um of the die corner, so
+# each bump column gets two VDD and two VSS straps of M9 under its 20 um pad.
+set block       [ord::get_db_block]
+set dbu         [$block getDbUnitsPerMicron]
+set core_left   [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set mesh_width  1.6
+set mesh_pitch  10.0
+set mesh_offset [expr {fmod(25.0 - 7.5 - $mesh_width / 2.0 - $core_left + 10 * $mesh_pitch, $mesh_pitch)}]
+set m8_offset   [expr {fmod(25.0 - 7.5 - $mesh_width / 2.0 - $core_bottom + 10 * $mesh_pitch, $mesh_pitch)}]
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64  -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {5.0 - $mesh_width}] -pitch $mesh_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {5.0 - $mesh_width}] -pitch $mesh_pitch -offset $mesh_offset
+
+# Cuts between wide straps are spread to the deck's spacing: 45 nm on V6 and
+# 74 nm on V8.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# SRAM macros
+# ------------------------------------------------------------------------------
+
+# The macros bring their supply on M4; the M5 straps that cross them take it.
+define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid sram -layers {M4 M5}
