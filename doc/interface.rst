@@ -142,7 +142,7 @@ the fill must return.
 Bits      Field         Description
 ========  ============  =================================================
 [45:0]    line          line address, byte address bits [51:6]
-[51:46]   id            miss ID, 0 to 15; bits [51:50] are always 0
+[51:46]   id            miss ID, 0 to 23; bit [51] is always 0
 ========  ============  =================================================
 
 A fill returns the line on fill_data, with byte k of the line on
@@ -431,10 +431,10 @@ counts one for the issue.
 6.3 Misses and fills
 --------------------
 
-Each outstanding miss holds one of 16 miss entries, and its miss ID is the
-entry number. Lookups of the same line share one miss request: a line is
-never requested again while its entry is waiting, and two misses to the
-same line in consecutive cycles give one request. An ID is not used again
+Each outstanding miss holds one of 24 miss entries (MISS_ENTRIES), and its
+miss ID is the entry number. Lookups of the same line share one miss
+request: a line is never requested again while its entry is waiting, and
+two misses to the same line in consecutive cycles give one request. An ID is not used again
 until its fill has returned. A fill is taken only when its ID names an entry
 that has sent its request and is waiting. Every other fill, and every fill
 while the core is in reset, is dropped. Dropped fills outside reset are
@@ -479,8 +479,9 @@ acceptance, and a texture issue whose descriptors are staged raises
 ureg_valid within 4 cycles of its acceptance (the acceptance edge counts as
 cycle 1). With requests and texture issues both offered in every cycle and
 every request hitting, the unit accepts one of them each cycle. On an
-all-miss stream against a 200-cycle fill, the unit returns one line every
-13 cycles with 16 miss entries.
+all-miss stream against a 200-cycle fill, each miss entry is held for about
+204 cycles, so the unit returns one line every 204 / MISS_ENTRIES cycles,
+8.5 cycles with the 24 entries of this design.
 
 7 Resets
 ========

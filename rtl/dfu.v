@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module dfu #(
-  parameter MISS_ENTRIES = 16
+  parameter MISS_ENTRIES = 24
 ) (
   input          pref_valid,
   output         pref_ready,

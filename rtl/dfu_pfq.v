@@ -403,8 +403,10 @@ module dfu_pfq (
     .gated_clk   (launch_clk)
   );
 
+  // The clock runs only when one of the two loads, so the select is the
+  // shallow read_live rather than bypass, which waits on the request logic.
   always @(posedge launch_clk) begin
-    if (bypass) begin
+    if (!read_live) begin
       launch_kind_reg  <= apply_kind;
       launch_slot_reg  <= apply_slot;
       launch_index_reg <= apply_index;
