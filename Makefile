@@ -7,6 +7,7 @@
 SIGNOFF_CONFIG = signoff/dfu.toml
 
 include flow/flow.mk
+include tools/equiv.mk
 -include model/protocol/model.mk
 
 .PHONY: help check-tools bench test early signoff
@@ -47,4 +48,4 @@ early: place
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: bench place check-floorplan check-floorplan-case early
+test: bench place check-floorplan check-floorplan-case early equiv equiv-case
