@@ -8,6 +8,7 @@ SIGNOFF_CONFIG = signoff/dfu.toml
 
 include flow/flow.mk
 include tools/equiv.mk
+include scripts/checks.mk
 -include model/protocol/model.mk
 
 .PHONY: help check-tools bench test early signoff
@@ -48,4 +49,7 @@ early: place
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: bench place check-floorplan check-floorplan-case early equiv equiv-case
+CI_CHECK_CASES = check-vt-case check-hold-buffers-case check-gating-case check-xprop-case \
+                 check-scan-case check-cell-models-case
+
+test: bench place check-floorplan check-floorplan-case early equiv equiv-case checks-placed $(CI_CHECK_CASES)
