@@ -24,6 +24,9 @@ module dfu_issue (
   input          tex_block,
 
   input  [127:0] live,
+  input          clear_valid,
+  input          clear_kind,
+  input  [5:0]   clear_slot,
   input  [63:0]  staged_res,
   input  [63:0]  staged_smp,
   input          write_res,
@@ -44,71 +47,98 @@ module dfu_issue (
 );
 
   // ---------------------------------------------------------------------------
-  // Issue register
+  // Issue queue
   // ---------------------------------------------------------------------------
 
+  // An issue keeps its entry until its data is in the read data register, so
+  // that a read whose data finds no room can be made again. The head entry is
+  // the oldest, and it is the one in flight when flight_valid_reg is set.
   reg       pref_ready_reg;
   reg       tex_ready_reg;
-  reg       issue_valid_reg;
-  reg [5:0] issue_slot_reg;
-  reg       issue_res_reg;
-  reg       issue_smp_reg;
+  reg [2:0] count_reg;
+  reg [1:0] head_reg;
 
-  wire tex_accept = tex_valid && tex_ready_reg;
+  wire tex_accept  = tex_valid && tex_ready_reg;
+  wire pref_accept = pref_valid && pref_ready_reg;
 
-  wire issue_clk;
+  wire [1:0]  tail = head_reg + count_reg[1:0];
+  wire [31:0] entry_words;
 
-  dfu_icg u_issue_gate (
-    .clk         (clk),
-    .enable      (tex_accept || rst),
-    .test_enable (scan_en),
-    .gated_clk   (issue_clk)
-  );
+  genvar entry;
+  generate
+    for (entry = 0; entry < 4; entry = entry + 1) begin : gen_entry
+      reg  [7:0] word_reg;
+      wire       entry_clk;
 
-  always @(posedge issue_clk) begin
-    issue_slot_reg <= tex_data[5:0];
-    issue_res_reg  <= tex_data[6];
-    issue_smp_reg  <= tex_data[7];
-  end
+      dfu_icg u_entry_gate (
+        .clk         (clk),
+        .enable      ((tex_accept && (tail == entry)) || rst),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        word_reg <= tex_data;
+      end
+
+      assign entry_words[8*entry +: 8] = word_reg;
+    end
+  endgenerate
 
   // ---------------------------------------------------------------------------
   // Staging read
   // ---------------------------------------------------------------------------
 
+  reg flight_valid_reg;
+  reg flight_res_reg;
+  reg flight_smp_reg;
+  reg flight_null_reg;
+  reg rd_valid_reg;
+  reg ureg_valid_reg;
+
+  // The next entry to read is the head, or the one behind it while the head
+  // is in flight.
+  wire [2:0] unread     = count_reg - {2'd0, flight_valid_reg};
+  wire [1:0] next_index = head_reg + {1'b0, flight_valid_reg};
+  wire [7:0] next_word  = entry_words[8*next_index +: 8];
+  wire [5:0] next_slot  = next_word[5:0];
+  wire       next_res   = next_word[6];
+  wire       next_smp   = next_word[7];
+
   // A needed half is read when staged, waited for while live, and returned
   // as zero otherwise.
-  wire staged_r = staged_res[issue_slot_reg];
-  wire staged_s = staged_smp[issue_slot_reg];
-  wire live_r   = live[{1'b0, issue_slot_reg}];
-  wire live_s   = live[{1'b1, issue_slot_reg}];
+  wire staged_r = staged_res[next_slot];
+  wire staged_s = staged_smp[next_slot];
+  wire live_r   = live[{1'b0, next_slot}];
+  wire live_s   = live[{1'b1, next_slot}];
 
-  wire read_r   = issue_res_reg && staged_r;
-  wire read_s   = issue_smp_reg && staged_s;
-  wire wait_any = (issue_res_reg && !staged_r && live_r) || (issue_smp_reg && !staged_s && live_s);
-  wire null_any = (issue_res_reg && !staged_r && !live_r) || (issue_smp_reg && !staged_s && !live_s);
+  wire read_r   = next_res && staged_r;
+  wire read_s   = next_smp && staged_s;
+  wire wait_any = (next_res && !staged_r && live_r) || (next_smp && !staged_s && live_s);
+  wire null_any = (next_res && !staged_r && !live_r) || (next_smp && !staged_s && !live_s);
   wire conflict = (read_r && write_res) || (read_s && write_smp);
 
-  reg       flight_valid_reg;
-  reg       flight_res_reg;
-  reg       flight_smp_reg;
-  reg       rd_valid_reg;
-  reg       ureg_valid_reg;
-
-  // The macro output is taken in the cycle after the read, so a read goes
-  // only when the read data register is sure to be free then.
-  wire room = !flight_valid_reg && (!rd_valid_reg || !ureg_valid_reg);
-  wire go   = issue_valid_reg && !wait_any && !conflict && room;
+  // A read goes without waiting for room behind it. The macro output is
+  // taken at the end of the flight cycle if the read data register is free
+  // then. If it is not, the head is read again and the read made behind it
+  // in the same cycle is dropped, so the order holds.
+  wire go        = (unread != 3'd0) && !wait_any && !conflict;
+  wire ureg_load = !ureg_valid_reg || ureg_ready;
+  wire capture   = flight_valid_reg && (!rd_valid_reg || ureg_load);
 
   always @(posedge clk) begin
     if (rst) begin
-      issue_valid_reg  <= 1'b0;
+      count_reg        <= 3'd0;
+      head_reg         <= 2'd0;
       flight_valid_reg <= 1'b0;
     end else begin
-      issue_valid_reg  <= tex_accept || (issue_valid_reg && !go);
-      flight_valid_reg <= go;
+      count_reg        <= count_reg + {2'd0, tex_accept} - {2'd0, capture};
+      head_reg         <= head_reg + {1'b0, capture};
+      flight_valid_reg <= go && (!flight_valid_reg || capture);
     end
-    flight_res_reg <= read_r;
-    flight_smp_reg <= read_s;
+    flight_res_reg  <= read_r;
+    flight_smp_reg  <= read_s;
+    flight_null_reg <= null_any;
   end
 
   // ---------------------------------------------------------------------------
@@ -117,18 +147,19 @@ module dfu_issue (
 
   reg [511:0] rd_data_reg;
   reg [511:0] ureg_data_reg;
-
-  wire ureg_load = !ureg_valid_reg || ureg_ready;
+  reg         error_reg;
 
   always @(posedge clk) begin
     if (rst) begin
       rd_valid_reg   <= 1'b0;
       ureg_valid_reg <= 1'b0;
+      error_reg      <= 1'b0;
     end else begin
-      rd_valid_reg <= flight_valid_reg || (rd_valid_reg && !ureg_load);
+      rd_valid_reg <= capture || (rd_valid_reg && !ureg_load);
       if (ureg_load) begin
         ureg_valid_reg <= rd_valid_reg;
       end
+      error_reg <= capture && flight_null_reg;
     end
   end
 
@@ -136,7 +167,7 @@ module dfu_issue (
 
   dfu_icg u_rd_gate (
     .clk         (clk),
-    .enable      (flight_valid_reg || rst),
+    .enable      (capture || rst),
     .test_enable (scan_en),
     .gated_clk   (rd_clk)
   );
@@ -160,16 +191,71 @@ module dfu_issue (
   end
 
   // ---------------------------------------------------------------------------
+  // Pending issues
+  // ---------------------------------------------------------------------------
+
+  // An issue counts as read once its data is sure to be taken, which the
+  // registers alone tell. The prefetch queue compares a request with one
+  // issue only, so requests are taken while at most one issue is pending.
+  wire taken_sure     = !rd_valid_reg || !ureg_valid_reg;
+  wire done_now       = flight_valid_reg && taken_sure;
+  wire rd_full_next   = flight_valid_reg || (rd_valid_reg && ureg_valid_reg);
+  wire ureg_full_next = rd_valid_reg || ureg_valid_reg;
+  wire done_next      = go && (!flight_valid_reg || taken_sure) && (!rd_full_next || !ureg_full_next);
+
+  wire [2:0] pending      = count_reg - {2'd0, done_now};
+  wire [2:0] pending_next = pending - {2'd0, done_next};
+  wire [1:0] shown_index  = head_reg + {1'b0, done_now};
+  wire [5:0] shown_slot   = entry_words[8*shown_index +: 6];
+
+  // ---------------------------------------------------------------------------
+  // Staging check at the port
+  // ---------------------------------------------------------------------------
+
+  // An issue that may have to wait for staging holds tex_ready low until it
+  // is read. A request applied in the accepting cycle clears the staged bit
+  // at that edge, so it counts as not staged.
+  wire [5:0] tex_slot  = tex_data[5:0];
+  wire       res_clear = clear_valid && !clear_kind && (clear_slot == tex_slot);
+  wire       smp_clear = clear_valid && clear_kind && (clear_slot == tex_slot);
+  wire       res_sure  = !tex_data[6] || (!res_clear && (staged_res[tex_slot] || !live[{1'b0, tex_slot}]));
+  wire       smp_sure  = !tex_data[7] || (!smp_clear && (staged_smp[tex_slot] || !live[{1'b1, tex_slot}]));
+
+  reg  doubt_reg;
+  wire doubt_next = (tex_accept && !(res_sure && smp_sure)) || (doubt_reg && !(go && (unread == 3'd1)));
+
+  // ---------------------------------------------------------------------------
   // Port readies
   // ---------------------------------------------------------------------------
 
   // Both readies are cleared by the raw reset pin, so no transfer is taken
   // while the logic behind them is in reset. An issue waiting at the port
-  // goes first, and since the issue register is full in the cycle after an
-  // issue, the two ports alternate when both are busy. No issue is taken
-  // while a request accepted before it may still be waiting to be applied.
-  wire tex_ready_next  = !rst && !hold_issues && !tex_block && tex_valid && !tex_accept && (!issue_valid_reg || go);
-  wire pref_ready_next = !rst && pref_can && !tex_ready_next;
+  // goes first, except after an issue while a request waits, so the two
+  // ports alternate when both are busy. In the cycle after a request, an
+  // issue is taken only if none is pending, since a request that is parked
+  // behind an issue must be applied before any later issue is taken.
+  reg issue_last_reg;
+
+  // Room is counted as if no entry leaves in the next cycle.
+  wire [2:0] fill         = pending + {2'd0, tex_accept};
+  wire       request_turn = pref_valid && pref_can && (tex_accept || (issue_last_reg && !pref_accept));
+
+  wire tex_ready_next  = !rst && !hold_issues && !tex_block && tex_valid
+                      && (fill < 3'd4)
+                      && !doubt_next
+                      && !request_turn
+                      && (!pref_accept || (pending_next == 3'd0));
+  wire pref_ready_next = !rst && pref_can && !tex_ready_next && ((pending_next + {2'd0, tex_accept}) < 3'd2);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      doubt_reg      <= 1'b0;
+      issue_last_reg <= 1'b0;
+    end else begin
+      doubt_reg      <= doubt_next;
+      issue_last_reg <= tex_accept || (issue_last_reg && !pref_accept);
+    end
+  end
 
   always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -188,29 +274,29 @@ module dfu_issue (
   assign pref_ready = pref_ready_reg;
   assign tex_ready  = tex_ready_reg;
 
-  assign issue_valid = issue_valid_reg;
-  assign issue_slot  = issue_slot_reg;
-  assign issue_go    = go;
+  assign issue_valid = pending != 3'd0;
+  assign issue_slot  = shown_slot;
+  assign issue_go    = issue_valid && (pending_next == 3'd0);
 
   assign res_read  = go && read_r;
   assign smp_read  = go && read_s;
-  assign read_slot = issue_slot_reg;
+  assign read_slot = next_slot;
 
   assign ureg_valid = ureg_valid_reg;
   assign ureg_data  = ureg_data_reg;
 
-  assign err_issue_inc = go && null_any;
+  assign err_issue_inc = error_reg;
 
-  assign idle = !issue_valid_reg && !flight_valid_reg && !rd_valid_reg && !ureg_valid_reg;
+  assign idle = (count_reg == 3'd0) && !rd_valid_reg && !ureg_valid_reg && !error_reg;
 
   // Readies settle with no valid at the port: tex_ready falls, and
   // pref_ready follows the hold from the ring.
   assign active = pref_valid
                || tex_valid
-               || issue_valid_reg
-               || flight_valid_reg
+               || (count_reg != 3'd0)
                || rd_valid_reg
                || ureg_valid_reg
+               || error_reg
                || tex_ready_reg
                || (pref_ready_reg == hold_requests);
 
