@@ -18,7 +18,7 @@ Run     Commit     Stage        WNS (ps)  TNS (ps)    Hold (ps) Overflow    DRC 
 ======  =========  ===========  ========  ==========  ========  ==========  =====  ==========  ======================================
 r01     3ace6ed*   placement    +17.0     0           +0.84     0.099 (gp)  n/a    13,006      first placement, MISS_ENTRIES 16
 r02     3ace6ed*   placement    -126.7    -23,296     +1.60     0.099 (gp)  n/a    13,638      MISS_ENTRIES 24
-r03     b586e9b*   placement    +18.9     0           +0.75     0.099 (gp)  n/a    13,606      launch register select from read_live
+r03     7df5c2c    placement    +18.9     0           +0.75     0.099 (gp)  n/a    13,606      launch register select from read_live
 ======  =========  ===========  ========  ==========  ========  ==========  =====  ==========  ======================================
 
 A star marks a run made on a working tree that held, besides that commit,
