@@ -181,10 +181,17 @@ proc output_net {inst} {
 }
 
 # scan_out is tied low in the RTL. Its port buffer is moved to the chain's
-# last flop, or a tie cell on the port is replaced by a buffer.
-proc drive_scan_out {index net} {
+# last flop, or a tie cell on the port is replaced by a buffer. The tail is
+# ANDed with scan_mode, because a tail without reset would otherwise leave
+# scan_out unknown after reset in functional mode.
+proc drive_scan_out {index tail} {
     set block  [ord::get_db_block]
     set port   [port_net "scan_out\[$index\]"]
+    set gate   [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$index"]
+    set net    [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm A] connect $tail
+    [$gate findITerm B] connect [port_net scan_mode]
+    [$gate findITerm Y] connect $net
     set driver "NULL"
     foreach iterm [$port getITerms] {
         if {[$iterm isOutputSignal]} {
