@@ -9,7 +9,7 @@ SIGNOFF_CONFIG = signoff/dfu.toml
 include flow/flow.mk
 include tools/equiv.mk
 include scripts/checks.mk
--include model/protocol/model.mk
+include model/protocol/model.mk
 
 .PHONY: help check-tools bench test early signoff
 
