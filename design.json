@@ -62,7 +62,7 @@
       "+test=allmiss",
       "+test=hits",
       "+test=handshake",
-      "+test=heaps",
+      "+test=config",
       "+test=bist",
       "+test=resets",
       "+test=ringsweep",

@@ -148,7 +148,10 @@ module dfu_mshr #(
   // Allocation
   // ---------------------------------------------------------------------------
 
-  wire [ENTRIES-1:0] free_vector = ~entry_valid;
+  // The entry that a fill frees in this cycle can be allocated again at once,
+  // which keeps every entry busy on an all-miss stream.
+  wire [ENTRIES-1:0] fill_freeing = fill_take ? fill_onehot : {ENTRIES{1'b0}};
+  wire [ENTRIES-1:0] free_vector  = ~entry_valid | fill_freeing;
   wire [ENTRIES-1:0] free_onehot = free_vector & ~(free_vector - {{(ENTRIES-1){1'b0}}, 1'b1});
   wire               free_any    = |free_vector;
 
