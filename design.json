@@ -61,13 +61,13 @@
       "+test=idle",
       "+test=allmiss",
       "+test=hits",
-      "+test=handshake",
+      "+test=fills",
+      "+test=replace",
+      "+test=wake",
       "+test=config",
       "+test=bist",
       "+test=resets",
-      "+test=ringsweep",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",

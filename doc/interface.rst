@@ -85,7 +85,10 @@ for each miss request that it accepted, at most one a cycle, in any order.
 
 pref_ready and tex_ready are never high in the same cycle, because a request
 and a texture issue both need the single port of the staging memories. When
-both ports are offered traffic every cycle, the unit alternates between them.
+both ports are offered traffic every cycle, the unit alternates between them
+while the staging port is free. A staging write takes the port ahead of an
+issue's read, so several requests can be accepted in a row while an issue
+waits for the port.
 
 3 Field layouts
 ===============

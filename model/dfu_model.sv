@@ -64,12 +64,6 @@ package dfu_model;
     return heaps;
   endfunction
 
-  function automatic string config_text(heap_config heaps);
-    return $sformatf("res line %h stride %0d count %0d, smp line %h stride %0d count %0d",
-                     heaps.res_line, heaps.res_stride, heaps.res_count,
-                     heaps.smp_line, heaps.smp_stride, heaps.smp_count);
-  endfunction
-
   // ==========================================================================
   // Pseudo-random numbers
   // ==========================================================================
@@ -408,7 +402,6 @@ package dfu_model;
     // Ring side
     bit [31:0]     registers[REGISTER_COUNT];
     heap_config    ring_snapshot;   // groups not committed since the ring reset stay zero
-    int unsigned   commit_count;
 
     function new();
       heap_config zero;
@@ -421,10 +414,6 @@ package dfu_model;
     // Configuration in force
     function heap_config current_config();
       return core_configs[core_configs.size() - 1];
-    endfunction
-
-    function bit config_settled();
-      return core_configs.size() == 1;
     endfunction
 
     function void settle();
@@ -556,7 +545,6 @@ package dfu_model;
         registers[address] = data & REGISTER_MASK[address];
         if (address == REG_RES_BASE_HI || address == REG_SMP_BASE_HI || address == REG_GATE_FORCE) begin
           commit = 1'b1;
-          commit_count++;
         end
         if (address == REG_RES_BASE_HI) begin
           ring_snapshot.res_line   = {registers[REG_RES_BASE_HI][19:0], registers[REG_RES_BASE_LO][31:6]};

@@ -1,3 +1,7 @@
+// ============================================================================
+// dfu_tb.f : testbench sources in compile order
+// ============================================================================
+
 tb/macros/fakeram_256x128.v
 tb/macros/fakeram7_64x21.v
 tb/macros/fakeram7_64x256.v

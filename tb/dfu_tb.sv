@@ -105,80 +105,79 @@ module dfu_tb;
   int unsigned error_count   = 0;
   longint      checked_count = 0;
 
-  int     core_reset_edges     = 0;
-  int     core_run_edges       = 0;
-  bit     core_outputs_defined = 1'b0;
+  int         core_reset_edges      = 0;
+  bit         core_outputs_defined  = 1'b0;
 
   // Request and issue drivers
-  bit [63:0] pref_queue[$];
-  bit [7:0]  tex_queue[$];
-  int        pref_mode            = GEN_QUEUE;
-  int        tex_mode             = GEN_QUEUE;
-  bit        pref_item_from_queue = 1'b0;
-  bit        tex_item_from_queue  = 1'b0;
-  longint    pref_queue_pushed    = 0;
-  longint    pref_queue_done      = 0;
-  longint    tex_queue_pushed     = 0;
-  longint    tex_queue_done       = 0;
-  longint    pref_accepted        = 0;
-  longint    tex_accepted         = 0;
-  longint    ureg_written         = 0;
-  longint    issues_lost          = 0;
-  longint    last_accept_cycle    = 0;
-  longint    last_pref_accept     = 0;
-  longint    last_tex_accept      = 0;
-  longint    last_ureg_cycle      = 0;
-  longint    last_pref_offer      = 0;
-  longint    last_tex_offer       = 0;
+  bit [63:0]  pref_queue[$];
+  bit [7:0]   tex_queue[$];
+  int         pref_mode             = GEN_QUEUE;
+  int         tex_mode              = GEN_QUEUE;
+  bit         pref_item_from_queue  = 1'b0;
+  bit         tex_item_from_queue   = 1'b0;
+  longint     pref_queue_pushed     = 0;
+  longint     pref_queue_done       = 0;
+  longint     tex_queue_pushed      = 0;
+  longint     tex_queue_done        = 0;
+  longint     pref_accepted         = 0;
+  longint     tex_accepted          = 0;
+  longint     ureg_written          = 0;
+  longint     issues_lost           = 0;
+  longint     last_accept_cycle     = 0;
+  longint     last_pref_accept      = 0;
+  longint     last_tex_accept       = 0;
+  longint     last_ureg_cycle       = 0;
+  longint     last_pref_offer       = 0;
+  longint     last_tex_offer        = 0;
 
   // Output handshakes
-  int        ureg_ready_mode   = READY_HIGH;
-  int        miss_ready_mode   = READY_HIGH;
-  int        miss_stall_left   = 0;
-  int        ureg_stall_left   = 0;
-  bit        ureg_waiting      = 1'b0;
-  bit [511:0] ureg_data_before = '0;
-  bit        miss_waiting      = 1'b0;
-  bit [51:0] miss_data_before  = '0;
+  int         ureg_ready_mode       = READY_HIGH;
+  int         miss_ready_mode       = READY_HIGH;
+  int         miss_stall_left       = 0;
+  int         ureg_stall_left       = 0;
+  bit         ureg_waiting          = 1'b0;
+  bit [511:0] ureg_data_before      = '0;
+  bit         miss_waiting          = 1'b0;
+  bit [51:0]  miss_data_before      = '0;
 
   // Traffic generators
-  int        load_period       = 1;
-  int        load_miss_one_in  = 0;
-  int        random_pref_percent = 50;
-  int        random_tex_percent  = 40;
-  int        random_slot_span    = 64;
-  bit [31:0] index_pool[2][$];
-  longint    cold_next[2]      = '{0, 0};
-  int        allmiss_next      = 0;
-  bit        slot_requested[2][64];
-  longint    slot_ready[2][64];
-  bit [45:0] slot_wait_line[2][64];
-  longint    slot_last_issue[64];
-  bit        cached_lines[bit [45:0]];
+  int         load_period           = 1;
+  int         load_miss_one_in      = 0;
+  int         random_pref_percent   = 50;
+  int         random_tex_percent    = 40;
+  int         random_slot_span      = 64;
+  bit [31:0]  index_pool[2][$];
+  longint     cold_next[2]          = '{0, 0};
+  int         allmiss_next          = 0;
+  bit         slot_requested[2][64];
+  longint     slot_ready[2][64];
+  bit [45:0]  slot_wait_line[2][64];
+  longint     slot_last_issue[64];
+  bit         cached_lines[bit [45:0]];
 
   // L1 model
-  bit        l1_busy[64];
-  bit [45:0] l1_line[64];
-  longint    l1_due[64];
-  bit        l1_driven[64];
-  int        l1_outstanding     = 0;
-  int        l1_peak            = 0;
-  bit        l1_hold            = 1'b0;
-  int        fill_latency_min   = 20;
-  int        fill_latency_max   = 60;
-  bit        fill_random_order  = 1'b1;
-  bit        fill_stray_on_wire = 1'b0;
-  int        stray_queue[$];
-  int        stray_in_reset     = 0;
-  longint    misses_seen        = 0;
-  longint    fills_returned     = 0;
+  bit         l1_busy[64];
+  bit [45:0]  l1_line[64];
+  longint     l1_due[64];
+  bit         l1_driven[64];
+  int         l1_outstanding        = 0;
+  int         l1_peak               = 0;
+  bit         l1_hold               = 1'b0;
+  int         fill_latency_min      = 20;
+  int         fill_latency_max      = 60;
+  bit         fill_random_order     = 1'b1;
+  bit         fill_stray_on_wire    = 1'b0;
+  int         stray_queue[$];
+  int         stray_in_reset        = 0;
+  longint     misses_seen           = 0;
+  longint     fills_returned        = 0;
 
   // BIST seen from the ports
-  bit        bist_start_pending = 1'b0;
+  bit         bist_start_pending    = 1'b0;
 
   // Error counters are kept in the core, so after a ring reset alone their
   // ring copy is not compared until the next core reset.
-  bit        error_counts_known = 1'b1;
+  bit         error_counts_known    = 1'b1;
 
   // ==========================================================================
   // Reporting
@@ -253,13 +252,21 @@ module dfu_tb;
     join_none
   end
 
-  // Returns 1 when no clock edge lies within 60 ps of now, so that a reset
+  // The current time is read through its printed form, because one of the
+  // simulators gives $realtime in whole nanoseconds.
+  function automatic real now_ns();
+    string text;
+    text = $sformatf("%0t", $realtime);
+    return text.atoreal();
+  endfunction
+
+  // Returns 1 when no clock edge lies within 70 ps of now, so that a reset
   // edge never meets a sampling edge in the same time step.
   function automatic bit quiet_moment();
     longint now_ps;
     longint core_phase;
     longint ring_phase;
-    now_ps     = longint'($realtime * 1000.0);
+    now_ps     = longint'(now_ns() * 1000.0);
     core_phase = now_ps % longint'(core_period_ps);
     ring_phase = (now_ps - ring_phase_ps + 100 * RING_PERIOD_PS) % (RING_PERIOD_PS / 2);
     if (core_phase < 70 || core_phase > core_period_ps - 70) return 1'b0;
@@ -309,11 +316,9 @@ module dfu_tb;
     in_reset = (core_rst_n !== 1'b1);
     if (in_reset) begin
       core_reset_edges++;
-      core_run_edges = 0;
       if (core_reset_edges == 2) core_outputs_defined = 1'b1;
     end else begin
       core_reset_edges = 0;
-      core_run_edges++;
     end
 
     // Port rules
@@ -428,9 +433,11 @@ module dfu_tb;
     cached_lines.delete();
   endfunction
 
+  // New lines fall in sets 0 to 15 only, so that they never evict the warm
+  // lines of sets 16 to 63 that the load generators hit.
   function automatic bit [31:0] cold_index(bit kind);
     longint line;
-    line = 4096 + cold_next[kind];
+    line = 4096 + 64 * (cold_next[kind] / 16) + cold_next[kind] % 16;
     cold_next[kind]++;
     return kind ? 32'(line * 4 + rng.below(4)) : 32'(line * 2 + rng.below(2));
   endfunction
@@ -478,7 +485,7 @@ module dfu_tb;
         if (!found) return;
         kind = rng.below(2) == 1;
         if (load_miss_one_in > 0 && rng.below(load_miss_one_in) == 0) index = cold_index(kind);
-        else index = kind ? 32'(rng.below(256)) : 32'(rng.below(128));
+        else index = kind ? 32'(rng.between(64, 255)) : 32'(rng.between(32, 127));
         last_pref_offer = cycle;
         pref_valid_next = 1'b1;
         pref_data_next  = {25'd0, index, kind, slot};
@@ -531,9 +538,7 @@ module dfu_tb;
           if (pref_valid_next && pref_data_next[5:0] == slot) continue;
           needs[0] = slot_requested[0][slot] && slot_ready[0][slot] <= cycle;
           needs[1] = slot_requested[1][slot] && slot_ready[1][slot] <= cycle;
-          if (slot_requested[0][slot] && !needs[0]) continue;
-          if (slot_requested[1][slot] && !needs[1]) continue;
-          found = needs != 2'b00;
+          found    = needs != 2'b00;
         end
         if (!found) return;
         last_tex_offer = cycle;
@@ -717,7 +722,6 @@ module dfu_tb;
   int         ring_background_percent = 0;
   bit         ring_background_writes  = 1'b0;
   longint     last_commit_edge        = 0;
-  longint     last_status_idle_edge   = 0;
   logic       ring_in_valid_next      = 1'b0;
   logic [47:0] ring_in_data_next      = '0;
 
@@ -908,7 +912,7 @@ module dfu_tb;
     endtask
 
     // ==========================================================================
-    // Sequencing helpers
+    // Sequencing tasks
     // ==========================================================================
 
     task idle(int cycles);
@@ -1200,17 +1204,19 @@ module dfu_tb;
     task test_workload();
       configure(default_config());
       warm_cache();
+      // One request in six misses at one request every two cycles, so a fill
+      // latency near 250 cycles keeps all 24 miss entries busy
       ring_background_percent = 20;
-      fill_latency_min = 190;
-      fill_latency_max = 210;
+      fill_latency_min = 240;
+      fill_latency_max = 260;
       load_period      = 1;
       load_miss_one_in = 6;
       pref_mode        = GEN_LOAD;
       tex_mode         = GEN_LOAD;
       idle(600);
-      figure("window_start_ns", $sformatf("%0.1f", $realtime));
+      figure("window_start_ns", $sformatf("%0.1f", now_ns()));
       idle(4000);
-      figure("window_end_ns", $sformatf("%0.1f", $realtime));
+      figure("window_end_ns", $sformatf("%0.1f", now_ns()));
       ring_background_percent = 0;
       finish_run();
     endtask
@@ -1226,9 +1232,9 @@ module dfu_tb;
       pref_mode        = GEN_LOAD;
       tex_mode         = GEN_LOAD;
       idle(600);
-      figure("window_start_ns", $sformatf("%0.1f", $realtime));
+      figure("window_start_ns", $sformatf("%0.1f", now_ns()));
       idle(4000);
-      figure("window_end_ns", $sformatf("%0.1f", $realtime));
+      figure("window_end_ns", $sformatf("%0.1f", now_ns()));
       ring_background_percent = 0;
       finish_run();
     endtask
@@ -1239,9 +1245,9 @@ module dfu_tb;
       ring_background_percent = 60;
       ring_background_writes  = 1'b1;
       idle(300);
-      figure("window_start_ns", $sformatf("%0.1f", $realtime));
+      figure("window_start_ns", $sformatf("%0.1f", now_ns()));
       idle(4000);
-      figure("window_end_ns", $sformatf("%0.1f", $realtime));
+      figure("window_end_ns", $sformatf("%0.1f", now_ns()));
       ring_background_percent = 0;
       ring_drain();
       for (int slot = 0; slot < 64; slot += 7) issue(slot, 1'b1, 1'b1);
@@ -1343,7 +1349,7 @@ module dfu_tb;
     endtask
 
     // ==========================================================================
-    // Handshakes, fills and slot hazards
+    // Handshakes, fills, slot hazards and wake-up
     // ==========================================================================
 
     task issue_stream(int count);
@@ -1353,21 +1359,13 @@ module dfu_tb;
       wait_writes();
     endtask
 
-    task test_handshake();
-      bit [31:0] value;
+    task test_fills();
       int        slot;
       int        line;
       int        id;
       longint    fill_edge;
-      longint    request_edge;
 
       configure(default_config());
-
-      // Issues with nothing requested: null descriptors and ERR_ISSUE
-      request(60, 1'b0, 32'd6);
-      issue(60, 1'b1, 1'b1);
-      issue(61, 1'b0, 1'b0);
-      check_error_counters();
 
       // Hit and fill in one set (R3): four hits around the fill of a fifth
       // line of the set, swept over the fill's cycle, alone and under stalls
@@ -1402,12 +1400,6 @@ module dfu_tb;
           wait_writes();
         end
       end
-
-      // ERR_ISSUE saturates at 255
-      for (int number = 0; number < 300; number++) issue_nowait(62 + number % 2, 1'b1, 1'b1);
-      wait_issues();
-      wait_idle();
-      check_error_counters();
 
       warm_cache();
 
@@ -1460,6 +1452,79 @@ module dfu_tb;
       wait_issues();
       wait_idle();
 
+      // A second miss to the same line in the next cycles: one request
+      for (int gap = 0; gap < 4; gap++) begin
+        request_nowait(20, 1'b0, 32'(2 * (3600 + gap)));
+        for (int wait_cycles = 0; wait_cycles < gap; wait_cycles++) request_nowait(40 + wait_cycles, 1'b1, 32'd8);
+        request_nowait(21, 1'b0, 32'(2 * (3600 + gap) + 1));
+        wait_requests();
+        wait_idle();
+        issue(20, 1'b1, 1'b0);
+        issue(21, 1'b1, 1'b0);
+      end
+
+      // Fills that no entry waits for
+      stray_queue.push_back(40);
+      stray_queue.push_back(l1_free_id());
+      idle(10);
+      miss_ready_mode = READY_LOW;
+      request_nowait(52, 1'b0, 32'(2 * 3800));
+      while (miss_valid !== 1'b1) @(negedge core_clk);
+      stray_queue.push_back(int'(miss_data[51:46]));
+      idle(10);
+      miss_ready_mode = READY_HIGH;
+      wait_idle();
+      issue(52, 1'b1, 1'b0);
+      check_error_counters();
+
+      // ERR_FILL saturates at 255
+      for (int number = 0; number < 300; number++) stray_queue.push_back(48 + number % 16);
+      wait_idle();
+      check_error_counters();
+      finish_run();
+    endtask
+
+    task test_replace();
+      int id;
+
+      configure(default_config());
+
+      // Replacements with misses in flight, against the model (R4): eight
+      // slots, a few new lines every round, fills late and out of order
+      random_slot_span    = 8;
+      random_pref_percent = 60;
+      random_tex_percent  = 30;
+      fill_latency_min    = 5;
+      fill_latency_max    = 300;
+      miss_ready_mode     = READY_RANDOM;
+      pref_mode           = GEN_RANDOM;
+      tex_mode            = GEN_RANDOM;
+      for (int round = 0; round < 12; round++) begin
+        index_pool[0].delete();
+        index_pool[1].delete();
+        for (int number = 0; number < 6; number++) begin
+          index_pool[0].push_back(cold_index(1'b0));
+          index_pool[1].push_back(cold_index(1'b1));
+        end
+        idle(250);
+      end
+      wait_idle();
+      miss_ready_mode = READY_HIGH;
+      fill_latency_min = 20;
+      fill_latency_max = 60;
+
+      // Issues with nothing requested: null descriptors and ERR_ISSUE
+      request(60, 1'b0, 32'd6);
+      issue(60, 1'b1, 1'b1);
+      issue(61, 1'b0, 1'b0);
+      check_error_counters();
+
+      // ERR_ISSUE saturates at 255
+      for (int number = 0; number < 300; number++) issue_nowait(62 + number % 2, 1'b1, 1'b1);
+      wait_issues();
+      wait_idle();
+      check_error_counters();
+
       // Slot reuse with the old miss in flight (R4)
       l1_hold = 1'b1;
       request(5, 1'b0, 32'(2 * 3300));
@@ -1485,7 +1550,7 @@ module dfu_tb;
       wait_issues();
       wait_idle();
 
-      // A new request after an issue completed on that slot (case 1)
+      // A new request after an issue completed on that slot (S1)
       request(9, 1'b0, 32'd20);
       issue(9, 1'b1, 1'b0);
       request(9, 1'b0, 32'(2 * 3400));
@@ -1493,7 +1558,7 @@ module dfu_tb;
       request(9, 1'b0, 32'd22);
       issue(9, 1'b1, 1'b0);
 
-      // An issue waiting, then a new-index request for that slot (case 3)
+      // An issue waiting, then a new-index request for that slot (S3)
       l1_hold = 1'b1;
       request(10, 1'b1, 32'(4 * 3500));
       issue_nowait(10, 1'b0, 1'b1);
@@ -1506,49 +1571,32 @@ module dfu_tb;
       issue(10, 1'b0, 1'b1);
       wait_idle();
 
-      // A second miss to the same line in the next cycles: one request
-      for (int gap = 0; gap < 4; gap++) begin
-        request_nowait(20, 1'b0, 32'(2 * (3600 + gap)));
-        for (int wait_cycles = 0; wait_cycles < gap; wait_cycles++) request_nowait(40 + wait_cycles, 1'b1, 32'd8);
-        request_nowait(21, 1'b0, 32'(2 * (3600 + gap) + 1));
-        wait_requests();
+      finish_run();
+    endtask
+
+    // Single transfers after idle stretches (R6), with every clock gate free
+    // to close: a request that misses, its fill, an issue, a request that
+    // hits and a ring access
+    task test_wake();
+      configure(default_config());
+      request(60, 1'b1, 32'd12);
+      wait_idle();
+      for (int round = 0; round < 4; round++) begin
+        fill_latency_min = 30 + 40 * round;
+        fill_latency_max = fill_latency_min;
+        idle(30 + 20 * round);
+        request_nowait(40 + round, 1'b0, cold_index(1'b0));
+        idle(fill_latency_min + 40);
+        issue_nowait(40 + round, 1'b1, 1'b0);
+        idle(30);
+        request_nowait(50 + round, 1'b1, 32'(13 + round % 3));
+        idle(30);
+        issue_nowait(50 + round, 1'b0, 1'b1);
+        idle(30);
+        wait_issues();
         wait_idle();
-        issue(20, 1'b1, 1'b0);
-        issue(21, 1'b1, 1'b0);
+        check_register(REG_RES_STRIDE, 32'd1, "RES_STRIDE read after an idle stretch");
       end
-
-      // Single transfers after an idle stretch (R6)
-      fill_latency_min = 40;
-      fill_latency_max = 40;
-      idle(30);
-      request_nowait(50, 1'b0, 32'(2 * 3700));
-      idle(80);
-      issue_nowait(50, 1'b1, 1'b0);
-      idle(30);
-      request_nowait(51, 1'b1, 32'd12);
-      idle(30);
-      issue_nowait(51, 1'b0, 1'b1);
-      wait_issues();
-      wait_idle();
-
-      // Fills that no entry waits for
-      stray_queue.push_back(40);
-      stray_queue.push_back(l1_free_id());
-      idle(10);
-      miss_ready_mode = READY_LOW;
-      request_nowait(52, 1'b0, 32'(2 * 3800));
-      while (miss_valid !== 1'b1) @(negedge core_clk);
-      stray_queue.push_back(int'(miss_data[51:46]));
-      idle(10);
-      miss_ready_mode = READY_HIGH;
-      wait_idle();
-      issue(52, 1'b1, 1'b0);
-      check_error_counters();
-
-      // ERR_FILL saturates at 255
-      for (int number = 0; number < 300; number++) stray_queue.push_back(48 + number % 16);
-      wait_idle();
-      check_error_counters();
       finish_run();
     endtask
 
@@ -1588,7 +1636,7 @@ module dfu_tb;
       check_register(7'h7F, 32'd0, "unlisted address 7f");
       configure(config_a);
 
-      // Addressing by position (case 2): node field [45:39]
+      // Addressing by position (S2): node field [45:39]
       ring_send_raw({1'b1, 1'b0, 7'd1, REG_RES_BASE_LO, 32'h1234_5640});
       ring_send_raw({1'b1, 1'b0, 7'd2, REG_RES_STRIDE, 32'h0000_0077});
       ring_send_raw({1'b0, 1'b0, 7'd127, REG_STATUS, 32'hDEAD_BEEF});
@@ -1642,7 +1690,7 @@ module dfu_tb;
       wait_idle();
 
       // Base write with every miss entry outstanding (R5) and requests pending
-      // at the commit (case 4). Slots 32 and up repeat the indices of slots 0
+      // at the commit (S4). Slots 32 and up repeat the indices of slots 0
       // and up while the commit drains.
       configure(config_a);
       config_b = moved_config(0);
@@ -1676,7 +1724,7 @@ module dfu_tb;
       wait_issues();
       wait_idle();
 
-      // Ring writes during a commit's drain (case 6), and a commit written
+      // Ring writes during a commit's drain (S6), and a commit written
       // while another is in transfer
       configure(config_a);
       l1_hold = 1'b1;
@@ -1712,38 +1760,6 @@ module dfu_tb;
       wait_issues();
       wait_idle();
 
-      // A ring reset alone after an odd or even number of commits (case 5).
-      // Each commit is waited for, so that every one is a transfer of its own,
-      // and both heaps are committed, since the ring reset cleared both.
-      config_b = moved_config(3);
-      for (int extra = 1; extra <= 3; extra++) begin
-        pulse_ring_reset(40);
-        write_heap(1'b0, config_b, 1'b1);
-        wait_commit_done();
-        write_heap(1'b1, config_b, 1'b1);
-        wait_commit_done();
-        for (int commit = 0; commit < extra; commit++) begin
-          ring_write(REG_RES_BASE_HI, {12'd0, config_b.res_line[45:26]});
-          wait_commit_done();
-        end
-        pulse_ring_reset(40);
-        for (int address = 0; address <= 8; address++) check_register(7'(address), 32'd0, "register after ring reset");
-        for (slot = 0; slot < 8; slot++) request_nowait(slot, slot % 2, cold_index(slot % 2));
-        wait_requests();
-        for (slot = 0; slot < 8; slot++) issue_nowait(slot, slot % 2 == 0, slot % 2 == 1);
-        wait_issues();
-        wait_idle();
-      end
-
-      // A core reset after a ring reset with no commit since loads zeros
-      pulse_core_reset(8);
-      wait_ready();
-      for (slot = 0; slot < 4; slot++) request_nowait(slot, slot % 2, 32'(slot));
-      wait_requests();
-      for (slot = 0; slot < 4; slot++) issue_nowait(slot, 1'b1, 1'b1);
-      wait_issues();
-      wait_idle();
-      configure(config_a);
       for (slot = 0; slot < 4; slot++) request_nowait(slot, slot % 2, cold_index(slot % 2));
       wait_requests();
       for (slot = 0; slot < 4; slot++) issue_nowait(slot, 1'b1, 1'b1);
@@ -1777,7 +1793,7 @@ module dfu_tb;
       ureg_ready_mode = READY_HIGH;
       check_error_counters();
 
-      // Requests pending at the BIST start are served first (case 4)
+      // Requests pending at the BIST start are served first (S4)
       for (slot = 0; slot < 8; slot++) request_nowait(slot, 1'b0, 32'(2 * slot));
       wait_requests();
       wait_idle();
@@ -1880,10 +1896,13 @@ module dfu_tb;
     // ==========================================================================
 
     task test_resets();
-      longint first_misses;
-      int     slot;
+      longint     first_misses;
+      int         slot;
+      heap_config config_a;
+      heap_config config_b;
 
-      configure(default_config());
+      config_a = default_config();
+      configure(config_a);
       warm_cache();
 
       // Core reset alone at its minimum length, every miss entry outstanding,
@@ -1964,6 +1983,41 @@ module dfu_tb;
       miss_ready_mode = READY_HIGH;
       wait_idle();
       check_error_counters();
+      // A ring reset alone after an odd or even number of commits (S5).
+      // Each commit is waited for, so that every one is a transfer of its own,
+      // and both heaps are committed, since the ring reset cleared both.
+      config_b = moved_config(3);
+      for (int extra = 1; extra <= 3; extra++) begin
+        pulse_ring_reset(40);
+        write_heap(1'b0, config_b, 1'b1);
+        wait_commit_done();
+        write_heap(1'b1, config_b, 1'b1);
+        wait_commit_done();
+        for (int commit = 0; commit < extra; commit++) begin
+          ring_write(REG_RES_BASE_HI, {12'd0, config_b.res_line[45:26]});
+          wait_commit_done();
+        end
+        pulse_ring_reset(40);
+        for (int address = 0; address <= 8; address++) check_register(7'(address), 32'd0, "register after ring reset");
+        for (slot = 0; slot < 8; slot++) request_nowait(slot, slot % 2, cold_index(slot % 2));
+        wait_requests();
+        for (slot = 0; slot < 8; slot++) issue_nowait(slot, slot % 2 == 0, slot % 2 == 1);
+        wait_issues();
+        wait_idle();
+      end
+
+      // A core reset after a ring reset with no commit since loads zeros
+      pulse_core_reset(8);
+      wait_ready();
+      for (slot = 0; slot < 4; slot++) request_nowait(slot, slot % 2, 32'(slot));
+      wait_requests();
+      for (slot = 0; slot < 4; slot++) issue_nowait(slot, 1'b1, 1'b1);
+      wait_issues();
+      wait_idle();
+      configure(config_a);
+
+      // Ring reset in each cycle of a commit transfer
+      ring_reset_sweep();
       finish_run();
     endtask
 
@@ -1971,7 +2025,7 @@ module dfu_tb;
     // Ring reset swept over a commit transfer
     // ==========================================================================
 
-    task test_ringsweep();
+    task ring_reset_sweep();
       heap_config config_a;
       heap_config config_b;
       longint     commit_edge;
@@ -2034,7 +2088,6 @@ module dfu_tb;
         request(4, 1'b0, cold_index(1'b0));
         issue(4, 1'b1, 1'b0);
       end
-      finish_run();
     endtask
 
     // ==========================================================================
@@ -2122,11 +2175,12 @@ module dfu_tb;
       "idle":       tests.test_idle();
       "allmiss":    tests.test_allmiss();
       "hits":       tests.test_hits();
-      "handshake":  tests.test_handshake();
+      "fills":      tests.test_fills();
+      "replace":    tests.test_replace();
+      "wake":       tests.test_wake();
       "config":     tests.test_config();
       "bist":       tests.test_bist();
       "resets":     tests.test_resets();
-      "ringsweep":  tests.test_ringsweep();
       "random":     tests.test_random();
       default:      fatal($sformatf("unknown test %s", test_name));
     endcase
