@@ -7,11 +7,12 @@
 SIGNOFF_CONFIG = signoff/dfu.toml
 
 include flow/flow.mk
+include flow/backend.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include model/protocol/model.mk
 
-.PHONY: help check-tools bench test early signoff
+.PHONY: help check-tools bench test early signoff signoff-run
 
 help:
 	@echo "make test         CI: lock, design and bench sign-off checks, flow to placement, equivalence, early sign-off, floorplan check"
@@ -53,3 +54,18 @@ CI_CHECK_CASES = check-vt-case check-hold-buffers-case check-gating-case check-x
                  check-scan-case check-cell-models-case
 
 test: bench place check-floorplan check-floorplan-case early equiv equiv-case checks-placed $(CI_CHECK_CASES)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The whole sign-off runs on the routed layout, and the project's own checks
+# run after it whatever its verdict, so that every failure is listed.
+signoff-run: final
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/dfu
+
+signoff: final
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k checks check-cases || status=1; \
+	exit $$status

@@ -78,3 +78,51 @@ $(RESULTS_DIR)/2_3_floorplan_tapcell.odb: flow/taps.tcl
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb:    flow/pdn.tcl
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl
 $(RESULTS_DIR)/3_2_place_iop.odb:        flow/pins.tcl
+
+# ==============================================================================
+# Clock tree, routing and finishing
+# ==============================================================================
+
+# Estimates take the clock wires on M5 and give M8 and M9 their resistance.
+export LAYER_PARASITICS_FILE = flow/parasitics.tcl
+
+# SDC_FILE is unset after placement, so the hooks read the constraints again
+# under a name of their own.
+export DFU_SDC             = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The SRAM clock pins leave the tree builder and join the register tree after
+# it. Repair runs in the hook, once every mode is loaded.
+export PRE_CTS_TCL           = flow/cts_macros.tcl
+export POST_CTS_TCL          = flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Trunk wires of 40 um at most keep the tree's slews and skew alike on
+# placement estimates and on global routes.
+export CTS_BUF_DISTANCE    = 40
+
+# Hold repair keeps 10 ps in hand until the wires are extracted.
+export SETUP_SLACK_MARGIN  = 0
+export HOLD_SLACK_MARGIN   = 10
+
+# ------------------------------------------------------------------------------
+# Global and detailed route
+# ------------------------------------------------------------------------------
+
+# Repair at global route covers every mode too.
+export PRE_GLOBAL_ROUTE_TCL  = flow/grt_setup.tcl
+
+# Hold is repaired once more on extracted wires after detailed route.
+export POST_DETAIL_ROUTE_TCL = flow/route_repair.tcl
+export ROUTED_HOLD_MARGIN    = 0
+
+# ------------------------------------------------------------------------------
+# Stage inputs after placement
+# ------------------------------------------------------------------------------
+
+$(RESULTS_DIR)/4_1_cts.odb:   flow/cts_macros.tcl flow/cts_repair.tcl flow/repair_setup.tcl flow/modes.tcl flow/parasitics.tcl
+$(RESULTS_DIR)/5_1_grt.odb:   flow/grt_setup.tcl flow/repair_setup.tcl flow/modes.tcl
+$(RESULTS_DIR)/5_2_route.odb: flow/route_repair.tcl flow/repair_setup.tcl flow/modes.tcl

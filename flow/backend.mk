@@ -1,0 +1,49 @@
+# ==============================================================================
+# backend.mk  Clock tree, routing and finishing of dfu
+# ==============================================================================
+
+# Included after flow.mk, whose FLOW_MAKE and stage_def it uses.
+
+.PHONY: cts route final picture
+
+# A stage's report in every mode and at both corners follows its database.
+define stage_report
+	test $(FLOW_DIR)/logs/asap7/dfu/base/$(1)_modes.log -nt $(FLOW_RESULTS)/$(1).odb || \
+	    $(FLOW_MAKE) run RUN_SCRIPT=flow/report_stage.tcl RUN_LOG_NAME_STEM=$(1)_modes REPORT_STAGE=$(1)
+endef
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# The flow redoes only the stages whose inputs changed, and each target then
+# writes the DEF of every database that is newer than it.
+cts: place
+	$(FLOW_MAKE) cts
+	$(call stage_def,4_cts)
+	$(call stage_report,4_cts)
+
+route: cts
+	$(FLOW_MAKE) route
+	$(call stage_def,5_1_grt)
+	$(call stage_def,5_route)
+
+final: route
+	$(FLOW_MAKE) finish
+	$(call stage_report,6_final)
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+PICTURE_PNG   = doc/layout.png
+PICTURE_WIDTH = 600
+
+picture: final
+	PICTURE_LEFS="$(call kit_lef,RVT LVT SLVT)" \
+	PICTURE_DEF=$(FLOW_RESULTS)/6_final.def \
+	PICTURE_PNG=$(PICTURE_PNG) \
+	PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || \
+	    { tail -20 $(FLOW_DIR)/picture.log; exit 1; }

@@ -1,0 +1,332 @@
+# ==============================================================================
+# cts_repair.tcl  SRAM clock taps and repair after the tree
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# SRAM clock taps
+# ------------------------------------------------------------------------------
+
+# Each macro clock pin joins the tree of its unit gate where it lands 30 to 40
+# ps ahead of the registers that drive the macro, which eases hold at the
+# macro inputs and setup behind its outputs. A pin takes 25 fF, which would
+# slow a whole branch of the tree, so each macro gets a buffer of its own
+# beside the pin. Long clock wires are estimated far from what extraction
+# finds, so only tree nets within reach are tried. Every choice is timed, and
+# the one that lands nearest the lead is kept.
+#
+# Placement estimates put the tree about a third slower than extraction does,
+# and the lead shrinks with it (28 ps estimated came to 16 ps extracted, 51 to
+# 42). The lead is therefore aimed at 45 ps here, within 6 ps.
+set tap_lead   45.0
+set tap_window 6.0
+set tap_reach  50.0
+set tap_cells  {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+proc sta_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc clock_names {pin} {
+    lsort [lmap clock [get_property $pin clocks] {get_name $clock}]
+}
+
+proc late_arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [late_arrival $pin]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Nets of the tree below a root that carry the clock upright from a cell. The
+# walk passes buffers and inverters but stops at clock gates, whose local
+# enables must not gate a macro, and at the taps of other macros.
+proc tree_nets {root} {
+    set found {}
+    set queue [list $root 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue net inverted]
+        if {!$inverted && [driver_of $net] ne "NULL"} {
+            lappend found $net
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || [string match sram_clock_* [$inst getName]]} {
+                continue
+            }
+            if {[string match BUF* $cell] || [string match INV* $cell]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output [expr {$inverted ^ [string match INV* $cell]}]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Clock pins of the registers of the macro's own clock that launch into its
+# inputs, through the arcs that the mode leaves enabled.
+proc launch_clock_pins {inst clocks} {
+    set found {}
+    set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    foreach start [get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled] {
+        if {[get_property $start is_register_clock]
+            && ![string match fake* [get_property [get_cells -of_objects $start] ref_name]]
+            && [clock_names $start] eq $clocks} {
+            lappend found $start
+        }
+    }
+    if {![llength $found]} {
+        error "cts_repair.tcl: no register launches into [$inst getName]"
+    }
+    return $found
+}
+
+proc nearest_pin {net x y} {
+    set dbu     [[ord::get_db_block] getDbUnitsPerMicron]
+    set nearest {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        set length [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]
+        if {$nearest eq "" || $length < $nearest} {
+            set nearest $length
+        }
+    }
+    return $nearest
+}
+
+# Nets within reach of a place, or all of them where none is.
+proc within_reach {nets x y reach} {
+    set near [lmap net $nets {expr {[nearest_pin $net $x $y] <= $reach ? $net : [continue]}}]
+    expr {[llength $near] ? $near : $nets}
+}
+
+# Root net of the free-running tree above a net.
+proc source_net {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+# Tries the tap beside the macro pin on each net and in each cell, and leaves
+# it on the choice that lands nearest the lead ahead of the launching
+# registers. Returns that choice.
+proc place_tap {tap input nets cells pins launch place tap_lead} {
+    $tap setLocation {*}$place
+    set best {}
+    foreach net $nets {
+        foreach cell $cells {
+            set master [[ord::get_db] findMaster $cell]
+            if {[$tap getMaster] ne $master} {
+                $tap swapMaster $master
+            }
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            set lead [expr {[mean_arrival $launch] - [late_arrival [sta_pin [lindex $pins 0]]]}]
+            if {![llength $best] || abs($lead - $tap_lead) < abs([lindex $best 2] - $tap_lead)} {
+                set best [list $net $cell $lead]
+            }
+        }
+    }
+
+    lassign $best net cell lead
+    set master [[ord::get_db] findMaster $cell]
+    if {[$tap getMaster] ne $master} {
+        $tap swapMaster $master
+    }
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    return $best
+}
+
+set macros [dict create]
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name mterm net_name
+    dict set macros $inst_name root $net_name
+    dict lappend macros $inst_name mterms $mterm
+}
+
+set index 0
+set taps  [dict create]
+dict for {inst_name entry} $macros {
+    set inst  [$block findInst $inst_name]
+    set root  [$block findNet [dict get $entry root]]
+    set pins  [lmap mterm [dict get $entry mterms] {$inst findITerm $mterm}]
+
+    # Place beside the first clock pin, on the macro's pin edge
+    set pin_box [[lindex $pins 0] getBBox]
+    set box     [$inst getBBox]
+    set gap     [expr {round(4.0 * $dbu)}]
+    set y       [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+        set x [expr {[$box xMin] - $gap}]
+    } else {
+        set x [expr {[$box xMax] + $gap}]
+    }
+
+    set tap_net [odb::dbNet_create $block "sram_clock_tap_$index"]
+    $tap_net setSigType CLOCK
+    foreach pin $pins {
+        $pin connect $tap_net
+    }
+    set launch [launch_clock_pins $inst [clock_names [sta_pin [driver_of $root]]]]
+
+    # Buffers on the tree of the unit gate
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tap_cells 0]] "sram_clock_tap_$index"]
+    [$buffer findITerm Y] connect $tap_net
+    $buffer setPlacementStatus PLACED
+    set nets [within_reach [tree_nets $root] $x $y $tap_reach]
+    set buffer_best [place_tap $buffer [$buffer findITerm A] $nets $tap_cells $pins $launch [list $x $y] $tap_lead]
+    set lead [lindex $buffer_best 2]
+    set tap  [list $buffer [$buffer findITerm A] $nets $tap_cells $pins $launch [list $x $y] $tap_lead]
+
+    # Where the unit's tree starts too late, as when the launching registers
+    # sit under another unit gate, a copy of the unit gate with the same
+    # enables, fed from the free-running tree, drives the buffer instead.
+    if {abs($lead - $tap_lead) > $tap_window} {
+        lassign $buffer_best buffer_net buffer_cell
+        set unit_gate [[driver_of $root] getInst]
+        set gate [odb::dbInst_create $block [$unit_gate getMaster] "sram_clock_gate_$index"]
+        set gate_net [odb::dbNet_create $block "sram_clock_gate_$index"]
+        $gate_net setSigType CLOCK
+        foreach pin {ENA SE} {
+            [$gate findITerm $pin] connect [[$unit_gate findITerm $pin] getNet]
+        }
+        [$gate findITerm GCLK] connect $gate_net
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $gate_net
+        $gate setPlacementStatus PLACED
+
+        set free_nets  [tree_nets [source_net [[$unit_gate findITerm CLK] getNet]]]
+        set gate_nets  [within_reach $free_nets $x $y [expr {2 * $tap_reach}]]
+        set gate_cells [list [[$unit_gate getMaster] getName]]
+        set gate_place [list $x [expr {$y + round(2.0 * $dbu)}]]
+        set gate_lead  [lindex [place_tap $gate [$gate findITerm CLK] $gate_nets $gate_cells $pins $launch $gate_place $tap_lead] 2]
+        if {abs($gate_lead - $tap_lead) < abs($lead - $tap_lead)} {
+            set tap [list $gate [$gate findITerm CLK] $gate_nets $gate_cells $pins $launch $gate_place $tap_lead]
+        } else {
+            odb::dbInst_destroy $gate
+            odb::dbNet_destroy $gate_net
+            place_tap $buffer [$buffer findITerm A] [list $buffer_net] [list $buffer_cell] $pins $launch [list $x $y] $tap_lead
+        }
+    }
+
+    dict set taps $inst_name $tap
+    incr index
+}
+
+# Taps that share a tree move each other's registers, so each tap is placed
+# once more with all the others standing, and again while it lands outside
+# the window.
+global_connect
+set chosen [dict create]
+foreach round {1 2 3} {
+    dict for {inst_name tap} $taps {
+        lassign $tap tap_inst input nets cells pins launch
+        set lead [expr {[mean_arrival $launch] - [late_arrival [sta_pin [lindex $pins 0]]]}]
+        if {$round > 1 && abs($lead - $tap_lead) <= $tap_window} {
+            continue
+        }
+        lassign [place_tap {*}$tap] net cell
+        dict set chosen $inst_name [list [$net getName] $cell]
+    }
+}
+dict for {inst_name tap} $taps {
+    [lindex $tap 0] setDoNotTouch 1
+    dict set taps $inst_name [concat $tap [dict get $chosen $inst_name]]
+}
+
+dict for {inst_name tap} $taps {
+    lassign $tap tap input nets cells pins launch place tap_lead net cell
+    puts [format "dfu clock: %-34s on %-24s by %-20s %5.1f ps ahead of its registers" $inst_name $net $cell \
+              [expr {[mean_arrival $launch] - [late_arrival [sta_pin [lindex $pins 0]]]}]]
+}
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every output port gets a buffer of its own. Logic that scan stitching puts
+# at a port after the flow buffered the ports gets one here.
+set port_index 0
+foreach port [get_ports -filter "direction == output"] {
+    set net    [get_nets [get_name $port]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq "" || [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        continue
+    }
+    set buffer [insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R \
+                    -buffer_name port_buffer_$port_index -net_name port_net_$port_index]
+    set_dont_touch $buffer
+    incr port_index
+}
+puts "dfu ports: $port_index output ports buffered"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Port budgets follow the mean register arrival, so the constraints of every
+# mode are read again now that the tree stands. Repair then works on global
+# routes, whose clock skews are those that the route stage will see, so that
+# hold is not repaired twice.
+source [file join [file dirname [info script]] repair_setup.tcl]
+
+# scan_en and scan_mode are constant in every mode, so no repair sees the
+# slews on their trees, which sign-off still holds to the limit. They are
+# freed for one pass of repair_design and then held again as the modes hold
+# them.
+set test_controls [get_ports {scan_en scan_mode}]
+foreach mode {func mbist shift} {
+    set_mode $mode
+    unset_case_analysis $test_controls
+}
+estimate_parasitics -placement
+repair_design -slew_margin 5
+foreach {mode value} {func 0 mbist 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value $test_controls
+}
+set_mode func
+
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+source [file join [file dirname [info script]] modes.tcl]
+repair_timing_helper
+
+set_placement_padding -global \
+    -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    puts [format "dfu timing after the tree: %-10s setup %8.1f ps, hold %8.1f ps" $scene \
+              [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+}
