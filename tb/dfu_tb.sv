@@ -125,10 +125,13 @@ module dfu_tb;
   longint     issues_lost           = 0;
   longint     last_accept_cycle     = 0;
   longint     last_pref_accept      = 0;
+  longint     previous_pref_accept  = 0;
   longint     last_tex_accept       = 0;
   longint     last_ureg_cycle       = 0;
   longint     last_pref_offer       = 0;
   longint     last_tex_offer        = 0;
+  bit         watch_offers          = 1'b0;
+  longint     offers_refused        = 0;
 
   // Output handshakes
   int         ureg_ready_mode       = READY_HIGH;
@@ -336,6 +339,7 @@ module dfu_tb;
     tex_fire  = core_outputs_defined && !in_reset && tex_valid && tex_ready === 1'b1;
     ureg_fire = core_outputs_defined && ureg_valid === 1'b1 && ureg_ready;
     miss_fire = core_outputs_defined && miss_valid === 1'b1 && miss_ready;
+    if (watch_offers && !in_reset && pref_valid && tex_valid && !pref_fire && !tex_fire) offers_refused++;
 
     // Held outputs
     if (ureg_waiting && !in_reset) begin
@@ -394,8 +398,9 @@ module dfu_tb;
     kind = pref_data[6];
     model.accept_request(pref_data);
     pref_accepted++;
-    last_accept_cycle = cycle;
-    last_pref_accept  = cycle;
+    last_accept_cycle    = cycle;
+    previous_pref_accept = last_pref_accept;
+    last_pref_accept     = cycle;
     if (pref_item_from_queue) pref_queue_done++;
 
     slot_requested[kind][slot] = 1'b1;
@@ -1022,6 +1027,25 @@ module dfu_tb;
       l1_release_all(cycle + delay);
     endtask
 
+    function bit [45:0] line_of(bit kind, bit [31:0] index);
+      bit [45:0] line;
+      bit [5:0]  byte_offset;
+      void'(locate(kind, index, model.current_config(), line, byte_offset));
+      return line;
+    endfunction
+
+    // Schedules the fill of the miss outstanding for a line.
+    task fill_line_at(bit [45:0] line, longint edge_number);
+      int id;
+      id = l1_id_of(line);
+      if (id < 0) fatal($sformatf("bench fault: no miss outstanding for line %h", line));
+      l1_due[id] = edge_number;
+    endtask
+
+    task fill_at(bit kind, bit [31:0] index, longint edge_number);
+      fill_line_at(line_of(kind, index), edge_number);
+    endtask
+
     // ==========================================================================
     // Resets
     // ==========================================================================
@@ -1131,11 +1155,11 @@ module dfu_tb;
       expect_value("ERR_ISSUE", value, model.error_issue);
     endtask
 
-    task run_bist(bit check_result = 1'b1);
+    task run_bist(bit check_result = 1'b1, bit write_start = 1'b1);
       bit [31:0] status;
       bit        running;
       int        polls;
-      ring_write(REG_BIST_CTRL, 32'd1);
+      if (write_start) ring_write(REG_BIST_CTRL, 32'd1);
       running = 1'b0;
       polls   = 0;
       forever begin
@@ -1195,6 +1219,341 @@ module dfu_tb;
       core_rst_n = 1'b1;
       ring_rst_n = 1'b1;
       wait_ready();
+    endtask
+
+    // ==========================================================================
+    // Fill window, replacement and picker cases
+    // ==========================================================================
+
+    // A second lookup swept over the fill of a miss. The second request
+    // names the same line, an index out of range, or a warm line of
+    // another set.
+    task fill_window_sweep();
+      bit [31:0] second;
+      longint    fill_edge;
+      int        line;
+      fill_latency_min = 20;
+      fill_latency_max = 40;
+      request(19, 1'b0, 32'(2 * 6990));
+      wait_idle();
+      for (int variant = 0; variant < 3; variant++) begin
+        for (int delay = -4; delay <= 12; delay++) begin
+          line = 6000 + 32 * variant + delay + 4;
+          l1_hold = 1'b1;
+          request(16, 1'b0, 32'(2 * line));
+          wait_misses_out(1);
+          fill_edge = cycle + 20;
+          fill_at(1'b0, 32'(2 * line), fill_edge);
+          l1_hold = 1'b0;
+          case (variant)
+            0:       second = 32'(2 * line + 1);
+            1:       second = model.current_config().res_count + 32'(delay + 4);
+            default: second = 32'(2 * 6990 + (delay & 1));
+          endcase
+          while (cycle < fill_edge - delay - 2) @(negedge core_clk);
+          request_nowait(17, 1'b0, second);
+          issue_nowait(17, 1'b1, 1'b0);
+          wait_requests();
+          wait_idle();
+          issue_nowait(16, 1'b1, 1'b0);
+          issue_nowait(17, 1'b1, 1'b0);
+          wait_issues();
+          wait_writes();
+        end
+      end
+    endtask
+
+    // A new request for a slot swept over the fill of its old miss, with an
+    // issue of the slot offered at once. In variant 0 the slot moves to a
+    // line that another slot is missing on, in variant 1 to a warm line,
+    // and in variant 2 it is a waiter of the old line rather than its
+    // allocator.
+    task replacement_sweep();
+      bit [31:0] fresh;
+      longint    fill_edge;
+      int        old_line;
+      int        other_line;
+      fill_latency_min = 20;
+      fill_latency_max = 40;
+      request(3, 1'b0, 32'(2 * 7190));
+      wait_idle();
+      for (int variant = 0; variant < 3; variant++) begin
+        for (int delay = -6; delay <= 14; delay++) begin
+          old_line   = 7200 + 64 * variant + 2 * (delay + 6);
+          other_line = old_line + 1;
+          l1_hold = 1'b1;
+          request_nowait(1, 1'b0, 32'(2 * other_line));
+          if (variant == 2) request_nowait(2, 1'b0, 32'(2 * old_line + 1));
+          request_nowait(0, 1'b0, 32'(2 * old_line));
+          wait_requests();
+          wait_misses_out(2);
+          fill_edge = cycle + 20;
+          fill_at(1'b0, 32'(2 * old_line), fill_edge);
+          fresh = (variant == 1) ? 32'(2 * 7190 + (delay & 1)) : 32'(2 * other_line + 1);
+          while (cycle < fill_edge + delay) @(negedge core_clk);
+          request_nowait(0, 1'b0, fresh);
+          issue_nowait(0, 1'b1, 1'b0);
+          wait_requests();
+          idle(30);
+          release_fills(2);
+          wait_idle();
+          issue_nowait(0, 1'b1, 1'b0);
+          issue_nowait(1, 1'b1, 1'b0);
+          if (variant == 2) issue_nowait(2, 1'b1, 1'b0);
+          wait_issues();
+          wait_writes();
+        end
+      end
+    endtask
+
+    // A new-index hit for a slot whose issue has not read staging yet,
+    // offered zero to five cycles after an issue of the staged slot, and
+    // then while the issue waits for a miss. The issue returns the old
+    // descriptor.
+    task newer_hit_cases();
+      request(14, 1'b0, 32'(2 * 7190));
+      wait_idle();
+      for (int gap = 0; gap <= 5; gap++) begin
+        issue_nowait(14, 1'b1, 1'b0);
+        idle(gap);
+        request_nowait(14, 1'b0, 32'(2 * 7190 + (gap + 1) % 2));
+        wait_requests();
+        wait_issues();
+        wait_writes();
+        wait_idle();
+      end
+      l1_hold = 1'b1;
+      request(15, 1'b0, 32'(2 * 7400));
+      issue_nowait(15, 1'b1, 1'b0);
+      wait_issues();
+      request_nowait(15, 1'b0, 32'(2 * 7190));
+      idle(40);
+      release_fills(2);
+      wait_requests();
+      wait_writes();
+      issue(15, 1'b1, 1'b0);
+      wait_idle();
+    endtask
+
+    // A new request for a slot offered around the cycle in which the
+    // waiting issue of that slot reads staging. An issue of another slot,
+    // itself waiting for a miss, is queued behind it, and then a second
+    // issue of the first slot, which must see the new request.
+    task parked_request_sweep();
+      longint fill_edge;
+      int     line;
+      for (int delay = -4; delay <= 12; delay++) begin
+        line = 7420 + 4 * (delay + 4);
+        l1_hold = 1'b1;
+        request(12, 1'b0, 32'(2 * line));
+        request(13, 1'b0, 32'(2 * line + 2));
+        wait_misses_out(2);
+        issue_nowait(12, 1'b1, 1'b0);
+        issue_nowait(13, 1'b1, 1'b0);
+        issue_nowait(12, 1'b1, 1'b0);
+        fill_edge = cycle + 20;
+        fill_at(1'b0, 32'(2 * line), fill_edge);
+        while (cycle < fill_edge + delay) @(negedge core_clk);
+        request_nowait(12, 1'b0, 32'(2 * line + 4));
+        idle(60);
+        release_fills(2);
+        wait_requests();
+        wait_issues();
+        wait_writes();
+        wait_idle();
+      end
+    endtask
+
+    // One waiter replayed at every queue position in turn, rising and then
+    // falling, each pass after a commit that moves both bases. A slot not
+    // requested since the commit still holds an index of the old heaps, so
+    // a lookup of any position other than the one picked misses on a line
+    // that no request names.
+    task picker_sweep();
+      int       position;
+      int       helper;
+      bit       kind;
+      bit [5:0] slot;
+      int       line;
+      fill_latency_min = 20;
+      fill_latency_max = 40;
+      configure(default_config());
+      warm_cache();
+      for (int pass = 0; pass < 2; pass++) begin
+        configure(moved_config(4 + pass));
+        for (int step = 0; step < 128; step++) begin
+          position = (pass == 0) ? step : 127 - step;
+          kind     = position[6];
+          slot     = position[5:0];
+          if (pass == 0) helper = (slot == 0) ? 1 : slot - 1;
+          else           helper = (slot == 63) ? 62 : slot + 1;
+          line = 7000 + 128 * pass + position;
+          request_nowait(helper, kind, kind ? 32'(4 * line) : 32'(2 * line));
+          request_nowait(slot, kind, kind ? 32'(4 * line + 1) : 32'(2 * line + 1));
+          wait_requests();
+          wait_idle();
+        end
+      end
+      for (int number = 0; number < 64; number++) issue_nowait(number, 1'b1, 1'b1);
+      wait_issues();
+      wait_idle();
+    endtask
+
+    // Two misses accepted in consecutive cycles to lines that differ in one
+    // bit of the line offset (bits 0 to 24), then in the heap alone. Fills
+    // are held until both miss requests are out, since each line needs its
+    // own entry and request.
+    task one_bit_pairs();
+      heap_config wide;
+      bit [24:0]  offset;
+      bit [25:0]  pair[2];
+      bit [31:0]  index;
+      longint     first_misses;
+      wide = default_config();
+      wide.res_count = 32'hFFFF_FFFF;
+      wide.smp_count = 32'hFFFF_FFFF;
+      configure(wide);
+      for (int bit_number = 0; bit_number <= 25; bit_number++) begin
+        for (int order = 0; order < 2; order++) begin
+          l1_hold = 1'b1;
+          offset = 25'(mix64(64'(2 * bit_number + order) + 64'h0DF0_0000));
+          if (bit_number < 25) offset[bit_number] = 1'b0;
+          pair[order]     = {1'b0, offset};
+          pair[1 - order] = (bit_number < 25) ? {1'b0, offset | (25'd1 << bit_number)} : {1'b1, offset};
+          first_misses = misses_seen;
+          for (int number = 0; number < 2; number++) begin
+            index = pair[number][25] ? {5'd0, pair[number][24:0], 2'd0} : {6'd0, pair[number][24:0], 1'b0};
+            request_nowait(24 + number, pair[number][25], index);
+          end
+          wait_requests();
+          if (last_pref_accept != previous_pref_accept + 1)
+            fail("bench fault: a pair of requests was not accepted in consecutive cycles");
+          wait_misses_out(2, 300);
+          release_fills(2);
+          wait_idle();
+          expect_value($sformatf("miss requests for two lines one bit apart (bit %0d)", bit_number),
+                       misses_seen - first_misses, 2);
+          for (int number = 0; number < 2; number++) issue_nowait(24 + number, !pair[number][25], pair[number][25]);
+          wait_issues();
+          wait_writes();
+        end
+      end
+    endtask
+
+    // ==========================================================================
+    // Commit and BIST cases
+    // ==========================================================================
+
+    // Bases moved by one line, so that each line offset held in the tags
+    // now names the next line, then a commit that keeps the bases, then the
+    // first bases again. Slots 0 to 3 keep what they staged first.
+    task one_line_move();
+      heap_config near;
+      heap_config shifted;
+      heap_config order[3];
+      near    = default_config();
+      shifted = near;
+      shifted.res_line = near.res_line + 46'd1;
+      shifted.smp_line = near.smp_line + 46'd1;
+      order = '{shifted, shifted, near};
+      configure(near);
+      for (int slot = 0; slot < 4; slot++) begin
+        request_nowait(slot, 1'b0, 32'(2 * slot));
+        request_nowait(slot, 1'b1, 32'(4 * slot));
+      end
+      wait_requests();
+      wait_idle();
+      foreach (order[step]) begin
+        configure(order[step]);
+        for (int slot = 4; slot < 8; slot++) begin
+          request_nowait(slot, 1'b0, 32'(2 * (slot - 4)));
+          request_nowait(slot, 1'b1, 32'(4 * (slot - 4)));
+        end
+        wait_requests();
+        for (int slot = 0; slot < 8; slot++) issue_nowait(slot, 1'b1, 1'b1);
+        wait_issues();
+        wait_idle();
+      end
+    endtask
+
+    // Hits at full rate on both ports across commits that move the
+    // resource base
+    task hits_across_commits();
+      configure(default_config());
+      warm_cache();
+      load_period      = 1;
+      load_miss_one_in = 0;
+      pref_mode        = GEN_LOAD;
+      tex_mode         = GEN_LOAD;
+      for (int round = 0; round < 4; round++) begin
+        idle(150);
+        write_heap(1'b0, (round % 2 == 0) ? moved_config(0) : default_config(), 1'b1);
+        wait_commit_done();
+      end
+      idle(150);
+      wait_idle();
+    endtask
+
+    // Requests offered from 0 to 46 cycles after a resource commit is
+    // queued on the ring, so that some are accepted just before the core
+    // sees it. Commits alternate between a wide heap and a moved one whose
+    // count leaves the indices 500 and up out of range.
+    task requests_before_commit();
+      heap_config wide;
+      heap_config narrow;
+      bit [31:0]  index;
+      int         tag;
+      int         slot;
+      wide = default_config();
+      wide.res_count = 32'd1000;
+      narrow = moved_config(0);
+      narrow.res_count = 32'd10;
+      configure(wide);
+      for (int step = 0; step < 24; step++) begin
+        slot  = 26 + step % 4;
+        index = (step % 2 == 0) ? 32'(500 + step) : 32'(step % 8);
+        tag   = submit_heap(1'b0, (step % 2 == 0) ? narrow : wide, 1'b1);
+        idle(2 * step);
+        request_nowait(slot, 1'b0, index);
+        ring_wait(tag);
+        wait_requests();
+        wait_commit_done();
+        issue(slot, 1'b1, 1'b0);
+      end
+      wait_idle();
+    endtask
+
+    // A commit or BIST start while the waiters of a fill are replayed. The
+    // allocating slot has moved to an out-of-range index first, so the fill
+    // stages nothing and only the replays are left when its entry frees.
+    // After a commit the waiters must return the old heap's descriptor, and
+    // after a BIST every issue returns null.
+    task start_during_replays(bit bist);
+      int        line;
+      bit [45:0] address;
+      for (int waiters = 1; waiters <= 4; waiters += 3) begin
+        configure(default_config());
+        line = 7600 + waiters + (bist ? 8 : 0);
+        l1_hold = 1'b1;
+        request(20, 1'b0, 32'(2 * line));
+        address = line_of(1'b0, 32'(2 * line));
+        for (int slot = 21; slot <= 20 + waiters; slot++) request_nowait(slot, 1'b0, 32'(2 * line + slot % 2));
+        wait_requests();
+        wait_misses_out(1);
+        request(20, 1'b0, model.current_config().res_count + 32'd1);
+        idle(30);
+        if (bist) ring_write(REG_BIST_CTRL, 32'd1);
+        else      write_heap(1'b0, moved_config(0), 1'b1);
+        idle(60);
+        fill_line_at(address, cycle + 2);
+        l1_hold = 1'b0;
+        if (bist) run_bist(1'b1, 1'b0);
+        else      wait_commit_done();
+        for (int slot = 20; slot <= 20 + waiters; slot++) issue_nowait(slot, 1'b1, 1'b0);
+        wait_issues();
+        wait_idle();
+        check_error_counters();
+      end
     endtask
 
     // ==========================================================================
@@ -1313,9 +1672,13 @@ module dfu_tb;
       first_cycle   = cycle;
       first_accepts = pref_accepted + tex_accepted;
       first_misses  = misses_seen;
+      offers_refused = 0;
+      watch_offers   = 1'b1;
       idle(1500);
+      watch_offers   = 1'b0;
       figure("hit_accepts_per_cycle",
              $sformatf("%0.3f", real'(pref_accepted + tex_accepted - first_accepts) / real'(cycle - first_cycle)));
+      expect_value("cycles of the hit stream with both ports offered and neither accepted", offers_refused, 0);
       if (misses_seen != first_misses)
         $display("note: %0d misses during the hit stream", misses_seen - first_misses);
       wait_idle();
@@ -1401,6 +1764,7 @@ module dfu_tb;
         end
       end
 
+      fill_window_sweep();
       warm_cache();
 
       // One write per issue with ureg_ready high, toggling and random (R1)
@@ -1481,6 +1845,9 @@ module dfu_tb;
       for (int number = 0; number < 300; number++) stray_queue.push_back(48 + number % 16);
       wait_idle();
       check_error_counters();
+
+      picker_sweep();
+      one_bit_pairs();
       finish_run();
     endtask
 
@@ -1571,6 +1938,9 @@ module dfu_tb;
       issue(10, 1'b0, 1'b1);
       wait_idle();
 
+      replacement_sweep();
+      newer_hit_cases();
+      parked_request_sweep();
       finish_run();
     endtask
 
@@ -1760,6 +2130,11 @@ module dfu_tb;
       wait_issues();
       wait_idle();
 
+      one_line_move();
+      hits_across_commits();
+      requests_before_commit();
+      start_during_replays(1'b0);
+
       for (slot = 0; slot < 4; slot++) request_nowait(slot, slot % 2, cold_index(slot % 2));
       wait_requests();
       for (slot = 0; slot < 4; slot++) issue_nowait(slot, 1'b1, 1'b1);
@@ -1818,6 +2193,8 @@ module dfu_tb;
       wait_requests();
       for (slot = 0; slot < 8; slot++) issue_nowait(slot, 1'b1, 1'b0);
       wait_issues();
+
+      start_during_replays(1'b1);
 
       // A ring reset while a BIST start drains: the start is dropped, so no
       // BIST runs and the staged descriptors stay
@@ -1898,6 +2275,7 @@ module dfu_tb;
     task test_resets();
       longint     first_misses;
       int         slot;
+      int         held_ids[$];
       heap_config config_a;
       heap_config config_b;
 
@@ -1935,6 +2313,51 @@ module dfu_tb;
       stray_queue.push_back(l1_free_id());
       idle(10);
       check_error_counters();
+
+      // Fills returned after a core reset for the IDs held before it. The
+      // core's entries are empty, so each is dropped and counted.
+      l1_hold = 1'b1;
+      for (slot = 0; slot < 6; slot++) request_nowait(slot, slot % 2, cold_index(slot % 2));
+      wait_requests();
+      wait_misses_out(6);
+      held_ids.delete();
+      for (int id = 0; id < MISS_IDS; id++) if (l1_busy[id]) held_ids.push_back(id);
+      pulse_core_reset(8);
+      l1_hold = 1'b0;
+      idle(5);
+      foreach (held_ids[number]) stray_queue.push_back(held_ids[number]);
+      wait_ready();
+      wait_idle();
+      check_error_counters();
+      for (slot = 0; slot < 6; slot++) request_nowait(slot, slot % 2, cold_index(slot % 2));
+      wait_requests();
+      for (slot = 0; slot < 6; slot++) issue_nowait(slot, slot % 2 == 0, slot % 2 == 1);
+      wait_issues();
+      wait_idle();
+
+      // A ring reset at its minimum length while the core drains for a
+      // commit, and the next commit sent as soon as the ring takes packets.
+      // The core abandons the first and loads the second.
+      l1_hold = 1'b1;
+      request(0, 1'b0, cold_index(1'b0));
+      wait_misses_out(1);
+      write_heap(1'b0, moved_config(1), 1'b1);
+      idle(60);
+      pulse_ring_reset(40);
+      model.abandon_commits();
+      fork
+        configure(moved_config(2));
+        begin
+          idle(100);
+          release_fills(2);
+        end
+      join
+      for (slot = 1; slot < 5; slot++) request_nowait(slot, slot % 2, 32'(3 * slot));
+      wait_requests();
+      for (slot = 0; slot < 5; slot++) issue_nowait(slot, 1'b1, 1'b1);
+      wait_issues();
+      wait_idle();
+      configure(config_a);
 
       // Ring reset alone at its minimum length under core traffic, with a
       // write on ring_in at the assertion
