@@ -2,6 +2,8 @@
 # flow.mk  Synthesis and layout of dfu through detailed placement
 # ==============================================================================
 
+FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 include flow/sram.mk
 

@@ -315,7 +315,8 @@ proc first_sync_stage {inst} {
 }
 
 # Loads of a net, seen through buffers and inverters, which repair may put
-# between a flip-flop and the next scan input.
+# between a flip-flop and the next scan input, and through the scan_mode
+# gate at the tail of each chain (its A input).
 proc loads_of {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -323,7 +324,11 @@ proc loads_of {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+        set through [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]
+        if {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            set through 1
+        }
+        if {$through} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend found {*}[loads_of [$out getNet]]
