@@ -405,9 +405,28 @@ Core at 56% utilization                         28,950 um2
 Core at 1.6:1                                   215.2 x 134.5 um
 ==============================================  ==================
 
-The outline is recomputed from the synthesized cell area at the chosen
-MISS_ENTRIES and fixed at RTL freeze, when it joins the specification's
-limits.
+The outline was recomputed from the synthesized cell area at MISS_ENTRIES
+24 and is fixed at RTL freeze. Synthesis gave far less cell area than the
+first estimate, so the outline is smaller than the estimate above.
+
+==============================================  ==================
+Item                                            Value
+==============================================  ==================
+Macros                                          9,211 um2
+Standard cells from synthesis                   4,644 um2
+Total                                           13,855 um2
+Core at 56% utilization and 1.6:1, on rows      200.45 x 123.66 um
+Die, with the core margin                       204.77 x 127.98 um
+Die area                                        26,206 um2
+==============================================  ==================
+
+9.1.1 RTL freeze
+~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the commit that last changed rtl/ before this section
+was written (197cb25), with the outline of the table above. Later RTL
+changes need a reason from a report, a review or a failing test, and are
+listed in runs/.
 
 9.2 Macros and pins
 -------------------
@@ -418,10 +437,12 @@ The macros are placed along the data flow as follows:
   in two mirrored pairs whose pins face a common channel. Each bank is 84 um
   tall, so the banks reach 84 um down from the north edge.
 * The two staging macros are stacked at the east edge, pins facing west, and
-  take 93.6 um of the 134 um edge. The ureg output registers sit in the
+  take 93.6 um of the 128 um edge. The ureg output registers sit in the
   channel west of them.
-* The prefetch queue regfile sits at the middle of the west edge, and the
-  four tag macros sit in a cluster between it and the banks.
+* The prefetch queue regfile sits at the middle of the west edge. The
+  north-west region left by the banks is only 43.5 um wide, so the four tag
+  macros stand in one column backed against bank 0, pins facing west, and
+  share one 23.5 um channel with the queue.
 * Miss tracking sits in the north-west near the miss pins. The decoder sits
   below the banks. The ring node and the BIST sit at the south edge.
 
@@ -433,14 +454,14 @@ given below.
 ======  ===================================  ======  ===========  =============  ========
 Edge    Interfaces                           Pins    Length (um)  Spacing (um)   Layers
 ======  ===================================  ======  ===========  =============  ========
-West    prefetch request, texture issue      76      134          1.76           M4, M6
-East    uniform register write               514     134          0.26           M4, M6
-North   miss request, fill return            573     215          0.38           M5, M7
-South   ring, test, clocks and resets        122     215          1.76           M5, M7
+West    prefetch request, texture issue      76      128          1.68           M4, M6
+East    uniform register write               514     128          0.25           M4, M6
+North   miss request, fill return            573     205          0.36           M5, M7
+South   ring, test, clocks and resets        122     205          1.68           M5, M7
 ======  ===================================  ======  ===========  =============  ========
 
 The east edge is the densest. Behind the staging macros only M6 is free,
-because the macros obstruct M1 to M4, and one pin every 0.26 um is one pin
+because the macros obstruct M1 to M4, and one pin every 0.25 um is about one pin
 every four M6 tracks.
 
 9.3 Halos
@@ -475,8 +496,8 @@ The grid has rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and
 M9, which carry power only. Bumps stand on a 50 um array, with VDD and VSS
 alternating in a checkerboard and the first VDD bump at (25, 25) um from the
 lower-left corner of the die. Each bump feeds the M9 straps under its 20 um
-pad. An outline of about 215 x 134 um holds four columns and three rows of
-bumps, six of each net.
+pad. The frozen outline of 204.8 x 128.0 um holds four columns and three
+rows of bumps, six of each net.
 
 Static IR drop is judged at the power of the full-load workload. Drop is
 linear in current, so the required 3% at 1.25 times full load is 2.4% at
