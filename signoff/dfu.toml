@@ -103,3 +103,71 @@ reason = "scan chains are stitched after the first global placement"
 [[goal]]
 figure = "logic_cells"
 max    = 75000
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["pref_data[39]", "pref_data[40]", "pref_data[41]", "pref_data[42]", "pref_data[43]",
+          "pref_data[44]", "pref_data[45]", "pref_data[46]", "pref_data[47]", "pref_data[48]",
+          "pref_data[49]", "pref_data[50]", "pref_data[51]", "pref_data[52]", "pref_data[53]",
+          "pref_data[54]", "pref_data[55]", "pref_data[56]", "pref_data[57]", "pref_data[58]",
+          "pref_data[59]", "pref_data[60]", "pref_data[61]", "pref_data[62]", "pref_data[63]"]
+reason = "reserved bits of the prefetch request, which the interface specification leaves unread"
+
+[[allow]]
+what   = "constant_output"
+names  = ["miss_data[51]"]
+reason = "top bit of the six-bit miss ID, which 24 entries never set"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.bist_ack_reg", "u_ring.bist_req_reg", "u_ring.cfg_ack_reg", "u_ring.cfg_req_reg",
+          "u_ring.fill_gray_reg", "u_ring.issue_gray_reg", "u_ring.reload_reg"]
+reason = "four-phase commit and BIST handshakes, the reload request and the Gray-coded error counts"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_clkrst.u_ring_rst_sync.stage1_reg", "u_clkrst.u_ring_rst_sync.stage2_reg"]
+reason = "ring reset pin, released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_clkrst.u_core_rst_sync.stage1_reg", "u_clkrst.u_core_rst_sync.stage2_reg"]
+reason = "core reset pin, released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ring.ring_up_reg"]
+reason = "ring-up level, which the core sees only through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.res_hold_reg", "u_ring.smp_hold_reg", "u_ring.gate_hold_reg"]
+to     = ["u_ring.res_copy_reg", "u_ring.smp_copy_reg", "u_ring.gate_copy_reg", "u_ring.changed_reg"]
+reason = "holding registers, fixed from the commit request until the acknowledge, loaded under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.core_bist_fail_reg", "u_ring.core_bist_macro_reg"]
+to     = ["u_ring.bist_status_fail_reg", "u_ring.bist_status_macro_reg"]
+reason = "BIST result, held stable while the acknowledge is high and taken under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_issue.pref_ready_reg", "u_issue.tex_ready_reg"]
+reason = "the ready flops are cleared asynchronously by the raw core reset so that no port accepts a transfer in reset; their release is timed by recovery and removal"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "each synchronized reset asserts at once through the set of its synchronizer flops and releases on its own clock; the assertion is bounded by the reset's maximum delay in the constraints"
