@@ -59,15 +59,15 @@ R11    medium     A large count times a large stride passes 2   Out of range at 
                   across two banks.
 R12    medium     Five hold buffers on each of the 1,338 macro  Macro clock pins are tapped 30 to 40 ps       hold repair at FF in every
                   inputs take 488 um2, 7% of the cell area,     ahead of their registers, and two buffers     mode, hold buffer area
-                  and 175 ps on every path into a macro.        per input are budgeted.                       against 8%
-R13    rejected   Setting MISS_ENTRIES to reach 50,000          Not taken, because the entry count is         first synthesis count,
+                  and 175 ps on every path into a macro.        per input are budgeted.                       against 8% (r04: 6.11%)
+R13    rejected   Setting MISS_ENTRIES to reach 50,000          Not taken, because the entry count is         runs r01 and r02,
                   instances was taken for logic added to reach  configuration within the accepted range, for  test=allmiss figures
                   a size.                                       which that count is the estimate. The
                                                                 related fault was taken. At 12 entries a
                                                                 line takes exactly 17.0 cycles, so the range
                                                                 is 13 to 24.
-R14    low        The ureg wires cannot cross the staging       The wires cross on M6.                        global route congestion
-                  macros on M5 or M7, which run north to                                                      over the staging macros
+R14    low        The ureg wires cannot cross the staging       The wires cross on M6.                        global route of run r04,
+                  macros on M5 or M7, which run north to                                                      no overflow
                   south.
 S1     high       A new request left the old staged bit set.    A request that is not coalesced clears the    test=replace
                   Slot 5 staged index 10, was then requested    staged bit of its slot and kind. Only its
