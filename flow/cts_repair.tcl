@@ -164,19 +164,21 @@ proc place_tap {tap input nets cells pins launch place tap_lead} {
     return $best
 }
 
-set macros [dict create]
+# The register file has two clock pins on one net, and both join its tap.
+set roots  [dict create]
+set mterms [dict create]
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name mterm net_name
-    dict set macros $inst_name root $net_name
-    dict lappend macros $inst_name mterms $mterm
+    dict set roots $inst_name $net_name
+    dict lappend mterms $inst_name $mterm
 }
 
 set index 0
 set taps  [dict create]
-dict for {inst_name entry} $macros {
+dict for {inst_name root_name} $roots {
     set inst  [$block findInst $inst_name]
-    set root  [$block findNet [dict get $entry root]]
-    set pins  [lmap mterm [dict get $entry mterms] {$inst findITerm $mterm}]
+    set root  [$block findNet $root_name]
+    set pins  [lmap mterm [dict get $mterms $inst_name] {$inst findITerm $mterm}]
 
     # Place beside the first clock pin, on the macro's pin edge
     set pin_box [[lindex $pins 0] getBBox]
@@ -189,7 +191,7 @@ dict for {inst_name entry} $macros {
         set x [expr {[$box xMax] + $gap}]
     }
 
-    set tap_net [odb::dbNet_create $block "sram_clock_tap_$index"]
+    set tap_net [odb::dbNet_create $block "sram_clock_tap_net_$index"]
     $tap_net setSigType CLOCK
     foreach pin $pins {
         $pin connect $tap_net
@@ -212,7 +214,7 @@ dict for {inst_name entry} $macros {
         lassign $buffer_best buffer_net buffer_cell
         set unit_gate [[driver_of $root] getInst]
         set gate [odb::dbInst_create $block [$unit_gate getMaster] "sram_clock_gate_$index"]
-        set gate_net [odb::dbNet_create $block "sram_clock_gate_$index"]
+        set gate_net [odb::dbNet_create $block "sram_clock_gate_net_$index"]
         $gate_net setSigType CLOCK
         foreach pin {ENA SE} {
             [$gate findITerm $pin] connect [[$unit_gate findITerm $pin] getNet]
@@ -261,6 +263,13 @@ dict for {inst_name tap} $taps {
     dict set taps $inst_name [concat $tap [dict get $chosen $inst_name]]
 }
 
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name mterm
+    if {[[[$block findInst $inst_name] findITerm $mterm] getNet] eq "NULL"} {
+        error "cts_repair.tcl: $inst_name/$mterm is left without a clock"
+    }
+}
+
 dict for {inst_name tap} $taps {
     lassign $tap tap input nets cells pins launch place tap_lead net cell
     puts [format "dfu clock: %-34s on %-24s by %-20s %5.1f ps ahead of its registers" $inst_name $net $cell \
@@ -297,22 +306,8 @@ puts "dfu ports: $port_index output ports buffered"
 # hold is not repaired twice.
 source [file join [file dirname [info script]] repair_setup.tcl]
 
-# scan_en and scan_mode are constant in every mode, so no repair sees the
-# slews on their trees, which sign-off still holds to the limit. They are
-# freed for one pass of repair_design and then held again as the modes hold
-# them.
-set test_controls [get_ports {scan_en scan_mode}]
-foreach mode {func mbist shift} {
-    set_mode $mode
-    unset_case_analysis $test_controls
-}
 estimate_parasitics -placement
-repair_design -slew_margin 5
-foreach {mode value} {func 0 mbist 0 shift 1} {
-    set_mode $mode
-    set_case_analysis $value $test_controls
-}
-set_mode func
+repair_test_controls
 
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing

@@ -19,3 +19,21 @@ set ::env(DONT_USE_CELLS) ""
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.15
+
+# scan_en and scan_mode are constant in every mode, so no repair sees the
+# slews on their trees, which sign-off still holds to the limit. This frees
+# them for one pass of repair_design and then holds them again as the modes
+# hold them.
+proc repair_test_controls {} {
+    set test_controls [get_ports {scan_en scan_mode}]
+    foreach mode {func mbist shift} {
+        set_mode $mode
+        unset_case_analysis $test_controls
+    }
+    repair_design -slew_margin 5
+    foreach {mode value} {func 0 mbist 0 shift 1} {
+        set_mode $mode
+        set_case_analysis $value $test_controls
+    }
+    set_mode func
+}

@@ -2,15 +2,17 @@
 # route_repair.tcl  Hold repair on extracted wires after detailed route
 # ==============================================================================
 
-# Extraction finds about half the wire capacitance that placement and global
-# route estimate, so short paths come out faster than they were repaired for.
-# Hold is repaired once more on extracted wires, and the cells that this adds
-# are routed in an incremental pass.
+# The estimates of placement and global route come out slower than the
+# extracted wires, the clock tree by about a third, so some short paths end
+# faster than they were repaired for. Hold, and the slews on the test control
+# trees, are repaired once more on extracted wires, and the cells that this
+# adds are routed in an incremental pass.
 source [file join [file dirname [info script]] repair_setup.tcl]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 source [file join [file dirname [info script]] modes.tcl]
 
 global_route -start_incremental
+repair_test_controls
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental
