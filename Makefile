@@ -26,7 +26,7 @@ help:
 # ------------------------------------------------------------------------------
 
 check-tools:
-	@for tool in $(SYNTHESIS_EXE) $(LAYOUT_EXE) $(SIMULATOR_EXE) $(EQUIVALENCE_EXE) signoff openroad; do \
+	@for tool in $(SYNTHESIS_EXE) $(LAYOUT_EXE) $(SIMULATOR_EXE) $(EQUIVALENCE_EXE) signoff openroad sta; do \
 	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
@@ -51,7 +51,7 @@ early: place
 # ------------------------------------------------------------------------------
 
 CI_CHECK_CASES = check-vt-case check-hold-buffers-case check-gating-case check-xprop-case \
-                 check-scan-case check-cell-models-case
+                 check-scan-case check-cell-models-case check-bumps-case
 
 test: bench place check-floorplan check-floorplan-case early equiv equiv-case checks-placed $(CI_CHECK_CASES)
 

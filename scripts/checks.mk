@@ -3,11 +3,13 @@
 # ==============================================================================
 
 include tools/sim.mk
+include scripts/power_ratio.mk
 
 .PHONY: checks checks-placed check-cases \
         check-vt check-hold-buffers check-gating check-xprop check-scan check-enables \
         check-vt-case check-hold-buffers-case check-gating-case check-xprop-case \
-        check-scan-case check-enables-case check-cell-models-case
+        check-scan-case check-enables-case check-cell-models-case \
+        bump-sources check-bumps check-bumps-case
 
 # The layout checks read the DEF of CHECK_STAGE: the routed design for
 # sign-off, the placed one in CI.
@@ -45,13 +47,13 @@ expect_failures = while read -r item; do \
 # Groups
 # ------------------------------------------------------------------------------
 
-checks: check-vt check-hold-buffers check-gating check-scan check-xprop check-enables
+checks: check-vt check-hold-buffers check-gating check-scan check-xprop check-enables check-bumps check-power
 
 checks-placed: CHECK_STAGE = 3_place
-checks-placed: check-vt check-gating check-scan check-xprop
+checks-placed: check-vt check-gating check-scan check-xprop check-bumps
 
 check-cases: check-vt-case check-hold-buffers-case check-gating-case check-xprop-case \
-             check-scan-case check-enables-case check-cell-models-case
+             check-scan-case check-enables-case check-cell-models-case check-bumps-case check-power-case
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -163,3 +165,24 @@ check-enables-case:
 	@$(call enable_run,idle,dfu_enable_fault,tests/cases/enables_idle_fault/fault.sv,$(CHECK_DIR)/cases/enables_idle.log)
 	@! python3 scripts/check_enables.py idle=$(CHECK_DIR)/cases/enables_idle.log > $(CHECK_DIR)/cases/enables.log
 	@$(call expect_failures,$(CHECK_DIR)/cases/enables.log,tests/cases/enables_idle_fault/expected.txt)
+
+# ------------------------------------------------------------------------------
+# Bump feed points
+# ------------------------------------------------------------------------------
+
+# The sign-off configuration feeds each supply at the straps under its bumps,
+# so the committed points must follow the grid of the layout.
+BUMP_SOURCES = signoff/bumps.toml
+
+bump-sources:
+	python3 scripts/bump_sources.py --def $(CHECK_DEF) --output $(BUMP_SOURCES)
+
+check-bumps:
+	@python3 scripts/bump_sources.py --def $(CHECK_DEF) --output $(BUMP_SOURCES) --check
+
+check-bumps-case: CHECK_STAGE = 3_place
+check-bumps-case:
+	@mkdir -p $(CHECK_DIR)/cases
+	@! python3 scripts/bump_sources.py --def $(CHECK_DEF) --output tests/cases/bumps_stale/bumps.toml --check \
+	    > $(CHECK_DIR)/cases/bumps.log
+	@$(call expect_failures,$(CHECK_DIR)/cases/bumps.log,tests/cases/bumps_stale/expected.txt)
