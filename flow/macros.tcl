@@ -47,6 +47,11 @@ set site_width    0.054
 set tapped_row    14.04
 set pair_channel  [expr {$tapped_row + 2.0 * $halo}]
 
+# Neighbouring macros stand apart by ten M4 tracks. Abutted, their M4
+# obstructions broke the 72 nm spacing, and a pin 48 nm above the bottom edge
+# of a stacked macro was reached by a wire too close to the macro below.
+set macro_gap     0.48
+
 # Room in front of the pins for five hold buffers (BUFx2, 0.0729 um2) per
 # input, filled to 70%, kept by a soft blockage that only global placement sees.
 proc hold_reserve {inst} {
@@ -118,7 +123,7 @@ set ureg_channel [expr {$tapped_row + 2.0 * $halo + [hold_reserve [lindex $stagi
 # The data banks stand at the north edge under the fill pins, in two mirrored
 # pairs that each face their own channel. Banks 0 and 2 face east, banks 1 and
 # 3 west, and banks 1 and 2 stand back to back.
-set bank_block  [expr {4.0 * $bank_width + 2.0 * $pair_channel}]
+set bank_block  [expr {4.0 * $bank_width + 2.0 * $pair_channel + $macro_gap}]
 set bank_left   [on_site [expr {$staging_left - $ureg_channel - $bank_block}]]
 set bank_bottom [on_track [expr {$core_top - $bank_height}]]
 
@@ -128,8 +133,8 @@ set bank_bottom [on_track [expr {$core_top - $bank_height}]]
 # compare.
 set queue_bottom [on_track [expr {$core_middle - $queue_height / 2.0}]]
 set queue_front  [expr {$core_left + $queue_width + $halo + [hold_reserve $queue]}]
-set tag_left     [on_site [expr {$bank_left - $tag_width}]]
-set tag_bottom   [on_track [expr {$core_middle - 2.0 * $tag_height}]]
+set tag_left     [on_site [expr {$bank_left - $tag_width - $macro_gap}]]
+set tag_bottom   [on_track [expr {$core_middle - 2.0 * $tag_height - 1.5 * $macro_gap}]]
 set tag_channel  [expr {$tag_left - $halo - [hold_reserve [lindex $tags 0]] - $queue_front}]
 
 # ------------------------------------------------------------------------------
@@ -152,14 +157,14 @@ if {$under_bank < 20.0} {
 # Placement
 # ------------------------------------------------------------------------------
 
-foreach inst $staging index {0 1} {
-    place_sram $inst $staging_left [expr {$stack_bottom + $index * $staging_height}] R0
+foreach inst $staging y [list [on_track [expr {$stack_bottom - $macro_gap}]] [expr {$stack_bottom + $staging_height}]] {
+    place_sram $inst $staging_left $y R0
     keep_out $inst west $halo
 }
 
 # Each bank starts on the first site past its neighbour.
 set x $bank_left
-foreach inst $banks orientation {MY R0 MY R0} side {east west east west} gap [list $pair_channel 0.0 $pair_channel 0.0] {
+foreach inst $banks orientation {MY R0 MY R0} side {east west east west} gap [list $pair_channel $macro_gap $pair_channel 0.0] {
     place_sram $inst $x $bank_bottom $orientation
     keep_out $inst $side $halo
     set x [on_site_above [expr {$x + $bank_width + $gap}]]
@@ -173,5 +178,5 @@ set y $tag_bottom
 foreach inst $tags {
     place_sram $inst $tag_left $y R0
     keep_out $inst west $halo
-    set y [expr {ceil(($y + $tag_height) / 0.048 - 1e-6) * 0.048}]
+    set y [expr {ceil(($y + $tag_height + $macro_gap) / 0.048 - 1e-6) * 0.048}]
 }

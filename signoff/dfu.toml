@@ -2,7 +2,7 @@
 # dfu.toml : sign-off configuration of the dfu block
 # ===========================================================================
 
-include = "signoff/dfu.limits.toml"
+include = ["signoff/dfu.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -15,38 +15,12 @@ gds   = "build/flow/results/asap7/dfu/base/6_final.gds"
 # Power
 # ---------------------------------------------------------------------------
 
-# Bumps stand on a 50 um checkerboard from a VDD bump at (25, 25) um. Each
-# feeds the M9 straps of its own net under its 20 um pad, at three points
-# along each strap that lie inside the die.
+# Power is taken over the full-load run's measurement window. The bumps' feed
+# points are generated into signoff/bumps.toml.
 [power]
-sources.VDD = [
-    ["M9",  21.7,  17.0], ["M9",  21.7,  25.0], ["M9",  21.7,  33.0],
-    ["M9",  31.7,  17.0], ["M9",  31.7,  25.0], ["M9",  31.7,  33.0],
-    ["M9", 121.7,  17.0], ["M9", 121.7,  25.0], ["M9", 121.7,  33.0],
-    ["M9", 131.7,  17.0], ["M9", 131.7,  25.0], ["M9", 131.7,  33.0],
-    ["M9",  71.7,  67.0], ["M9",  71.7,  75.0], ["M9",  71.7,  83.0],
-    ["M9",  81.7,  67.0], ["M9",  81.7,  75.0], ["M9",  81.7,  83.0],
-    ["M9", 171.7,  67.0], ["M9", 171.7,  75.0], ["M9", 171.7,  83.0],
-    ["M9", 181.7,  67.0], ["M9", 181.7,  75.0], ["M9", 181.7,  83.0],
-    ["M9",  21.7, 117.0], ["M9",  21.7, 125.0],
-    ["M9",  31.7, 117.0], ["M9",  31.7, 125.0],
-    ["M9", 121.7, 117.0], ["M9", 121.7, 125.0],
-    ["M9", 131.7, 117.0], ["M9", 131.7, 125.0],
-]
-sources.VSS = [
-    ["M9",  66.7,  17.0], ["M9",  66.7,  25.0], ["M9",  66.7,  33.0],
-    ["M9",  76.7,  17.0], ["M9",  76.7,  25.0], ["M9",  76.7,  33.0],
-    ["M9", 166.7,  17.0], ["M9", 166.7,  25.0], ["M9", 166.7,  33.0],
-    ["M9", 176.7,  17.0], ["M9", 176.7,  25.0], ["M9", 176.7,  33.0],
-    ["M9",  16.7,  67.0], ["M9",  16.7,  75.0], ["M9",  16.7,  83.0],
-    ["M9",  26.7,  67.0], ["M9",  26.7,  75.0], ["M9",  26.7,  83.0],
-    ["M9", 116.7,  67.0], ["M9", 116.7,  75.0], ["M9", 116.7,  83.0],
-    ["M9", 126.7,  67.0], ["M9", 126.7,  75.0], ["M9", 126.7,  83.0],
-    ["M9",  66.7, 117.0], ["M9",  66.7, 125.0],
-    ["M9",  76.7, 117.0], ["M9",  76.7, 125.0],
-    ["M9", 166.7, 117.0], ["M9", 166.7, 125.0],
-    ["M9", 176.7, 117.0], ["M9", 176.7, 125.0],
-]
+workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
 
 # ---------------------------------------------------------------------------
 # Modes
