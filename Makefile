@@ -19,7 +19,7 @@ help:
 	@echo "make bench        lock, design and bench sign-off checks"
 	@echo "make place        synthesis, floorplan and placement"
 	@echo "make model        protocol models (outside CI)"
-	@echo "make signoff      every level from a clean checkout to GDS, then the whole sign-off"
+	@echo "make signoff      every level from a clean checkout to GDS and the picture, then the whole sign-off and own checks"
 
 # ------------------------------------------------------------------------------
 # Tools
@@ -60,11 +60,14 @@ test: bench place check-floorplan check-floorplan-case early equiv equiv-case ch
 # ------------------------------------------------------------------------------
 
 # The whole sign-off runs on the routed layout, and the project's own checks
-# run after it whatever its verdict, so that every failure is listed.
-signoff-run: final
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/dfu
+# run after it whatever its verdict, so that every failure is listed. A
+# release run adds SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
-signoff: final
+signoff-run: final
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/dfu
+
+signoff: final picture
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k checks check-cases || status=1; \
