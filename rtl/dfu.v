@@ -187,6 +187,7 @@ module dfu #(
   wire [5:0]   bounce_c_slot;
   wire         replay_valid;
   wire [127:0] replay_mask;
+  wire         lookup_busy;
   wire         x_valid;
   wire         x_kind;
   wire [5:0]   x_slot;
@@ -224,6 +225,7 @@ module dfu #(
     .bounce_c_slot  (bounce_c_slot),
     .replay_valid   (replay_valid),
     .replay_mask    (replay_mask),
+    .lookup_busy    (lookup_busy),
     .x_valid        (x_valid),
     .x_kind         (x_kind),
     .x_slot         (x_slot),
@@ -273,7 +275,6 @@ module dfu #(
   wire [5:0]   d_slot;
   wire         d_null;
   wire [1:0]   d_slice;
-  wire         lookup_busy;
 
   dfu_lookup u_lookup (
     .clk            (core_unit_clk[UNIT_LOOKUP]),

@@ -86,6 +86,20 @@ module dfu_data (
     end else begin
       fill_valid_reg <= fill_valid;
     end
+  end
+
+  // The fill bus need not hold between fills, so the fill register loads only
+  // under fill_valid, which comes from the pin like the unit gate's enable.
+  wire fill_clk;
+
+  dfu_icg u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always @(posedge fill_clk) begin
     fill_id_reg   <= fill_id;
     fill_data_reg <= fill_data;
   end
@@ -125,8 +139,8 @@ module dfu_data (
   // ---------------------------------------------------------------------------
 
   // A fill's allocating lookup takes the slot of the bank read that the
-  // fill displaces. The fill register changes every cycle, so its slice is
-  // held for that one cycle.
+  // fill displaces. The fill register may take the next fill in the
+  // following cycle, so its slice is held for that one cycle.
   wire stage_load = d_load || fill_alloc_valid;
 
   reg         stage_valid_reg;

@@ -216,10 +216,21 @@ module dfu_lookup (
   wire [2:0] fill_lru = lru_reg[3*fill_set +: 3];
   wire [1:0] victim   = fill_lru[0] ? {1'b1, fill_lru[2]} : {1'b0, fill_lru[1]};
 
+  // The gate opens for every compare, not only for hits, since the hit
+  // comes late from the tag macros.
+  wire lru_clk;
+
+  dfu_icg u_lru_gate (
+    .clk         (clk),
+    .enable      (walk_busy_reg || fill_write || c_valid_reg || rst),
+    .test_enable (scan_en),
+    .gated_clk   (lru_clk)
+  );
+
   genvar set;
   generate
     for (set = 0; set < 64; set = set + 1) begin : g_lru
-      always @(posedge clk) begin
+      always @(posedge lru_clk) begin
         if (walk_busy_reg && (walk_set_reg == set)) begin
           lru_reg[3*set +: 3] <= 3'd0;
         end else if (fill_write && (fill_set == set)) begin

@@ -29,6 +29,7 @@ module dfu_pfq (
   input  [5:0]   bounce_c_slot,
   input          replay_valid,
   input  [127:0] replay_mask,
+  input          lookup_busy,
 
   output         x_valid,
   output         x_kind,
@@ -227,7 +228,16 @@ module dfu_pfq (
   // Live bits
   // ---------------------------------------------------------------------------
 
-  always @(posedge clk) begin
+  wire live_clk;
+
+  dfu_icg u_live_gate (
+    .clk         (clk),
+    .enable      (apply || cfg_loaded || clear_staged || rst),
+    .test_enable (scan_en),
+    .gated_clk   (live_clk)
+  );
+
+  always @(posedge live_clk) begin
     if (rst || cfg_loaded || clear_staged) begin
       live_reg <= 128'd0;
     end else if (apply) begin
@@ -275,7 +285,22 @@ module dfu_pfq (
   wire [127:0] pending_kept = (pending_reg & ~pick_onehot) | bounce_t_onehot | bounce_c_onehot;
   wire [127:0] replay_kept = (replay_reg & ~pick_onehot) | replay_onehot;
 
-  always @(posedge clk) begin
+  wire replay_any  = |replay_reg;
+  wire pending_any = |pending_reg;
+
+  // A pick clears only a bit that is set, so the gate stays open while any
+  // bit is set rather than waiting for the picker's late enable. A bounce
+  // comes late from the tag compare, so any lookup in flight opens it.
+  wire pending_clk;
+
+  dfu_icg u_pending_gate (
+    .clk         (clk),
+    .enable      (apply || lookup_busy || replay_valid || pending_any || replay_any || rst),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always @(posedge pending_clk) begin
     if (rst) begin
       pending_reg <= 128'd0;
       replay_reg  <= 128'd0;
@@ -290,8 +315,6 @@ module dfu_pfq (
   // ---------------------------------------------------------------------------
 
   // Replays go first, then a round robin over the pending bits.
-  wire replay_any  = |replay_reg;
-  wire pending_any = |pending_reg;
 
   wire [127:0] above_pointer;
 
