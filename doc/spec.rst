@@ -437,17 +437,20 @@ The macros are placed along the data flow as follows:
   in two mirrored pairs whose pins face a common channel. Each bank is 84 um
   tall, so the banks reach 84 um down from the north edge.
 * The two staging macros are stacked at the east edge, pins facing west, and
-  take 93.6 um of the 128 um edge. The ureg output registers sit in the
+  take 94.1 um of the 128 um edge. The ureg output registers sit in the
   channel west of them.
 * The prefetch queue regfile sits at the middle of the west edge. The
-  north-west region left by the banks is only 43.5 um wide, so the four tag
+  north-west region left by the banks is only 48.2 um wide, so the four tag
   macros stand in one column backed against bank 0, pins facing west, and
-  share one 23.5 um channel with the queue.
+  share one 27.7 um channel with the queue.
 * Miss tracking sits in the north-west near the miss pins. The decoder sits
   below the banks. The ring node and the BIST sit at the south edge.
 
 Every macro has its pins on M4 along one long side, so macros are mirrored
-where needed but never turned by 90 degrees. The pins are placed on the
+where needed but never turned by 90 degrees. Neighbouring macros stand 0.48
+um apart, ten M4 tracks, because abutted macros break the 72 nm M4 spacing
+between their obstructions and leave no room for a wire to a pin near the
+shared edge. The pins are placed on the
 edges that the interface specification, section 2.1, names, with the density
 given below.
 
@@ -492,18 +495,42 @@ banks and the decoder.
 9.5 Power grid and bumps
 ------------------------
 
-The grid has rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and
-M9, which carry power only. Bumps stand on a 50 um array, with VDD and VSS
-alternating in a checkerboard and the first VDD bump at (25, 25) um from the
-lower-left corner of the die. Each bump feeds the M9 straps under its 20 um
-pad. The frozen outline of 204.8 x 128.0 um holds four columns and three
-rows of bumps, six of each net.
+The grid is listed below. M8 and M9 carry power only.
+
+======  ==========  ===========  ===========================================
+Layer   Width (um)  Pitch (um)   Use
+======  ==========  ===========  ===========================================
+M1, M2  0.018       0.54         rails of the cell rows
+M5      0.12        5.4          core straps
+M5      0.12        1.08         over the tag macros and the queue regfile
+M6      0.288       5.4          core straps
+M7      0.544       21.6         core straps
+M8, M9  1.48        5.0          mesh, VSS at 21.25 um and VDD at 23.75 um
+======  ==========  ===========  ===========================================
+
+Bumps stand on a 50 um array, with VDD and VSS alternating in a
+checkerboard and the first VDD bump at (25, 25) um from the lower-left corner
+of the die. The frozen outline of 204.8 x 128.0 um holds four columns and
+three rows of bumps, six of each net. The mesh offsets put four straps of a
+bump's own net under its 20 um pad, and the straps' width is what the 1 um
+wide-metal spacing of M8 and M9 leaves in each half pitch. The bump feeds
+those straps over the pad's length. The feed points are generated from the
+layout into signoff/bumps.toml (scripts/bump_sources.py), and make
+check-bumps compares the two.
+
+The tag macros and the queue regfile each draw several milliwatts from a few
+square micrometres through M4 supply pins. The core grid's 5.4 um M5 pitch
+crossed a tag macro with one strap of each net, whose V5 cuts alone dropped
+about 13 mV, so these macros get M5 straps every 1.08 um.
 
 Static IR drop is judged at the power of the full-load workload. Drop is
 linear in current, so the required 3% at 1.25 times full load is 2.4% at
 full load, which is the specification's limit for each rail. Macro power for
 IR is taken as 1.4 mW per data bank and 0.5 mW per other macro, as if every
-macro were enabled in every cycle, which is 9.1 mW for the eleven.
+macro were enabled in every cycle, which is 9.1 mW for the eleven. The
+sign-off analysis takes the macros' power from their Liberty views on the
+full-load activity instead, about 36 mW for the eleven, so its drop is
+pessimistic.
 
 10 Power targets and workloads
 ==============================
