@@ -113,6 +113,18 @@ proc nearest_pin {net x y} {
     return $nearest
 }
 
+# Nets driven by an x6 cell or a stronger one, or all of them where none is.
+# A tap slows the registers behind its net, and on run r07 a gate copy on a
+# branch that a BUFx2 drove put the staging unit's clock 116 ps after the
+# mean, beyond the port skew limit.
+proc strong_nets {nets} {
+    set strong [lmap net $nets {
+        set cell [[[[driver_of $net] getInst] getMaster] getName]
+        expr {[regexp {x(\d+)} $cell -> drive] && $drive >= 6 ? $net : [continue]}
+    }]
+    expr {[llength $strong] ? $strong : $nets}
+}
+
 # Nets within reach of a place, or all of them where none is.
 proc within_reach {nets x y reach} {
     set near [lmap net $nets {expr {[nearest_pin $net $x $y] <= $reach ? $net : [continue]}}]
@@ -202,7 +214,7 @@ dict for {inst_name root_name} $roots {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tap_cells 0]] "sram_clock_tap_$index"]
     [$buffer findITerm Y] connect $tap_net
     $buffer setPlacementStatus PLACED
-    set nets [within_reach [tree_nets $root] $x $y $tap_reach]
+    set nets [within_reach [strong_nets [tree_nets $root]] $x $y $tap_reach]
     set buffer_best [place_tap $buffer [$buffer findITerm A] $nets $tap_cells $pins $launch [list $x $y] $tap_lead]
     set lead [lindex $buffer_best 2]
     set tap  [list $buffer [$buffer findITerm A] $nets $tap_cells $pins $launch [list $x $y] $tap_lead]
@@ -225,7 +237,7 @@ dict for {inst_name root_name} $roots {
         $gate setPlacementStatus PLACED
 
         set free_nets  [tree_nets [source_net [[$unit_gate findITerm CLK] getNet]]]
-        set gate_nets  [within_reach $free_nets $x $y [expr {2 * $tap_reach}]]
+        set gate_nets  [within_reach [strong_nets $free_nets] $x $y [expr {2 * $tap_reach}]]
         set gate_cells [list [[$unit_gate getMaster] getName]]
         set gate_place [list $x [expr {$y + round(2.0 * $dbu)}]]
         set gate_lead  [lindex [place_tap $gate [$gate findITerm CLK] $gate_nets $gate_cells $pins $launch $gate_place $tap_lead] 2]
