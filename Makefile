@@ -70,5 +70,5 @@ signoff-run: final
 signoff: final picture
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k checks check-cases || status=1; \
+	$(MAKE) --no-print-directory -k checks check-cases check-floorplan check-floorplan-case || status=1; \
 	exit $$status
