@@ -529,8 +529,8 @@ full load, which is the specification's limit for each rail. Macro power for
 IR is taken as 1.4 mW per data bank and 0.5 mW per other macro, as if every
 macro were enabled in every cycle, which is 9.1 mW for the eleven. The
 sign-off analysis takes the macros' power from their Liberty views on the
-full-load activity instead, about 36 mW for the eleven, so its drop is
-pessimistic.
+full-load activity instead, 45.6 mW for the eleven on run r08, so its drop
+is pessimistic.
 
 10 Power targets and workloads
 ==============================

@@ -22,6 +22,9 @@ r02     3ace6ed*   placement    -126.7    -23,296     +1.60     0.099 (gp)  n/a 
 r03     7df5c2c    placement    +18.9     0           +0.75     0.099 (gp)  n/a    13,606      launch register select from read_live
 r04     a582926*   sign-off     +12.4     0           +3.8      0 (grt)     1      13,855      first whole sign-off of the routed layout
 r05     see note   route        +12.7     0           +9.9      0 (grt)     1      13,855      scan_en slews repaired after route
+r06     013beba    sign-off     +14.1     0           +10.4     0 (grt)     0      13,637      5 um mesh, dense M5 on tag and queue macros, macro spacing
+r07     1d9e5a0    sign-off     +13.8     0           +10.5     0 (grt)     0      13,639      fill register, LRU and queue status bits gated
+r08     38bed30    sign-off     +23.9     0           +10.1     0 (grt)     0      13,639      SRAM clock taps only on nets of x6 or stronger drivers
 ======  =========  ===========  ========  ==========  ========  ==========  =====  ==========  ======================================
 
 A star marks a run made on a working tree that held, besides that commit,
@@ -33,3 +36,16 @@ routing checks only (build/signoff/backend): every slew and capacitance
 limit passed, and the one M4 marker between the abutting staging macros
 remains. Instance counts at each MISS_ENTRIES
 setting tried are in the record of r01 and r02.
+
+Runs r06 to r08 were each rebuilt from a clean clone of their commit by
+``make signoff SIGNOFF_FLAGS=--record``, and their record is
+r06_r08_grid_power_taps.rst. The sign-off command wrote runs/signoff.csv
+with --record on run r08, whose verdict was SIGNOFF PASS. Run r07 carries the only RTL change after RTL
+freeze, with its reason in that record. Setup and hold of the sign-off runs
+are the sign-off command's. The flow's own report on extracted wires, which
+times every mode in one session, reads hold of -21.7 ps at the slow scenes
+of r08. Its worst paths come from input ports, whose budgets the constraints
+derive from the clock arrivals at hand, and the sign-off command's database
+and parasitics time the worst of them (tex_data[6] to
+u_issue.gen_entry[0].word_reg[6]) at +64.2 ps at SS in func. The rest of the
+difference was not traced.
