@@ -174,6 +174,10 @@ Open and unchecked
   extraction does. The hold buffers that the lead serves take 6.27% of cell
   area against 8%. A wider choice of tap buffers (seven sizes) was tried;
   at the tree stage its taps landed 3 to 63 ps ahead, further from the aim
-  of 45 ps, so it was not routed or kept.
+  of 45 ps, so it was not routed or kept. A delay buffer in front of each tap
+  that still landed too early was tried as well. At the tree stage it moved
+  banks 2 and 3 from 64 and 65 ps to 37 and 38 ps, which the shift seen on
+  r08 would carry to about 30 ps or below, so it was not routed or kept
+  either. The lead needs the taps chosen on routed parasitics.
 * The trial grids were judged on r04's placement and power only. The
   chosen grid was then judged by the sign-off command on r06 to r08.
