@@ -113,3 +113,15 @@ max = 208.0
 [[goal]]
 figure = "bench_hit_accepts_per_cycle"
 min = 0.98
+
+# Outline fixed at RTL freeze: 56% starting utilization of the frozen
+# netlist's cells and macros, in a 1.6:1 rectangle of 204.77 x 127.98 um.
+[[goal]]
+figure = "die_area_um2"
+max = 26207.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61

@@ -72,8 +72,8 @@ reason = "scan chains are stitched after the first global placement"
 # Size
 # ---------------------------------------------------------------------------
 
-# The locked planned size is twice the requirements' estimate, so the
-# estimate of about 50,000 placed instances is held here at 1.5 times.
+# The locked cell count is a ceiling on synthesis at twice the estimate of
+# about 50,000 placed instances. The estimate itself is held here at 1.5 times.
 [[goal]]
 figure = "logic_cells"
 max    = 75000
