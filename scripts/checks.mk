@@ -18,6 +18,8 @@ CHECK_DIR     = build/checks
 CHECK_DEF     = $(FLOW_RESULTS)/$(CHECK_STAGE).def
 CHECK_LEFS    = $(call kit_lef,RVT LVT SLVT)
 
+include scripts/exceptions.mk
+
 # The kit's cell models are read where they lie. Its dff.v is left out,
 # since it defines the DFFHQN cells a second time.
 CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
