@@ -31,8 +31,17 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Raw core reset to the core synchronizer and the ready flip-flops.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-# Assertion is asynchronous, so there is no removal check.
-set_false_path -hold -from [get_ports core_rst_n]
+# The synchronizer flops are set at once and released on their own clock, so
+# they have no removal check.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_clkrst.u_core_rst_sync.stage*_reg*/SETN]
+# The reset pin also reaches the synchronous resets and gate enables through
+# the scan-mode mux of its synchronizer. Outside shift that path is logically
+# closed, and in shift the flops and gates ignore D and ENA, so those loads
+# have no hold check.
+set core_reset_captures [concat [get_pins -of_objects [all_registers] -filter "name == D"] [get_pins */ENA]]
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_captures
+# The RESETN pins of pref_ready and tex_ready are left out of both lists. The
+# raw reset clears them directly, so their release keeps its removal check.
 
 # Raw ring reset to the ring synchronizer.
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
