@@ -49,3 +49,7 @@ derive from the clock arrivals at hand, and the sign-off command's database
 and parasitics time the worst of them (tex_data[6] to
 u_issue.gen_entry[0].word_reg[6]) at +64.2 ps at SS in func. The rest of the
 difference was not traced.
+
+The timing exceptions of r08, the endpoints that each one covers in each
+mode and the removal check at the ready flops are recorded in
+exceptions.rst.
