@@ -11,7 +11,9 @@ source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] modes.tcl]
 
 # The constraints are read once more on the parasitics, since port budgets
-# count from the register nearest the mean clock arrival.
+# count from the register nearest the mean clock arrival. The timer sees an
+# extraction only once it is written and read back as SPEF, so the routed
+# stages take that round trip.
 switch -glob -- $stage {
     3_* - 4_* {
         set parasitics "placement estimates"
@@ -24,6 +26,8 @@ switch -glob -- $stage {
     default {
         set parasitics "extracted wires"
         extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $::env(RESULTS_DIR)/${stage}_report.spef
+        read_spef $::env(RESULTS_DIR)/${stage}_report.spef
     }
 }
 source [file join [file dirname [info script]] modes.tcl]
@@ -42,6 +46,8 @@ set macro_area 0.0
 set slvt       0
 set hold       0
 set hold_area  0.0
+set spares     0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area   [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -51,6 +57,11 @@ foreach inst [$block getInsts] {
     }
     if {[string match {*FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]
         || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + $area}]
         continue
     }
     incr cells
@@ -69,6 +80,7 @@ set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 
 puts [format "dfu %s: %d cells, %.1f um2 of cells, %.1f um2 of macros, utilization %.1f%%" \
           $stage $cells $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts [format "dfu %s: %d spare cells, %.1f um2, apart from the cells above" $stage $spares $spare_area]
 puts [format "dfu %s: %d SLVT cells, %.1f%% of cells" $stage $slvt [expr {100.0 * $slvt / $cells}]]
 puts [format "dfu %s: %d hold buffers, %.1f um2, %.2f%% of cell area" \
           $stage $hold $hold_area [expr {100.0 * $hold_area / $cell_area}]]

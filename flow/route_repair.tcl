@@ -9,6 +9,8 @@
 # adds are routed in an incremental pass.
 source [file join [file dirname [info script]] repair_setup.tcl]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
 source [file join [file dirname [info script]] modes.tcl]
 
 global_route -start_incremental
