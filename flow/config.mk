@@ -52,6 +52,10 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = flow/pins.tcl
 
+# Spare gates join after the last global placement, so that they take the
+# gaps between placed logic.
+export POST_GLOBAL_PLACE_TCL         = flow/spares.tcl
+
 # Pins on the east and west edges use M6, which crosses the SRAMs, whose
 # obstructions reach M4.
 export IO_PLACER_H         = M6
@@ -78,6 +82,7 @@ $(RESULTS_DIR)/2_3_floorplan_tapcell.odb: flow/taps.tcl
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb:    flow/pdn.tcl
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl
 $(RESULTS_DIR)/3_2_place_iop.odb:        flow/pins.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb:         flow/spares.tcl
 
 # ==============================================================================
 # Clock tree, routing and finishing

@@ -98,8 +98,11 @@ proc unit_of {name} {
 # Flip-flops
 # ------------------------------------------------------------------------------
 
+# Spare flip-flops (spare_*) sit on the root of core_clk and are counted
+# apart from the logic.
 set flops 0
 set gated 0
+set spare_flops 0
 set problems {}
 set deep {}
 set orphans {}
@@ -113,6 +116,10 @@ foreach inst [$block getInsts] {
     }
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL"} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
         continue
     }
     incr flops
@@ -175,6 +182,8 @@ dict for {unit counts} [lsort -stride 2 -index 0 $per_unit] {
     puts [format "NOTE  unit %-10s %6d flip-flops, %6d gated, unit gates: %s" $unit $total $behind \
               [expr {[llength $gates] ? [join $gates {, }] : "none"}]]
 }
+
+puts "NOTE  spare flip-flops: $spare_flops, left out"
 
 proc listed {items} {
     set text [join [lrange $items 0 4] {; }]

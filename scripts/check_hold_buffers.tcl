@@ -48,13 +48,21 @@ proc is_logic {master} {
     return 0
 }
 
+# Spare cells (spare_*) are counted apart from the logic.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
+set spare_area 0.0
+set spare_count 0
 set strange {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![is_logic $master]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + [um2 $master]}]
+        incr spare_count
         continue
     }
     set area [um2 $master]
@@ -81,6 +89,7 @@ if {[llength $strange]} {
     exit 1
 }
 
+puts [format "NOTE  spare cells: %d cells, %.2f um2, left out of the cell area" $spare_count $spare_area]
 set share [expr {100.0 * $hold_area / $cell_area}]
 set figure [format "%d buffers, %.2f of %.2f um2 of standard cells, %.2f%% (under %.0f%%)" \
                 $hold_count $hold_area $cell_area $share $limit_percent]

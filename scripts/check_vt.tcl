@@ -40,11 +40,17 @@ proc is_logic {master} {
     return 0
 }
 
+# Spare cells (spare_*) are counted apart from the logic.
 set counts [dict create R 0 L 0 SL 0 other 0]
 set others {}
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![is_logic $master]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
         continue
     }
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
@@ -71,7 +77,7 @@ if {[dict get $counts other]} {
 }
 
 set share [expr {100.0 * $slvt / $total}]
-puts [format "NOTE  thresholds: %d RVT, %d LVT, %d SLVT" [dict get $counts R] [dict get $counts L] $slvt]
+puts [format "NOTE  thresholds: %d RVT, %d LVT, %d SLVT, and %d spare cells left out" [dict get $counts R] [dict get $counts L] $slvt $spares]
 if {$share <= $limit_percent} {
     puts [format "PASS  slvt share: %d of %d standard cells, %.2f%% (at most %.0f%%)" $slvt $total $share $limit_percent]
 } else {

@@ -6,8 +6,8 @@ include tools/sim.mk
 include scripts/power_ratio.mk
 
 .PHONY: checks checks-placed check-cases \
-        check-vt check-hold-buffers check-gating check-xprop check-scan check-enables \
-        check-vt-case check-hold-buffers-case check-gating-case check-xprop-case \
+        check-vt check-hold-buffers check-gating check-spares check-xprop check-scan check-enables \
+        check-vt-case check-hold-buffers-case check-gating-case check-spares-case check-xprop-case \
         check-scan-case check-enables-case check-cell-models-case \
         bump-sources check-bumps check-bumps-case
 
@@ -47,12 +47,12 @@ expect_failures = while read -r item; do \
 # Groups
 # ------------------------------------------------------------------------------
 
-checks: check-vt check-hold-buffers check-gating check-scan check-xprop check-enables check-bumps check-power
+checks: check-vt check-hold-buffers check-gating check-spares check-scan check-xprop check-enables check-bumps check-power
 
 checks-placed: CHECK_STAGE = 3_place
-checks-placed: check-vt check-gating check-scan check-xprop check-bumps
+checks-placed: check-vt check-gating check-spares check-scan check-xprop check-bumps
 
-check-cases: check-vt-case check-hold-buffers-case check-gating-case check-xprop-case \
+check-cases: check-vt-case check-hold-buffers-case check-gating-case check-spares-case check-xprop-case \
              check-scan-case check-enables-case check-cell-models-case check-bumps-case check-power-case
 
 # ------------------------------------------------------------------------------
@@ -68,6 +68,9 @@ check-hold-buffers:
 check-gating:
 	@$(call layout_check,check_gating.tcl,$(CHECK_DEF),$(CHECK_DIR)/gating.log)
 
+check-spares:
+	@$(call layout_check,check_spares.tcl,$(CHECK_DEF),$(CHECK_DIR)/spares.log)
+
 check-vt-case:
 	@! $(call layout_check,check_vt.tcl,tests/cases/vt_bad/layout.def,$(CHECK_DIR)/cases/vt.log)
 	@grep -q '^FAIL  slvt share:' $(CHECK_DIR)/cases/vt.log
@@ -79,6 +82,10 @@ check-hold-buffers-case:
 check-gating-case:
 	@! $(call layout_check,check_gating.tcl,tests/cases/gating_bad/layout.def,$(CHECK_DIR)/cases/gating.log)
 	@$(call expect_failures,$(CHECK_DIR)/cases/gating.log,tests/cases/gating_bad/expected.txt)
+
+check-spares-case:
+	@! $(call layout_check,check_spares.tcl,tests/cases/spares_bad/layout.def,$(CHECK_DIR)/cases/spares.log)
+	@$(call expect_failures,$(CHECK_DIR)/cases/spares.log,tests/cases/spares_bad/expected.txt)
 
 # ------------------------------------------------------------------------------
 # Unknowns after reset
