@@ -36,10 +36,20 @@ final: route
 # Picture
 # ------------------------------------------------------------------------------
 
-PICTURE_PNG   = doc/layout.png
-PICTURE_WIDTH = 600
+PICTURE_PNG       = doc/layout.png
+PICTURE_WIDTH     = 600
+PLACEMENT_PNG     = doc/placement.png
+PLACEMENT_WIDTH   = 1200
 
+# A Python with the klayout module draws the placement picture.
+PYTHON_EXE       ?= python3
+
+# The placement picture draws each placed cell by its kind, with no wires,
+# and names every macro. The routed picture shows the wires.
 picture: final
+	$(PYTHON_EXE) flow/picture_place.py --def $(FLOW_RESULTS)/6_final.def \
+	    --lef $(filter-out %tech_1x_201209.lef,$(call kit_lef,RVT LVT SLVT)) \
+	    --png $(PLACEMENT_PNG) --width $(PLACEMENT_WIDTH)
 	PICTURE_LEFS="$(call kit_lef,RVT LVT SLVT)" \
 	PICTURE_DEF=$(FLOW_RESULTS)/6_final.def \
 	PICTURE_PNG=$(PICTURE_PNG) \
