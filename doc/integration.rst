@@ -1,0 +1,527 @@
+.. ===========================================================================
+.. integration.rst : placing the dfu block in the GPU
+.. ===========================================================================
+
+=============================================
+Sandakan-DFU integration guide
+=============================================
+
+The descriptor fetch unit ``dfu`` is a hard block in ASAP7 that the GPU
+places 96 times, once per shader core. Each copy stands with its east edge
+against the uniform register file of its core, takes prefetch requests and
+texture issues on the west edge, talks to the L1 on the north edge, and
+joins the register ring on the south edge. All copies share one netlist
+and one layout. A copy is addressed on the ring by its position and
+needs no identity input.
+
+Layout figures below come from run r08, the last layout that the sign-off
+command passed. They will change with the release run, and each table that
+holds them names its run.
+
+1 Outline
+=========
+
+The outline was fixed at RTL freeze. Its figures are given below.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+Die                         204.768 x 127.980 um (26,206 um2)
+Core margin                 2.160 um on each side
+Signal layers               M1 to M7
+Supply layers               M8 and M9 mesh, supply pins on M9
+SRAM macros                 11, the kit's fakeram views
+==========================  ==================================================
+
+The chip must not route signals over the block, because M1 to M7 carry the
+block's signals and M8 and M9 its supply mesh. In run r08 all cells and
+supply straps lie at least 2.15 um inside the die boundary, which only the
+signal pins and their wires reach. The fakeram views have no layout, so the
+GDS holds the eleven macros as empty cells of the same names.
+
+2 Pins
+======
+
+The pin placer of the router places each interface within the span that the
+floorplan gives it, next to the macros that the interface serves. Pin
+positions can therefore move from run to run, and the LEF abstract of the
+release run is the reference. The tables below give, for each bus, the
+layer and the span of the pin centres along the edge, measured from the
+lower-left corner of the block (y on the west and east edges, x on the
+north and south edges).
+M6 pins are 0.069 x 0.032 um and M5 pins 0.024 x 0.084 um, with the long
+side across the edge. The fields of each bus are given in the interface
+specification, sections 2 and 3.
+
+2.1 West edge
+-------------
+
+The west edge of run r08 carries 76 pins on M6, at least 0.128 um apart.
+
+===============  ====  =====  =====  ======================
+Bus              Dir   Pins   Layer  Span (um)
+===============  ====  =====  =====  ======================
+pref_valid       in    1      M6     38.288
+pref_ready       out   1      M6     37.904
+pref_data        in    64     M6     1.040 to 126.864
+tex_valid        in    1      M6     38.800
+tex_ready        out   1      M6     38.160
+tex_data         in    8      M6     28.432 to 37.008
+===============  ====  =====  =====  ======================
+
+2.2 East edge and the register file
+-----------------------------------
+
+The east edge abuts the uniform register file. Its 514 pins are placed on
+M6 beside the two staging macros, which fill the edge from y = 16.704 to
+110.784 um, and the ureg wires cross the macros on M6 to reach them. The
+east edge of run r08 carries the pins below, at least 0.128 um apart.
+
+====================  ====  =====  =====  ======================
+Bus                   Dir   Pins   Layer  Span (um)
+====================  ====  =====  =====  ======================
+ureg_valid            out   1      M6     50.192
+ureg_ready            in    1      M6     50.064
+ureg_data             out   512    M6     16.784 to 110.736
+ureg_data[255:0]      out   256    M6     16.784 to 49.808
+ureg_data[511:256]    out   256    M6     46.608 to 110.736
+====================  ====  =====  =====  ======================
+
+The bits of ureg_data are not placed in bit order, and the resource half
+and the sampler half overlap. The register file must take the position of
+each bit from the LEF abstract and meet its pin on M6 at that position. Each
+output was timed into 4 fF, which the abutting input and its wire must not
+exceed. ureg_ready drives the load enable of the 513 flip-flops of the ureg
+output register without a register between. The register file must
+deliver it within the 320 ps input budget of section 5.
+
+2.3 North edge
+--------------
+
+The north edge of run r08 carries 573 pins on M5, at least 0.096 um apart.
+The fill return lies over the four data banks and the miss request at the
+north-west corner, beside miss tracking.
+
+===============  ====  =====  =====  ======================
+Bus              Dir   Pins   Layer  Span (um)
+===============  ====  =====  =====  ======================
+miss_valid       out   1      M5     49.260
+miss_ready       in    1      M5     49.356
+miss_data        out   52     M5     4.236 to 50.316
+fill_valid       in    1      M5     52.716
+fill_id          in    6      M5     51.564 to 52.140
+fill_data        in    512    M5     63.276 to 136.428
+===============  ====  =====  =====  ======================
+
+2.4 South edge
+--------------
+
+The south edge of run r08 carries the ring, the test ports, the clocks and
+the resets, 122 pins on M5, at least 0.096 um apart.
+
+===============  ====  =====  =====  ======================
+Bus              Dir   Pins   Layer  Span (um)
+===============  ====  =====  =====  ======================
+ring_in_valid    in    1      M5     12.588
+ring_in_data     in    48     M5     2.316 to 17.196
+ring_out_valid   out   1      M5     10.380
+ring_out_data    out   48     M5     0.780 to 14.796
+ring_clk         in    1      M5     15.660
+core_clk         in    1      M5     74.316
+scan_en          in    1      M5     102.348
+scan_mode        in    1      M5     102.444
+ring_rst_n       in    1      M5     113.004
+core_rst_n       in    1      M5     114.732
+scan_in          in    9      M5     17.772 to 163.980
+scan_out         out   9      M5     137.100 to 143.724
+===============  ====  =====  =====  ======================
+
+3 Clocks and modes
+==================
+
+3.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other, with one pin each on
+the south edge. Each clock must run while its domain is in use and during
+its reset. The ports of each domain are listed in the interface
+specification, section 1.
+
+==========  ===========  ==========  ===========================================
+Clock       Frequency    Period      Domain
+==========  ===========  ==========  ===========================================
+core_clk    1.1 GHz      0.909 ns    prefetch, issue, uniform register write,
+                                     miss and fill
+ring_clk    200 MHz      5.0 ns      register ring
+==========  ===========  ==========  ===========================================
+
+The constraints add a setup uncertainty of 3% of the period and a hold
+uncertainty of 8 ps. On-chip variation is taken as a 5% derate on the
+standard cells and 10% on the SRAM macros, whose timing views are typical
+only.
+
+3.2 Clock arrival
+-----------------
+
+The clock trees of run r08 reach the port registers at the mean times below
+in the func and mbist modes. The port budgets of section 5 count from these
+times. The last column is the largest departure of a port register from the
+mean.
+
+==========  ======  ==================  ==================
+Clock       Corner  Mean arrival (ps)   Departure (ps)
+==========  ======  ==================  ==================
+core_clk    SS      348                 16.9
+core_clk    TT      246                 13.7
+core_clk    FF      189                 13.2
+ring_clk    SS      153                 4.1
+ring_clk    TT      109                 2.8
+ring_clk    FF      84                  5.0
+==========  ======  ==================  ==================
+
+3.3 Modes
+---------
+
+Three modes are timed, each with its own SDC among the views (section 10).
+Their periods and case values are given below.
+
+=======  =================  =================  ==========  =========  ==============
+Mode     core_clk           ring_clk           scan_mode   scan_en    BIST select
+=======  =================  =================  ==========  =========  ==============
+func     0.909 ns           5.0 ns             0           0          0
+shift    10 ns              10 ns              1           1          not set
+mbist    0.909 ns           5.0 ns             0           0          1
+=======  =================  =================  ==========  =========  ==============
+
+The BIST select is the flip-flop u_mbist.active_reg, which gives the eleven
+memories to the BIST. The mapped flip-flop drives it from QN, and the SDC
+sets the inverted case value on that pin. Outside test, the chip must hold
+scan_mode and scan_en at 0.
+
+4 Resets
+========
+
+Both resets are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer in its own domain, so the chip may assert
+and release them at any time relative to the clocks. The minimum lengths
+count edges of the domain's clock, which must run throughout the reset.
+They are derived in the design specification, section 2.2, and are given
+below.
+
+===================  ============================  ===================================================
+Reset                Minimum length                After release
+===================  ============================  ===================================================
+core_rst_n alone     8 core_clk cycles (7.3 ns)    the core reloads its configuration from the ring,
+                                                   clears the tags in 64 cycles, then raises
+                                                   pref_ready and tex_ready
+ring_rst_n alone     8 ring_clk cycles (40 ns)     the ring registers are 0, and the first packet may
+                                                   be sent at the third ring_clk edge
+both together        40 ns                         the ring registers are 0, the configuration is all
+                                                   zero, and both ready outputs rise after the tag walk
+===================  ============================  ===================================================
+
+pref_ready and tex_ready fall as soon as core_rst_n is asserted, and no port
+accepts a transfer while the logic behind it is in reset. The chip must
+wait for the ready outputs rather than count cycles after a release. A core
+reset must also reset the L1 of the same core, and no fill may return for a
+miss sent before the reset, because the block drops fills during reset and
+hands out its miss IDs afresh afterwards. Until the ring master has
+committed a configuration, all requests return the null descriptor. What
+each reset does at the ports is given in the interface specification,
+section 7.
+
+5 Port budgets
+==============
+
+Each port was timed against the budgets below at SS, TT and FF, counted from
+the mean clock arrival of section 3.2. An input budget is the time that the
+chip takes before the pin, and an output budget the time that the chip takes
+after it. Minimum delays were 0 ps on both sides.
+
+===============================  ===========  ============  ============
+Ports                            Clock        Input         Output
+===============================  ===========  ============  ============
+pref_*, tex_*                    core_clk     400 ps        400 ps
+ureg_*                           core_clk     320 ps        320 ps
+miss_*                           core_clk     450 ps        450 ps
+fill_*                           core_clk     380 ps
+ring_in_*, ring_out_*            ring_clk     2.5 ns        2.5 ns
+scan_in[7:0], scan_out[7:0]      core_clk     30%           30%
+scan_in[8], scan_out[8]          ring_clk     30%           30%
+scan_en, scan_mode               both         30%
+core_rst_n, ring_rst_n           own clock    0 ps
+all ports in shift mode          10 ns        30%           30%
+===============================  ===========  ============  ============
+
+In return the chip must meet the following at each corner:
+
+* An input reaches its pin no later than its budget after the block's mean
+  clock arrival, and does not change before that arrival.
+* The path from an output pin to the chip's capturing register, with its
+  setup and the clock skew to the block, fits in the output budget. The
+  block does not change an output before its mean clock arrival.
+* Each input, the clocks included, is driven at least as strongly as a
+  BUFx4_ASAP7_75t_R, and no output drives more than 4 fF.
+* The chip's registers on each interface are clocked in step with the
+  block's mean arrival, since the budgets count from it.
+
+The worst setup path of run r08 runs from tex_data[1] to pref_ready and
+leaves 23.9 ps at SS. The west inputs have no budget to spare.
+
+Neighbouring copies meet at the ring ports, where the output budget of one
+and the input budget of the next make up one ring_clk period. The wire
+between them and the ring_clk skew between the two copies must fit between
+the time at which one copy drives ring_out, which the Liberty views give,
+and the 2.5 ns at which the next expects ring_in.
+
+6 Clock domain crossings
+========================
+
+core_clk and ring_clk meet only inside dfu_ring. Every crossing uses one of
+the schemes below, which the design specification, section 6.2, describes.
+
+==========================================  ===============  ==============================================
+Signals                                     Direction        Scheme
+==========================================  ===============  ==============================================
+commit and BIST request and acknowledge,    both             two-flop synchronizer, four-phase handshake
+reload request
+configuration snapshot, holding registers   ring to core     qualified, stable while the request stands
+BIST status                                 core to ring     qualified, stable while the acknowledge stands
+error counters                              core to ring     8-bit Gray code, each bit synchronized
+reset release                               pin to domain    two-flop reset synchronizer
+pref_ready and tex_ready clear              core_rst_n pin   asynchronous clear, release timed by recovery
+==========================================  ===============  ==============================================
+
+The sign-off command checked the structure of these crossings against the
+list in the sign-off configuration on run r08. Gray coding and the
+stability of qualified data were left to the testbench (test=config,
+test=resets and test=bist). The constraints bound the paths between the
+two clocks to one core_clk period (0.909 ns) in the func and mbist modes,
+with clock latency ignored, which keeps qualified data ahead of its
+synchronized request.
+
+The block synchronizes nothing at its ports except the release of each
+reset. The chip must therefore:
+
+* drive and capture each port in the clock of its domain, and bring no
+  signal of another clock to a port,
+* keep the block's bounds between core_clk and ring_clk when it reads the
+  block's SDC, and declare no asynchronous clock group or false path
+  between the two clocks, which would remove those bounds from timing.
+
+7 Register ring
+===============
+
+The block is one node of the register ring, through which a ring master
+sets the heap bases, strides and counts, overrides the clock gates, starts
+the memory BIST and reads status and error counts. The master drives
+ring_in of the first copy, ring_out of each copy drives ring_in of the
+next, and ring_out of the last copy returns to the master. The ring has no
+back-pressure.
+
+Nodes are addressed by position. A request is taken by the node at which
+its node field has been counted down to 0. The master therefore reaches the
+copy at position k (0 for the first) with a node field of k. A response
+leaves its node with a node field of 0 and each later node adds one, and on
+a ring of N copies a response from position k reaches the master with
+N - 1 - k. A packet moves one node every two ring_clk cycles and passes the
+96 copies in 192 cycles (960 ns).
+
+The packet format is given in the interface specification, section 4.1,
+the register map in section 4.2, and the rules of a configuration commit in
+section 4.3.
+
+8 Supply
+========
+
+8.1 Bumps
+---------
+
+Supply enters from bumps over the block, on a 50 um array with VDD and VSS
+in a checkerboard. The outline holds twelve bumps, six of each net, at the
+centres below (um from the lower-left corner of the block).
+
+=====  ====================================================================
+Net    Bump centres (um)
+=====  ====================================================================
+VDD    (25, 25), (125, 25), (75, 75), (175, 75), (25, 125), (125, 125)
+VSS    (75, 25), (175, 25), (25, 75), (125, 75), (75, 125), (175, 125)
+=====  ====================================================================
+
+Each bump feeds the M9 straps of its own net under its 20 um pad. The pads
+of the top row reach 7.02 um past the north edge, and only the part over
+the block feeds it. The chip must place its bump array so that these
+positions fall on bumps of the stated net. The drop of section 8.4 holds
+for this alignment only, and a copy at another offset must be analysed
+again with the feed points of that offset.
+
+8.2 Grid and supply pins
+------------------------
+
+The grid from the M1 rails to the M9 mesh is given in the design
+specification, section 9.5. In run r08 the supply pins are the M9 straps
+below, which run from y = 2.151 to 125.829 um.
+
+=====  =====  ==========  ======  ===========================================
+Net    Layer  Width (um)  Straps  Centres (um)
+=====  =====  ==========  ======  ===========================================
+VDD    M9     1.48        39      x = 8.75 + 5k, k = 0 to 38
+VSS    M9     1.48        40      x = 6.25 + 5k, k = 0 to 39
+=====  =====  ==========  ======  ===========================================
+
+The M8 straps run east to west at the same width and pitch, VDD at
+y = 8.75 + 5k um and VSS at y = 6.25 + 5k um, 24 of each.
+
+8.3 Power
+---------
+
+Power was measured on the routed netlist of run r08 with extracted
+parasitics at TT in the func mode, on the activity of the three bench
+workloads over a window of 3,636 ns each (make check-power). The workloads
+are defined in the design specification, section 12.1. Macro power comes
+from the kit's fakeram Liberty views and is an estimate.
+
+=============  ===============  ================  ================  ===========  ===============
+Workload       Bench run        Cells (mW)        SRAM macros (mW)  Total (mW)   Cells, share of
+                                                                                 full load
+=============  ===============  ================  ================  ===========  ===============
+Full load      test=workload    10.68             36.22             46.90        100%
+Quarter load   test=quarter     6.45              26.70             33.15        60.3%
+Idle           test=idle        1.20              1.42              2.62         11.3%
+=============  ===============  ================  ================  ===========  ===============
+
+No SRAM enable is asserted in idle, so the idle macro power is leakage.
+
+8.4 Static drop
+---------------
+
+The sign-off command analysed the static drop of run r08 at 0.70 V on the
+full-load activity, with ideal supplies at the 264 feed points of each rail
+under the bumps. It judged the drop at 56.2 mW, made up of 10.6 mW of
+standard cells, 36.5 mW of macros from their Liberty views, and the
+specification's allowance for a macro enabled in every cycle (1.4 mW per
+data bank, 0.5 mW per other macro, 9.1 mW in all), which the analysis adds
+to the Liberty power of each macro. The result is given below against the
+specification's limit of 2.4% at full load.
+
+=====  ==========  ========  ======  =============================  ==============  ===============
+Rail   Drop (mV)   Drop      Limit   Worst point (um)               At 1.25 x full  Left of 3% for
+                                                                    load            the chip
+=====  ==========  ========  ======  =============================  ==============  ===============
+VDD    14.0        2.00%     2.4%    queue regfile (6.34, 63.89)    2.50%           0.50%
+VSS    11.1        1.59%     2.4%    tag macro 0 (47.14, 46.27)     1.98%           1.02%
+=====  ==========  ========  ======  =============================  ==============  ===============
+
+Drop is linear in current, and the block's drop at 1.25 times full load is
+1.25 times the figure above. The drop in the bumps, the package and the
+chip grid above the feed points adds to it and must fit in the share left
+of the 3% limit.
+
+9 Test
+======
+
+9.1 Scan chains
+---------------
+
+Scan uses nine chains, stitched by location after placement, eight on
+core_clk and one on ring_clk, and no chain crosses a domain. The ASAP7 scan
+flip-flop has only a QN output, so each stage inverts and the polarity at
+scan_out follows the number of inverting stages. The chains of run r08 are
+listed below, with their length as found by the scan-shift check.
+
+=======  ==========  ============  =================
+Chain    Clock       Flip-flops    At scan_out
+=======  ==========  ============  =================
+0        core_clk    936           true
+1        core_clk    937           inverted
+2        core_clk    937           inverted
+3        core_clk    937           inverted
+4        core_clk    936           true
+5        core_clk    937           inverted
+6        core_clk    937           inverted
+7        core_clk    937           inverted
+8        ring_clk    693           inverted
+All                  8,187
+=======  ==========  ============  =================
+
+Six flip-flops are on no chain: the four of the two reset synchronizers, and
+pref_ready and tex_ready. Each needs an asynchronous set or clear, which no
+ASAP7 scan flip-flop has.
+
+To shift, scan_mode and scan_en are set to 1, core_rst_n and ring_rst_n are
+held high, and both clocks run at 100 MHz. In scan mode each reset pin
+drives the synchronous resets of its domain directly, bypassing its
+synchronizer, so that the tester controls them. scan_en is also the test
+enable of each clock gate. The scan-shift check of run r08 drove both
+clocks from one 10 ns clock, changed scan_in at the falling edge, and found
+each bit at scan_out after as many rising edges as its chain has
+flip-flops (3,067 shifts through all nine chains). scan_out is the last
+flip-flop of its chain ANDed with scan_mode, and is 0 in the func mode.
+Capture has not been simulated and no test patterns have been generated.
+
+9.2 Memory BIST
+---------------
+
+The memory BIST is run over the ring and has no pins. Writing 1 to
+BIST_CTRL[0] (address 0x09) starts it while STATUS[1] (0x0D) is 0. The core
+then lowers pref_ready and tex_ready, completes the requests and texture
+issues already accepted, and runs a March C- test on the eleven macros, one
+at a time, at core_clk. The test takes 14,720 core_clk cycles (13.4 us)
+after the drain, and STATUS[1] is high while it runs. BIST_STATUS (0x0A)
+then holds done in bit 0, fail in bit 1 and the first failing macro in bits
+5:2 until the next start. The contents of all eleven memories are lost,
+staged descriptors included. The mbist mode times the test, and the
+interface specification, section 4.4, gives the full sequence and the
+numbering of the macros.
+
+10 Views
+========
+
+``make handoff`` writes the views of the routed layout and lists them in
+views/manifest. The views are given below with their corners and modes.
+
+===================  =====================  ==============================
+View                 Corners or modes       File
+===================  =====================  ==============================
+LEF abstract                                built by make handoff
+Liberty              SS, TT, FF in func     built by make handoff
+Netlist                                     built by make handoff
+SDC                  func, shift, mbist     built by make handoff
+SPEF                 SS, TT, FF             built by make handoff
+GDS                                         built by make handoff
+===================  =====================  ==============================
+
+The Liberty views cover the func mode only. At the boundary, the shift and
+mbist modes rest on the budgets of section 5. Timing through a macro rests
+on the SRAMs' typical-only views and is an estimate.
+
+11 Spare cells
+==============
+
+Spare cells for metal-only changes are added to the layout by a later
+change, and run r08 contains none. Their count and mix are given in the
+spare-cell section of the design specification.
+
+12 Open items
+=============
+
+The items below are open on run r08. The first two stand in the sign-off
+pending list with their figures. The sign-off command passed on run r08,
+and make signoff of that run failed on the quarter-load ratio alone.
+
+==========================================  ===================================  ============  =====
+Item                                        Figure                               Limit         Run
+==========================================  ===================================  ============  =====
+Quarter-load cell power, share of full      60.3%                                at most 40%   r08
+SRAM clock taps, lead over their registers  22 to 53 ps, 2 of 11 macros inside   30 to 40 ps   r08
+Hand-off views                              not built
+Spare cells                                 none placed                                        r08
+Release run                                 not made
+==========================================  ===================================  ============  =====
+
+Quarter-load cell power follows the transfers. The quarter-load workload
+carries 2,000 transfers in its window against 3,749 at full load, so the
+40% target looks inconsistent with the workload definitions. The clock taps
+are chosen on placement estimates, which read the lead 4 to 16 ps larger
+than extraction does, and the hold buffers that the lead serves take 6.27%
+of cell area against 8%.
