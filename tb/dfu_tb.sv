@@ -1581,6 +1581,56 @@ module dfu_tb;
     endtask
 
     task test_quarter();
+      longint first_cycle;
+      longint first_requests;
+      longint first_issues;
+      longint first_misses;
+      longint requests;
+      longint misses;
+      real    rate;
+
+      configure(default_config());
+      warm_cache();
+
+      // Prefetch requests alone, with the full load's ring and L1
+      ring_background_percent = 20;
+      fill_latency_min = 240;
+      fill_latency_max = 260;
+      load_period      = 4;
+      load_miss_one_in = 8;
+      pref_mode        = GEN_LOAD;
+      idle(600);
+      first_cycle    = cycle;
+      first_requests = pref_accepted;
+      first_issues   = tex_accepted;
+      first_misses   = misses_seen;
+      figure("window_start_ns", $sformatf("%0.1f", now_ns()));
+      idle(4000);
+      figure("window_end_ns", $sformatf("%0.1f", now_ns()));
+
+      // Offered load over the window
+      requests = pref_accepted - first_requests;
+      misses   = misses_seen - first_misses;
+      rate     = real'(requests) / real'(cycle - first_cycle);
+      $display("quarter load: %0d requests in %0d cycles (%0.3f a cycle), %0d misses", requests,
+               cycle - first_cycle, rate, misses);
+      expect_value("texture issues in the quarter-load window", tex_accepted - first_issues, 0);
+      if (rate < 0.245 || rate > 0.251) fail($sformatf("quarter load took %0.3f requests a cycle, not one in four", rate));
+      else checked_count++;
+      if (misses * 12 < requests || misses * 6 > requests)
+        fail($sformatf("%0d of %0d quarter-load requests missed, far from one in eight", misses, requests));
+      else checked_count++;
+      ring_background_percent = 0;
+
+      // Every staged descriptor against the model
+      wait_idle();
+      for (int slot = 0; slot < 64; slot++) issue_nowait(slot, 1'b1, 1'b1);
+      wait_issues();
+      wait_writes();
+      finish_run();
+    endtask
+
+    task test_quarter_issues();
       configure(default_config());
       warm_cache();
       ring_background_percent = 20;
@@ -1674,7 +1724,9 @@ module dfu_tb;
       first_misses  = misses_seen;
       offers_refused = 0;
       watch_offers   = 1'b1;
+      figure("window_start_ns", $sformatf("%0.1f", now_ns()));
       idle(1500);
+      figure("window_end_ns", $sformatf("%0.1f", now_ns()));
       watch_offers   = 1'b0;
       figure("hit_accepts_per_cycle",
              $sformatf("%0.3f", real'(pref_accepted + tex_accepted - first_accepts) / real'(cycle - first_cycle)));
@@ -2593,19 +2645,20 @@ module dfu_tb;
     tests = new();
     tests.bring_up();
     case (test_name)
-      "workload":   tests.test_workload();
-      "quarter":    tests.test_quarter();
-      "idle":       tests.test_idle();
-      "allmiss":    tests.test_allmiss();
-      "hits":       tests.test_hits();
-      "fills":      tests.test_fills();
-      "replace":    tests.test_replace();
-      "wake":       tests.test_wake();
-      "config":     tests.test_config();
-      "bist":       tests.test_bist();
-      "resets":     tests.test_resets();
-      "random":     tests.test_random();
-      default:      fatal($sformatf("unknown test %s", test_name));
+      "workload":       tests.test_workload();
+      "quarter":        tests.test_quarter();
+      "quarter_issues": tests.test_quarter_issues();
+      "idle":           tests.test_idle();
+      "allmiss":        tests.test_allmiss();
+      "hits":           tests.test_hits();
+      "fills":          tests.test_fills();
+      "replace":        tests.test_replace();
+      "wake":           tests.test_wake();
+      "config":         tests.test_config();
+      "bist":           tests.test_bist();
+      "resets":         tests.test_resets();
+      "random":         tests.test_random();
+      default:          fatal($sformatf("unknown test %s", test_name));
     endcase
   end
 
