@@ -148,7 +148,7 @@ check-scan-case:
 # ------------------------------------------------------------------------------
 
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-ENABLE_RUNS = idle quarter workload
+ENABLE_RUNS = idle quarter quarter_issues workload
 
 # $(call enable_run,TEST,EXTRA TOPS,EXTRA SOURCES,LOG) runs one bench test
 # with the monitor. A failing run is judged from its log.

@@ -1,5 +1,5 @@
 # ==============================================================================
-# power_ratio.mk  Idle and quarter-load cell power against full load
+# power_ratio.mk  Cell power of the workloads against full load
 # ==============================================================================
 
 .PHONY: check-power check-power-case
@@ -10,11 +10,13 @@ POWER_SDC     ?= constraints/dfu.sdc
 POWER_DIR      = $(CHECK_DIR)/power
 POWER_CASE_DIR = $(CHECK_DIR)/cases/power
 
-# Each run pairs a role of the ratio with the bench test that loads it.
-POWER_RUNS      = full:workload quarter:quarter idle:idle
-POWER_CASE_RUNS = $(shell cat tests/cases/power_ratio_swapped/runs.txt)
-power_role      = $(word 1,$(subst :, ,$(1)))
-power_test      = $(word 2,$(subst :, ,$(1)))
+# Each run pairs a role of the ratio with the bench test that loads it. The
+# extra runs are measured and shown against full load, without a limit.
+POWER_RUNS       = full:workload quarter:quarter idle:idle
+POWER_EXTRA_RUNS = quarter_issues:quarter_issues hits:hits
+POWER_CASE_RUNS  = $(shell cat tests/cases/power_ratio_swapped/runs.txt)
+power_role       = $(word 1,$(subst :, ,$(1)))
+power_test       = $(word 2,$(subst :, ,$(1)))
 
 # ------------------------------------------------------------------------------
 # Activity over the power window
@@ -50,13 +52,15 @@ power_report = ( mkdir -p $(2) && rm -f $(2)/annotation.txt $(2)/masters.txt $(2
                  POWER_OUTPUT=$(2) sta -no_init -no_splash -exit scripts/power_ratio.tcl > $(2)/sta.log 2>&1 )
 
 # $(call power_reports,RUNS,FOLDER) measures the runs side by side, one
-# thread each.
+# thread each. The judged and the extra runs go in two turns to stay within
+# four threads.
 power_reports = $(foreach run,$(1),$(call power_report,$(POWER_DIR)/activity/$(call power_test,$(run))/activity.vcd,$(2)/$(call power_role,$(run))) &) wait
 
-# $(call power_judge,RUNS,FOLDER) prints the verdicts and writes them to
-# ratio.txt in the folder.
+# $(call power_judge,RUNS,FOLDER,EXTRA RUNS) prints the verdicts and writes
+# them to ratio.txt in the folder.
 power_judge = python3 scripts/power_ratio.py judge --output $(2)/ratio.txt \
-                  $(foreach run,$(1),--run $(call power_role,$(run)) $(POWER_DIR)/activity/$(call power_test,$(run)) $(2)/$(call power_role,$(run)))
+                  $(foreach run,$(1),--run $(call power_role,$(run)) $(POWER_DIR)/activity/$(call power_test,$(run)) $(2)/$(call power_role,$(run))) \
+                  $(foreach run,$(3),--extra $(call power_role,$(run)) $(POWER_DIR)/activity/$(call power_test,$(run)) $(2)/$(call power_role,$(run)))
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -66,9 +70,10 @@ check-power:
 	@rm -rf $(POWER_DIR)
 	@mkdir -p $(POWER_DIR)
 	@$(call cell_aliases,$(POWER_NETLIST),$(POWER_DIR)/aliases.v)
-	@$(foreach run,$(POWER_RUNS),$(call power_activity,$(call power_test,$(run)));)
+	@$(foreach run,$(POWER_RUNS) $(POWER_EXTRA_RUNS),$(call power_activity,$(call power_test,$(run)));)
 	@$(call power_reports,$(POWER_RUNS),$(POWER_DIR))
-	@$(call power_judge,$(POWER_RUNS),$(POWER_DIR))
+	@$(call power_reports,$(POWER_EXTRA_RUNS),$(POWER_DIR))
+	@$(call power_judge,$(POWER_RUNS),$(POWER_DIR),$(POWER_EXTRA_RUNS))
 
 # The activity that check-power recorded is reused, and only the tests that
 # lack it are simulated.

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# power_ratio.py  Idle and quarter-load cell power against full load
+# power_ratio.py  Cell power of the workloads against full load
 # ==============================================================================
 
 import argparse
@@ -238,9 +238,9 @@ def judge_run(role, activity, report):
     return cells if ok else None
 
 
-def judge(runs, output):
+def judge(runs, extras, output):
     measured = {}
-    for role, activity, report in runs:
+    for role, activity, report in runs + extras:
         measured[role] = judge_run(role, activity, report)
 
     full = measured.get("full")
@@ -253,6 +253,25 @@ def judge(runs, output):
         else:
             ratio = 100.0 * measured[role] / full
             verdict(ratio <= limit, item, f"{ratio:.1f}% of full load (at most {limit:g}%)")
+
+    # Shares of the extra runs
+    if full is not None:
+        for role, _, _ in extras:
+            if measured.get(role) is not None:
+                say(f"NOTE  power share {role}: standard cells {measured[role]:.3f} mW, "
+                    f"{100.0 * measured[role] / full:.1f}% of full load (no limit)")
+
+    # Highest draw
+    known = {role: value for role, value in measured.items() if value is not None}
+    above = sorted((role for role in known if full is not None and known[role] > full), key=lambda role: -known[role])
+    if len(known) < len(measured):
+        say("NOTE  highest power: not compared, since " + ", ".join(sorted(set(measured) - set(known)))
+            + " failed above")
+    elif above:
+        say("NOTE  highest power: " + ", ".join(f"{role} {known[role]:.3f} mW" for role in above)
+            + f", above full load {full:.3f} mW")
+    else:
+        say(f"NOTE  highest power: full load draws the most of the {len(known)} runs measured")
 
     say(f"POWER CHECK FAILED: {failures} items" if failures else "POWER CHECK PASSED")
     os.makedirs(os.path.dirname(output) or ".", exist_ok=True)
@@ -269,15 +288,20 @@ def main():
     ratio = commands.add_parser("judge")
     ratio.add_argument("--output", required=True)
     ratio.add_argument("--run", nargs=3, action="append", required=True, metavar=("ROLE", "ACTIVITY", "REPORT"))
+    ratio.add_argument("--extra", nargs=3, action="append", default=[], metavar=("ROLE", "ACTIVITY", "REPORT"))
     arguments = parser.parse_args()
 
     if arguments.command == "window":
         return window_arguments(arguments.log)
     roles = [run[0] for run in arguments.run]
+    extra_roles = [run[0] for run in arguments.extra]
     if sorted(roles) != sorted(["full", *LIMITS]):
         print(f"FAIL  power inputs: runs {' '.join(roles)}, not full, quarter and idle")
         return 1
-    return judge(arguments.run, arguments.output)
+    if set(extra_roles) & set(roles) or len(set(extra_roles)) != len(extra_roles):
+        print(f"FAIL  power inputs: extra runs {' '.join(extra_roles)} repeat a role")
+        return 1
+    return judge(arguments.run, arguments.extra, arguments.output)
 
 
 if __name__ == "__main__":
