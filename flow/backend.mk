@@ -57,3 +57,24 @@ picture: final
 	QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || \
 	    { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Flow timing against sign-off timing
+# ------------------------------------------------------------------------------
+
+# The worst endpoints of each mode at SS and FF, timed by the final report's
+# view and by the last sign-off run, side by side in runs/. A difference over
+# 5 ps needs its reason in the reasons file. RUN names the run in the title.
+CORRELATION_SIGNOFF = build/signoff/dfu
+CORRELATION_RST     = runs/timing_correlation.rst
+CORRELATION_REASONS = runs/timing_correlation_reasons.txt
+RUN                ?= this run
+
+.PHONY: timing-correlation
+
+timing-correlation: final
+	python3 scripts/timing_correlation.py list --signoff $(CORRELATION_SIGNOFF) --output $(FLOW_DIR)/signoff_worst.tsv
+	$(FLOW_MAKE) run RUN_SCRIPT=flow/report_paths.tcl RUN_LOG_NAME_STEM=6_final_paths \
+	    PATHS_COUNT=20 PATHS_OUTPUT=$(FLOW_DIR)/flow_paths.tsv PATHS_SIGNOFF=$(FLOW_DIR)/signoff_worst.tsv
+	python3 scripts/timing_correlation.py table --signoff $(CORRELATION_SIGNOFF) --flow $(FLOW_DIR)/flow_paths.tsv \
+	    --reasons $(CORRELATION_REASONS) --run "$(RUN)" --output $(CORRELATION_RST)

@@ -120,6 +120,39 @@ foreach macro [get_cells -filter "ref_name =~ fake*"] {
               [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $landed}] [llength $arrivals]]
 }
 
+# Worst hold slack at each macro's inputs over every scene, and the hold
+# buffers in front of them: those in the fan-in of the macro's inputs.
+set front_count 0
+set front_area  0.0
+set counted     [dict create]
+foreach macro [get_cells -filter "ref_name =~ fake*"] {
+    set inputs [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"]
+    set worst  ""
+    foreach pin $inputs {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < 1e9 && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    set buffers 0
+    foreach cell [get_fanin -to $inputs -only_cells -flat] {
+        set name [get_full_name $cell]
+        if {![regexp {^hold[0-9]+$} $name]} {
+            continue
+        }
+        incr buffers
+        if {![dict exists $counted $name]} {
+            dict set counted $name 1
+            set master [[$block findInst $name] getMaster]
+            set front_area [expr {$front_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+            incr front_count
+        }
+    }
+    puts [format "dfu %s: %-34s hold %6.1f ps at its inputs, %4d hold buffers in front" $stage \
+              [get_full_name $macro] $worst $buffers]
+}
+puts [format "dfu %s: %d hold buffers in front of the macros, %.1f um2" $stage $front_count $front_area]
+
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
