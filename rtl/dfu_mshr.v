@@ -291,11 +291,14 @@ module dfu_mshr #(
         slice_reg  <= c_slice;
       end
 
+      // A kill of the entry's kind reloads the mask only where the entry
+      // is in use and holds waiters.
       wire waiters_clk;
+      wire waiters_killed = kind_killed && valid_reg && (|waiters_reg);
 
       dfu_icg u_waiters_gate (
         .clk         (clk),
-        .enable      (alloc_vector[entry] || merge_hit[entry] || kind_killed || rst),
+        .enable      (alloc_vector[entry] || merge_hit[entry] || waiters_killed || rst),
         .test_enable (scan_en),
         .gated_clk   (waiters_clk)
       );
@@ -347,8 +350,12 @@ module dfu_mshr #(
 
   assign idle = !(|entry_valid);
 
+  // Entries that wait for their fill change only on a fill or a kill, so the
+  // unit clock stops while every valid entry has been sent.
   assign active = lookup_busy
-               || (|entry_valid)
+               || unsent_any
+               || fill_reg_valid
+               || kill_valid
                || miss_valid_reg
                || previous_alloc_reg;
 
