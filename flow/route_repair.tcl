@@ -14,7 +14,11 @@ read_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
 source [file join [file dirname [info script]] modes.tcl]
 
 global_route -start_incremental
+if {$::env(ECO_SRAM_TAPS)} {
+    source [file join [file dirname [info script]] eco_taps.tcl]
+}
 repair_test_controls
+repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental
