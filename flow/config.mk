@@ -121,13 +121,12 @@ export HOLD_SLACK_MARGIN   = 10
 export PRE_GLOBAL_ROUTE_TCL  = flow/grt_setup.tcl
 
 # Setup and hold are repaired once more on extracted wires after detailed
-# route, after the SRAM clock taps are chosen again there. The flow's
+# route. The flow's
 # extraction reads within 1.4 ps of sign-off on hold and up to 15 ps slower
 # on long setup paths (run r08), so the margins hold r08's figures.
 export POST_DETAIL_ROUTE_TCL = flow/route_repair.tcl
 export ROUTED_SETUP_MARGIN   = 30
 export ROUTED_HOLD_MARGIN    = 12
-export ECO_SRAM_TAPS        ?= 1
 
 # ------------------------------------------------------------------------------
 # Stage inputs after placement
@@ -135,4 +134,4 @@ export ECO_SRAM_TAPS        ?= 1
 
 $(RESULTS_DIR)/4_1_cts.odb:   flow/cts_macros.tcl flow/cts_repair.tcl flow/clock_taps.tcl flow/repair_setup.tcl flow/modes.tcl flow/parasitics.tcl
 $(RESULTS_DIR)/5_1_grt.odb:   flow/grt_setup.tcl flow/repair_setup.tcl flow/modes.tcl
-$(RESULTS_DIR)/5_2_route.odb: flow/route_repair.tcl flow/eco_taps.tcl flow/clock_taps.tcl flow/repair_setup.tcl flow/modes.tcl
+$(RESULTS_DIR)/5_2_route.odb: flow/route_repair.tcl flow/repair_setup.tcl flow/modes.tcl
