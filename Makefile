@@ -8,6 +8,7 @@ SIGNOFF_CONFIG = signoff/dfu.toml
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include model/protocol/model.mk
@@ -20,6 +21,8 @@ help:
 	@echo "make place        synthesis, floorplan and placement"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make signoff      every level from a clean checkout to GDS and the picture, then the whole sign-off and own checks"
+	@echo "make handoff      LEF, Liberty, SDC, netlist, SPEF and GDS of the routed block into views/ and build/views/"
+	@echo "make check-views  model against flat timing at the ports, at SS and FF"
 
 # ------------------------------------------------------------------------------
 # Tools
@@ -61,10 +64,12 @@ test: bench place check-floorplan check-floorplan-case early equiv equiv-case ch
 
 # The whole sign-off runs on the routed layout, and the project's own checks
 # run after it whatever its verdict, so that every failure is listed. A
-# release run adds SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+# release run adds SIGNOFF_FLAGS=--record to renew runs/signoff.csv. The views
+# are built first, since sign-off compares the committed ones with them.
 SIGNOFF_FLAGS ?=
 
 signoff-run: final
+	$(MAKE) --no-print-directory views
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/dfu
 
 signoff: final picture
