@@ -9,7 +9,7 @@ include scripts/power_ratio.mk
         check-vt check-hold-buffers check-gating check-xprop check-scan check-enables \
         check-vt-case check-hold-buffers-case check-gating-case check-xprop-case \
         check-scan-case check-enables-case check-cell-models-case \
-        bump-sources check-bumps check-bumps-case
+        bump-sources check-bumps check-bumps-case check-views check-views-case
 
 # The layout checks read the DEF of CHECK_STAGE: the routed design for
 # sign-off, the placed one in CI.
@@ -47,13 +47,14 @@ expect_failures = while read -r item; do \
 # Groups
 # ------------------------------------------------------------------------------
 
-checks: check-vt check-hold-buffers check-gating check-scan check-xprop check-enables check-bumps check-power
+checks: check-vt check-hold-buffers check-gating check-scan check-xprop check-enables check-bumps check-power check-views
 
 checks-placed: CHECK_STAGE = 3_place
 checks-placed: check-vt check-gating check-scan check-xprop check-bumps
 
 check-cases: check-vt-case check-hold-buffers-case check-gating-case check-xprop-case \
-             check-scan-case check-enables-case check-cell-models-case check-bumps-case check-power-case
+             check-scan-case check-enables-case check-cell-models-case check-bumps-case check-power-case \
+             check-views-case
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -186,3 +187,47 @@ check-bumps-case:
 	@! python3 scripts/bump_sources.py --def $(CHECK_DEF) --output tests/cases/bumps_stale/bumps.toml --check \
 	    > $(CHECK_DIR)/cases/bumps.log
 	@$(call expect_failures,$(CHECK_DIR)/cases/bumps.log,tests/cases/bumps_stale/expected.txt)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The wrapper is timed with the block as its model and flat, at the corners
+# that bind setup and hold. Each slack table takes one timer session.
+VIEWS_CHECK_DIR     = $(CHECK_DIR)/views
+VIEWS_CHECK_CORNERS = SS FF
+VIEWS_LISTED        = tests/views/differences.txt
+VIEWS_CASE          = tests/cases/views_arc_removed
+
+# $(call views_slack,VIEW,CORNER,OUTPUT,ENVIRONMENT)
+views_slack = $(4) VIEWS_VIEW=$(1) VIEWS_LIBERTY="$(call corner_liberty,$(2))" VIEWS_OUTPUT=$(3) \
+              sta -no_init -no_splash -exit -threads 1 scripts/views_slack.tcl > $(3:.tsv=.log) 2>&1 \
+              || { tail -20 $(3:.tsv=.log); exit 1; }
+
+$(VIEWS_CHECK_DIR)/wrapper_%.spef: $(HANDOFF_DIR)/dfu_%.spef scripts/wrapper_spef.py
+	@mkdir -p $(dir $@)
+	@python3 scripts/wrapper_spef.py --instance u_dfu --input $< --output $@
+
+$(VIEWS_CHECK_DIR)/flat_%.tsv: $(HANDOFF_NETLIST) $(VIEWS_CHECK_DIR)/wrapper_%.spef scripts/views_slack.tcl \
+                               tests/views/dfu_wrapper.v tests/views/dfu_wrapper.sdc $(SDC_FILES)
+	@$(call views_slack,flat,$*,$@,VIEWS_NETLIST=$(HANDOFF_NETLIST) VIEWS_SPEF=$(VIEWS_CHECK_DIR)/wrapper_$*.spef)
+
+$(VIEWS_CHECK_DIR)/model_%.tsv: $(HANDOFF_DIR)/dfu_%.lib scripts/views_slack.tcl \
+                                tests/views/dfu_wrapper.v tests/views/dfu_wrapper.sdc $(SDC_FILES)
+	@mkdir -p $(dir $@)
+	@$(call views_slack,model,$*,$@,VIEWS_MODEL=$<)
+
+check-views: $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/model_$(corner).tsv $(VIEWS_CHECK_DIR)/flat_$(corner).tsv)
+	@python3 scripts/compare_views.py --listed $(VIEWS_LISTED) \
+	    $(foreach corner,$(VIEWS_CHECK_CORNERS),$(corner)=$(VIEWS_CHECK_DIR)/model_$(corner).tsv,$(VIEWS_CHECK_DIR)/flat_$(corner).tsv)
+
+# The SS model loses one setup arc, and its port must fail against the flat
+# netlist.
+check-views-case: $(VIEWS_CHECK_DIR)/flat_SS.tsv
+	@mkdir -p $(CHECK_DIR)/cases/views
+	@python3 $(VIEWS_CASE)/remove_arc.py --input $(HANDOFF_DIR)/dfu_SS.lib --output $(CHECK_DIR)/cases/views/dfu_SS.lib
+	@$(call views_slack,model,SS,$(CHECK_DIR)/cases/views/model_SS.tsv,VIEWS_MODEL=$(CHECK_DIR)/cases/views/dfu_SS.lib)
+	@! python3 scripts/compare_views.py --listed $(VIEWS_LISTED) \
+	    SS=$(CHECK_DIR)/cases/views/model_SS.tsv,$(VIEWS_CHECK_DIR)/flat_SS.tsv > $(CHECK_DIR)/cases/views.log
+	@$(call expect_failures,$(CHECK_DIR)/cases/views.log,$(VIEWS_CASE)/expected.txt)
+	@grep -F -f $(VIEWS_CASE)/expected.txt $(CHECK_DIR)/cases/views.log
