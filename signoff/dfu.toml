@@ -69,6 +69,24 @@ stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# make signoff builds these into build/views before the run. Files pair up by
+# name in sorted order.
+[[rebuilt]]
+committed = "views/dfu.lef"
+built     = "build/views/dfu.lef"
+
+[[rebuilt]]
+committed = "views/dfu_*.lib"
+built     = "build/views/dfu_*.lib"
+
+[[rebuilt]]
+committed = "views/dfu_*.sdc"
+built     = "build/views/dfu_*.sdc"
+
+# ---------------------------------------------------------------------------
 # Size
 # ---------------------------------------------------------------------------
 
