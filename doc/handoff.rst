@@ -1,0 +1,232 @@
+.. ===========================================================================
+.. handoff.rst : views of dfu for the chip
+.. ===========================================================================
+
+===========================
+Sandakan-DFU hand-off views
+===========================
+
+The block ``dfu`` is placed 96 times in the GPU, once in each shader core.
+The chip is built from the views below, which ``make handoff`` writes from
+the routed database ``6_final.odb`` of the flow. The figures in this
+document come from the views of run r08, the last signed-off layout. The
+final layout adds spare cells and a clock-tap ECO, so the views are written
+again from that database and the own check is run again then.
+
+1 Views
+=======
+
+The table lists every view, its size from run r08 and whether it is
+committed. The netlist, the SPEF and the GDS are not committed, and
+``views/manifest.txt`` records the size and SHA-256 of every view together
+with the commit that built them and the checksum of the database.
+
+=================  ================================  =========  =========
+File               Content                           Size       Committed
+=================  ================================  =========  =========
+dfu.lef            Abstract                          211 KB     yes
+dfu_SS.lib         Timing model at SS, func          3.3 MB     yes
+dfu_TT.lib         Timing model at TT, func          3.3 MB     yes
+dfu_FF.lib         Timing model at FF, func          3.4 MB     yes
+dfu_func.sdc       Constraints in func               0.59 MB    yes
+dfu_shift.sdc      Constraints in shift              0.59 MB    yes
+dfu_mbist.sdc      Constraints in mbist              0.59 MB    yes
+dfu.v              Routed netlist                    5.0 MB     no
+dfu_SS.spef        Parasitics at SS                  48.5 MB    no
+dfu_TT.spef        Parasitics at TT                  48.5 MB    no
+dfu_FF.spef        Parasitics at FF                  48.5 MB    no
+dfu.gds            Layout                            59.6 MB    no
+=================  ================================  =========  =========
+
+Committed views lie in ``views/``, and every view is built into
+``build/views/``. Each committed view starts with a banner that names the
+script which wrote it. Two builds from the same database give files that
+are equal byte for byte, so the views hold no date or path.
+
+2 Abstract
+==========
+
+The block measures 204.768 um by 127.98 um. Its signal pins sit on the
+edges as the table shows.
+
+========  ======  ==========================================================
+Layer     Pins    Edges
+========  ======  ==========================================================
+M5        695     top 573 (miss, fill), bottom 122 (ring, test, clocks, resets)
+M6        590     right 514 (ureg), left 76 (pref, tex)
+========  ======  ==========================================================
+
+The supply pins are the block's M8 and M9 straps, 1.48 um wide at a pitch of
+5 um for each net. VDD has 24 straps on M8 and 39 on M9, VSS has 24 on M8 and
+40 on M9. The chip's M8 and M9 grid must lie on these straps, which the
+block's grid places for bumps on a 50 um checkerboard (see the power grid in
+the design specification). The layout tool's abstract writer makes pins of
+the M9 straps only, because the grid names M9 as its pin layer, so the M8
+straps are added to the supply pins before the abstract is written.
+
+The obstructions cover the whole block on M1 to M7, the layers of its
+signal routing. M8 and M9 carry no obstruction, so the chip can route there
+between the straps.
+
+3 Timing models
+===============
+
+Each model is written in the func mode, in a session of its own with only
+its corner's libraries loaded, from the parasitics of the SPEF that is
+shipped for the same corner. The corners are listed below.
+
+======  =========  ===========  ================================================
+Model   Voltage    Temperature  Libraries
+======  =========  ===========  ================================================
+SS      0.63 V     100 C        RVT, LVT and SLVT at SS, SRAM typical views
+TT      0.70 V     25 C         RVT, LVT and SLVT at TT, SRAM typical views
+FF      0.77 V     0 C          RVT, LVT and SLVT at FF, SRAM typical views
+======  =========  ===========  ================================================
+
+The constraints are read from a copy without ``set_driving_cell``, because
+the model writer counts the driving cell into every arc. Inputs carry setup
+and hold arcs to ``core_clk`` or ``ring_clk``, outputs carry clock-to-output
+arcs with an early and a late table, and each clock carries its insertion
+delay, minimum period and minimum pulse width. Under the func case analysis
+``scan_en``, ``scan_mode`` and ``scan_out[8:0]`` have no arcs, and neither
+have the unread inputs ``pref_data[63:39]`` and the constant output
+``miss_data[51]``. The resets have no hold arc, since their removal is not
+timed.
+
+The model must be used as follows:
+
+* The clock-to-output arcs are written without the block's derates, while
+  the setup and hold arcs include them. The chip must derate the model's
+  cell delays by 5% early and late, as it derates any cell, and must not
+  derate its checks.
+* Clock uncertainty is not part of the model and is applied at the chip.
+* The reset bounds (``set_max_delay -ignore_clock_latency`` on
+  ``core_rst_n`` and ``ring_rst_n``) are path exceptions, which the model
+  cannot hold. The model's reset arcs have the capture clock latency taken
+  off, so they read up to 169 ps more slack than flat timing at SS (see
+  section 6). The reset nets must be checked flat, or against the bound of
+  the block's SDC.
+
+4 Constraints by mode
+=====================
+
+The SDC of each mode is written from ``constraints/dfu.sdc`` with the mode
+selected as the sign-off configuration selects it, on the routed database
+and its parasitics. Times are in ps and loads in fF. The port budgets count
+from the clock arrival at one register of each clock (``-reference_pin``),
+the one nearest the mean arrival. The SDC is written with all three corners
+loaded, so that this register serves every corner. Sign-off reads the
+constraints one corner at a time and takes a neighbouring register at each.
+The registers and their distance from the sign-off choice, in flat timing
+with the shipped SPEF, are given below.
+
+=========  ======================================  ===========  ===========
+Clock      Reference register                      Off at SS    Off at FF
+=========  ======================================  ===========  ===========
+core_clk   ``u_pfq.live_reg[104]``                 1.7 ps       0.5 ps
+ring_clk   ``u_ring.smp_hold_reg[42]``             0.4 ps       0.8 ps
+=========  ======================================  ===========  ===========
+
+The reference pins and the BIST select held in func and mbist are pins
+inside the block, so these SDC files serve timing with the netlist and the
+SPEF. A chip that uses the models takes the port budgets from the
+interface specification.
+
+5 Netlist, parasitics and layout
+================================
+
+The netlist is the routed netlist without taps, fill and decap cells, which
+have no signal pins. It equals the flow's own final netlist but for the
+header line.
+
+The parasitics are one extraction of the routed database with the PDK's
+rules (``rcx_patterns.rules``) and the layer and via resistances of
+``flow/parasitics.tcl``, as the flow's final report uses them. The rules
+hold a single RC model, so the SPEF of SS, TT and FF are the same file, as
+their equal checksums in the manifest show. Sign-off extracts the same rules
+with the open extractor, and over the 43,532 nets that both files hold its
+extraction of run r08 has 60.4 pF of total capacitance against 65.6 pF here.
+The models follow the shipped SPEF, not sign-off's extraction.
+
+The GDS is the flow's merged layout, copied unchanged.
+
+6 Model against flat timing
+===========================
+
+``make check-views`` times a pass-through wrapper (``tests/views/``) in sta
+twice at SS and at FF, once with the block as its model and once flat with
+its netlist and SPEF. The wrapper's constraints take the clocks, derates,
+uncertainty, drivers, loads, port budgets and reset bounds of the block's
+own constraint files in func. The clocks are ideal while the budgets are
+read, so every port delay counts from the clock port, which both views
+share. The slacks are therefore larger than sign-off's by about the mean
+clock latency. The SPEF is renamed so that the wrapper reads it at the top,
+and each port net keeps its wire from the port to its cells.
+
+The setup and hold slack of every port must agree within 5 ps, or the port
+must be listed in ``tests/views/differences.txt`` with its reason and the
+largest difference that it may show. A port that has a slack in one view
+and none in the other fails, and so does a listed port that no longer
+differs. The results on the views of run r08 are given below.
+
+======  =====  =====  ==========  ============  =========  ======
+Corner  Check  Ports  Worst       Port          Over 5 ps  Listed
+======  =====  =====  ==========  ============  =========  ======
+SS      setup  1246   +168.9 ps   core_rst_n    11         11
+SS      hold   1244   +7.0 ps     scan_in[1]    1          1
+FF      setup  1246   +87.6 ps    core_rst_n    3          3
+FF      hold   1244   +5.3 ps     scan_in[1]    1          1
+======  =====  =====  ==========  ============  =========  ======
+
+A positive difference means that the model reads more slack than flat
+timing. Outside the listed ports, every output agrees within 1.4 ps and
+every input within 5.0 ps (``scan_in[2]`` at SS reads 4.95 ps). The listed
+differences have three causes:
+
+* Reset bounds (``core_rst_n`` and ``ring_rst_n``, setup, 169 and 38 ps at
+  SS). The model's arcs already have the clock latency taken off, which the
+  bound ignores (section 3).
+* A long port wire (``scan_in[1]``, 8.0 ps setup and 7.0 ps hold at SS). Its
+  net holds 16 fF of wire from the pin to its register. The model lumps the
+  wire into the pin capacitance and times it from an ideal ramp, so the
+  driver and the wire share the delay differently than in flat timing.
+* The timer (``pref_data[3:1]`` and ``tex_data[3:0]``, ``tex_data[5]``,
+  setup at SS, up to 7.6 ps, model pessimistic). These inputs end at the
+  ``pref_ready`` and ``tex_ready`` registers. The model is written by the
+  layout tool's timer, which puts one OA33x2 cell on the ``tex_data[5]``
+  path 6.6 ps slower than sta. The layout tool's own flat timing of that
+  port reads 411.5 ps, against 410.9 ps in the model and 418.5 ps in sta.
+
+``make check-views-case`` removes the setup arc of ``fill_valid`` from a
+copy of the SS model and must fail on that port. Both targets pass on the
+views of run r08.
+
+The check leaves some things open. The TT model is built but not compared,
+the shift and mbist modes have no model, and the SDC views and the abstract
+are not timed or compared against the layout by it. The flat timing has two
+tie cells whose output nets hold no parasitics.
+
+7 Building
+==========
+
+``make handoff`` builds the views and copies the committed ones into
+``views/`` with the manifest. ``HANDOFF_RESULTS`` names the flow's results
+folder, by default the one of this checkout; the views of run r08 were
+built with it set to that run's folder. ``make signoff`` builds the views
+before the sign-off run, which proves the committed LEF, models and SDC
+equal to the fresh ones (``[[rebuilt]]`` in ``signoff/dfu.toml``; Liberty
+values may differ by 1% or 0.5 ps). The steps took the times below on run
+r08, each in one thread.
+
+=====================================================  ==========
+Step                                                   Wall time
+=====================================================  ==========
+Abstract, netlist, extraction and SPEF                 5.4 s
+Timing model, each corner                              5.6 s
+SDC, each mode                                         4.5 s
+``make views`` in all                                  36 s
+Slack table of the model, each corner                  5.1 s
+Slack table of the flat netlist, each corner           26 to 30 s
+``make check-views`` in all                            68 s
+``make check-views-case``                              5.8 s
+=====================================================  ==========
