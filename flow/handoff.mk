@@ -29,11 +29,6 @@ HANDOFF_SDC      = $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/dfu_$(mode).sdc)
 HANDOFF_GDS      = $(HANDOFF_DIR)/dfu.gds
 HANDOFF_VIEWS    = $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_SDC) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_GDS)
 
-# The LEF, the models and the SDC are committed, and sign-off proves them equal
-# to a fresh build. The netlist, the SPEF and the GDS are not, and the manifest
-# records them.
-COMMITTED_VIEWS  = $(patsubst $(HANDOFF_DIR)/%,$(VIEWS_DIR)/%,$(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_SDC))
-
 # $(call layout_run,SCRIPT,LOG,ENVIRONMENT) runs a script in the router and
 # names only the script and its log, since the library lists are long.
 layout_run = ( echo "$(1) > $(2)"; mkdir -p $(HANDOFF_DIR) && $(3) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -88,6 +83,9 @@ $(HANDOFF_GDS): $(HANDOFF_RESULTS)/6_final.gds
 
 views: $(HANDOFF_VIEWS)
 
+# The LEF, the models and the SDC are committed, and sign-off proves them equal
+# to a fresh build. The netlist, the SPEF and the GDS are not, and the manifest
+# records them.
 handoff: views
 	cp $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_SDC) $(VIEWS_DIR)/
 	python3 flow/manifest.py --database $(HANDOFF_ODB) --output $(VIEWS_DIR)/manifest.txt $(HANDOFF_VIEWS)
