@@ -223,7 +223,7 @@ check-views: $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/model_$(
 
 # The SS model loses one setup arc, and its port must fail against the flat
 # netlist.
-check-views-case: $(VIEWS_CHECK_DIR)/flat_SS.tsv
+check-views-case: $(HANDOFF_DIR)/dfu_SS.lib $(VIEWS_CHECK_DIR)/flat_SS.tsv
 	@mkdir -p $(CHECK_DIR)/cases/views
 	@python3 $(VIEWS_CASE)/remove_arc.py --input $(HANDOFF_DIR)/dfu_SS.lib --output $(CHECK_DIR)/cases/views/dfu_SS.lib
 	@$(call views_slack,model,SS,$(CHECK_DIR)/cases/views/model_SS.tsv,VIEWS_MODEL=$(CHECK_DIR)/cases/views/dfu_SS.lib)
