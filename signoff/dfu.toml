@@ -145,3 +145,94 @@ reason = "the ready flops are cleared asynchronously by the raw core reset so th
 scheme = "other"
 from   = ["core_rst_n", "ring_rst_n"]
 reason = "each synchronized reset asserts at once through the set of its synchronizer flops and releases on its own clock; the assertion is bounded by the reset's maximum delay in the constraints"
+
+# ---------------------------------------------------------------------------
+# Planted faults
+# ---------------------------------------------------------------------------
+
+# Each patch undoes one RTL fix of the design review, and the bench run that
+# covers the finding must fail with it.
+
+[[fault]]
+patch = "tests/faults/r1_ureg_ready_registered.patch"
+fails = "bench:run/test=fills"
+
+[[fault]]
+patch = "tests/faults/r1_miss_ready_registered.patch"
+fails = "bench:run/test=fills"
+
+[[fault]]
+patch = "tests/faults/r2_fill_slice_unheld.patch"
+fails = "bench:run/test=fills"
+
+[[fault]]
+patch = "tests/faults/r3_hit_waits_over_fill.patch"
+fails = "bench:run/test=fills"
+
+[[fault]]
+patch = "tests/faults/r4_replaced_waiter_kept.patch"
+fails = "bench:run/test=replace"
+
+[[fault]]
+patch = "tests/faults/r5_drain_skips_misses.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/r5_ring_registers_direct.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/r6_gate_enable_registered.patch"
+fails = "bench:run/test=wake"
+
+[[fault]]
+patch = "tests/faults/r7_gates_closed_in_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/r8_fill_to_unsent_entry.patch"
+fails = "bench:run/test=fills"
+
+[[fault]]
+patch = "tests/faults/r9_readies_reset_late.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/r10_bist_without_drain.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/faults/r10_bist_keeps_staged.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/faults/r11_no_offset_limit.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/s1_staged_bit_kept.patch"
+fails = "bench:run/test=replace"
+
+[[fault]]
+patch = "tests/faults/s2_six_bit_node.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/s3_request_not_held.patch"
+fails = "bench:run/test=replace"
+
+[[fault]]
+patch = "tests/faults/s4_drain_skips_pending.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/s5_toggle_handshake.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/s5_commit_not_abandoned.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/s6_no_commit_snapshot.patch"
+fails = "bench:run/test=config"
