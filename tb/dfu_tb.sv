@@ -2408,7 +2408,9 @@ module dfu_tb;
       check_error_counters();
       // A ring reset alone after an odd or even number of commits (S5).
       // Each commit is waited for, so that every one is a transfer of its own,
-      // and both heaps are committed, since the ring reset cleared both.
+      // and both heaps are committed, since the ring reset cleared both. One
+      // more commit is then held in its drain by a miss, and the reset must
+      // drop it at either count.
       config_b = moved_config(3);
       for (int extra = 1; extra <= 3; extra++) begin
         pulse_ring_reset(40);
@@ -2420,11 +2422,18 @@ module dfu_tb;
           ring_write(REG_RES_BASE_HI, {12'd0, config_b.res_line[45:26]});
           wait_commit_done();
         end
+        l1_hold = 1'b1;
+        request(8, 1'b0, cold_index(1'b0));
+        wait_misses_out(1);
+        write_heap(1'b0, moved_config(4), 1'b1);
+        idle(60);
         pulse_ring_reset(40);
+        model.abandon_commits();
+        release_fills(2);
         for (int address = 0; address <= 8; address++) check_register(7'(address), 32'd0, "register after ring reset");
         for (slot = 0; slot < 8; slot++) request_nowait(slot, slot % 2, cold_index(slot % 2));
         wait_requests();
-        for (slot = 0; slot < 8; slot++) issue_nowait(slot, slot % 2 == 0, slot % 2 == 1);
+        for (slot = 0; slot < 9; slot++) issue_nowait(slot, slot % 2 == 0, slot % 2 == 1);
         wait_issues();
         wait_idle();
       end
