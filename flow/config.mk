@@ -52,6 +52,10 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = flow/pins.tcl
 
+# Spare gates join after the last global placement, so that they take the
+# gaps between placed logic.
+export POST_GLOBAL_PLACE_TCL         = flow/spares.tcl
+
 # Pins on the east and west edges use M6, which crosses the SRAMs, whose
 # obstructions reach M4.
 export IO_PLACER_H         = M6
@@ -78,6 +82,7 @@ $(RESULTS_DIR)/2_3_floorplan_tapcell.odb: flow/taps.tcl
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb:    flow/pdn.tcl
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl
 $(RESULTS_DIR)/3_2_place_iop.odb:        flow/pins.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb:         flow/spares.tcl
 
 # ==============================================================================
 # Clock tree, routing and finishing
@@ -115,14 +120,18 @@ export HOLD_SLACK_MARGIN   = 10
 # Repair at global route covers every mode too.
 export PRE_GLOBAL_ROUTE_TCL  = flow/grt_setup.tcl
 
-# Hold is repaired once more on extracted wires after detailed route.
+# Setup and hold are repaired once more on extracted wires after detailed
+# route. The flow's
+# extraction reads within 1.4 ps of sign-off on hold and up to 15 ps slower
+# on long setup paths (run r08), so the margins hold r08's figures.
 export POST_DETAIL_ROUTE_TCL = flow/route_repair.tcl
-export ROUTED_HOLD_MARGIN    = 0
+export ROUTED_SETUP_MARGIN   = 30
+export ROUTED_HOLD_MARGIN    = 12
 
 # ------------------------------------------------------------------------------
 # Stage inputs after placement
 # ------------------------------------------------------------------------------
 
-$(RESULTS_DIR)/4_1_cts.odb:   flow/cts_macros.tcl flow/cts_repair.tcl flow/repair_setup.tcl flow/modes.tcl flow/parasitics.tcl
+$(RESULTS_DIR)/4_1_cts.odb:   flow/cts_macros.tcl flow/cts_repair.tcl flow/clock_taps.tcl flow/repair_setup.tcl flow/modes.tcl flow/parasitics.tcl
 $(RESULTS_DIR)/5_1_grt.odb:   flow/grt_setup.tcl flow/repair_setup.tcl flow/modes.tcl
 $(RESULTS_DIR)/5_2_route.odb: flow/route_repair.tcl flow/repair_setup.tcl flow/modes.tcl

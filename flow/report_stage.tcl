@@ -11,7 +11,9 @@ source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] modes.tcl]
 
 # The constraints are read once more on the parasitics, since port budgets
-# count from the register nearest the mean clock arrival.
+# count from the register nearest the mean clock arrival. The timer sees an
+# extraction only once it is written and read back as SPEF, so the routed
+# stages take that round trip.
 switch -glob -- $stage {
     3_* - 4_* {
         set parasitics "placement estimates"
@@ -24,6 +26,8 @@ switch -glob -- $stage {
     default {
         set parasitics "extracted wires"
         extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $::env(RESULTS_DIR)/${stage}_report.spef
+        read_spef $::env(RESULTS_DIR)/${stage}_report.spef
     }
 }
 source [file join [file dirname [info script]] modes.tcl]
@@ -42,6 +46,8 @@ set macro_area 0.0
 set slvt       0
 set hold       0
 set hold_area  0.0
+set spares     0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area   [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -51,6 +57,11 @@ foreach inst [$block getInsts] {
     }
     if {[string match {*FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]
         || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + $area}]
         continue
     }
     incr cells
@@ -69,6 +80,7 @@ set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 
 puts [format "dfu %s: %d cells, %.1f um2 of cells, %.1f um2 of macros, utilization %.1f%%" \
           $stage $cells $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts [format "dfu %s: %d spare cells, %.1f um2, apart from the cells above" $stage $spares $spare_area]
 puts [format "dfu %s: %d SLVT cells, %.1f%% of cells" $stage $slvt [expr {100.0 * $slvt / $cells}]]
 puts [format "dfu %s: %d hold buffers, %.1f um2, %.2f%% of cell area" \
           $stage $hold $hold_area [expr {100.0 * $hold_area / $cell_area}]]
@@ -107,6 +119,39 @@ foreach macro [get_cells -filter "ref_name =~ fake*"] {
               [get_full_name $macro] $landed \
               [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $landed}] [llength $arrivals]]
 }
+
+# Worst hold slack at each macro's inputs over every scene, and the hold
+# buffers in front of them: those in the fan-in of the macro's inputs.
+set front_count 0
+set front_area  0.0
+set counted     [dict create]
+foreach macro [get_cells -filter "ref_name =~ fake*"] {
+    set inputs [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"]
+    set worst  ""
+    foreach pin $inputs {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < 1e9 && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    set buffers 0
+    foreach cell [get_fanin -to $inputs -only_cells -flat] {
+        set name [get_full_name $cell]
+        if {![regexp {^hold[0-9]+$} $name]} {
+            continue
+        }
+        incr buffers
+        if {![dict exists $counted $name]} {
+            dict set counted $name 1
+            set master [[$block findInst $name] getMaster]
+            set front_area [expr {$front_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+            incr front_count
+        }
+    }
+    puts [format "dfu %s: %-34s hold %6.1f ps at its inputs, %4d hold buffers in front" $stage \
+              [get_full_name $macro] $worst $buffers]
+}
+puts [format "dfu %s: %d hold buffers in front of the macros, %.1f um2" $stage $front_count $front_area]
 
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
