@@ -88,6 +88,20 @@ raw core_rst_n, so neither port accepts a transfer while the logic behind it
 is in reset. ASAP7 has no scan flop with an asynchronous clear, so these two
 flops stay off the scan chains.
 
+The release of that clear needs no removal check, and the constraints take
+it out of hold timing. The chip may release core_rst_n at any time relative
+to core_clk, so a removal check against a port budget would describe no
+real release. Instead, the synchronized reset stays high for at least two
+core_clk edges after the release, and while it is high both flops' D is 0,
+their reset value: the edge that the release meets loads the value that the
+flop already holds, whether or not it sees the release. The bench asserts
+this at every core reset of every run: both ready outputs are low at each
+of the first four core_clk edges after core_rst_n rises, which shows what the
+first three edges loaded. A mutant that ORs the synchronized reset into the
+D input of pref_ready fails that assertion in test=resets. In shift the reset
+pin is held high, so there is no release. Recovery, the release's setup
+side, stays bounded by the reset's maximum delay.
+
 The minimum length is derived in cycles of the domain's own clock. Counted
 as two stages, although its asynchronous set is faster, the synchronizer
 takes 2 cycles. The forced gates open at the next edge and the synchronous
@@ -356,8 +370,12 @@ gate is scan_en.
 A unit gate's enable is combinational. It is the OR of the raw valid
 arriving at the unit's boundary (the pins pref_valid, tex_valid and
 fill_valid where they feed the unit), the unit's registered busy state, the
-synchronized reset and the GATE_FORCE bit. A registered enable would open the
-gate one edge after the handshake and lose the first transfer after idle,
+synchronized reset and the GATE_FORCE bit. Miss tracking counts as busy
+only while an entry is unsent, a fill or a kill is at its boundary, a lookup
+is in flight or a miss request waits, because sent entries change only on
+their fill or a kill and wait about 250 cycles for it. Its waiter masks
+reload on a kill only where the entry is valid and holds waiters. A
+registered enable would open the gate one edge after the handshake and lose the first transfer after idle,
 and a lost fill cannot be retried. A local gate's enable is ORed with the
 synchronized reset.
 
@@ -455,12 +473,12 @@ edges that the interface specification, section 2.1, names, with the density
 given below.
 
 ======  ===================================  ======  ===========  =============  ========
-Edge    Interfaces                           Pins    Length (um)  Spacing (um)   Layers
+Edge    Interfaces                           Pins    Length (um)  Spacing (um)   Layer
 ======  ===================================  ======  ===========  =============  ========
-West    prefetch request, texture issue      76      128          1.68           M4, M6
-East    uniform register write               514     128          0.25           M4, M6
-North   miss request, fill return            573     205          0.36           M5, M7
-South   ring, test, clocks and resets        122     205          1.68           M5, M7
+West    prefetch request, texture issue      76      128          1.68           M6
+East    uniform register write               514     128          0.25           M6
+North   miss request, fill return            573     205          0.36           M5
+South   ring, test, clocks and resets        122     205          1.68           M5
 ======  ===================================  ======  ===========  =============  ========
 
 The east edge is the densest. Behind the staging macros only M6 is free,
@@ -528,9 +546,42 @@ linear in current, so the required 3% at 1.25 times full load is 2.4% at
 full load, which is the specification's limit for each rail. Macro power for
 IR is taken as 1.4 mW per data bank and 0.5 mW per other macro, as if every
 macro were enabled in every cycle, which is 9.1 mW for the eleven. The
-sign-off analysis takes the macros' power from their Liberty views on the
-full-load activity instead, 45.6 mW for the eleven on run r08, so its drop
-is pessimistic.
+sign-off analysis adds this allowance to the macros' own power from their
+Liberty views on the full-load activity (36.5 mW on run r08, 45.6 mW with
+the allowance), so its drop is pessimistic.
+
+9.6 Spare cells
+---------------
+
+Spare gates are placed for metal-only fixes in later tape-outs. They are
+created after the last global placement in 36 clusters, one on each point
+of an 8 by 5 grid that is free of macros and one in the channel in front of
+each macro's pins, 7 um out at mid height. Each cluster holds the cells
+below beside one tie cell that holds every input low. The flip-flop's clock
+stays on core_clk, because a register with a tied clock pin is an
+unclocked register to the timer. Every spare except the flip-flops is
+fixed against repair and sizing, while the flip-flops stay free, since the
+tree builder stops on a sink that must not be touched.
+
+=====================  ========  ============  ==============
+Cell                   Count     Area (um2)    Use
+=====================  ========  ============  ==============
+INVx4_ASAP7_75t_R      36        3.15          inverter
+BUFx4f_ASAP7_75t_R     36        4.20          buffer
+NAND2x1_ASAP7_75t_R    36        3.15          NAND
+NOR2x1_ASAP7_75t_R     36        3.15          NOR
+AOI22x1_ASAP7_75t_R    36        5.25          AND-OR-invert
+OAI22x1_ASAP7_75t_R    36        5.25          OR-AND-invert
+DFFHQNx1_ASAP7_75t_R   36        10.50         flip-flop
+TIELOx1_ASAP7_75t_R    36        1.57          tie low
+Total                  288       36.22
+=====================  ========  ============  ==============
+
+The spares take at most 1% of the standard-cell area. make check-spares
+holds the area, the mix of each cluster, the tied inputs, a cluster in each
+quarter of the core and a cluster within 20 um of each macro's pin edge.
+The threshold, hold-buffer and clock-gating checks count the spares apart
+from the logic.
 
 10 Power targets and workloads
 ==============================
