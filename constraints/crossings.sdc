@@ -40,8 +40,14 @@ set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_clkrst.u_core_
 # have no hold check.
 set core_reset_captures [concat [get_pins -of_objects [all_registers] -filter "name == D"] [get_pins */ENA]]
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_captures
-# The RESETN pins of pref_ready and tex_ready are left out of both lists. The
-# raw reset clears them directly, so their release keeps its removal check.
+# The raw reset also clears pref_ready and tex_ready directly. Their release
+# needs no removal check: the chip may release the reset at any time, and the
+# synchronized reset holds both flops' D at 0, their reset value, for at least
+# two core_clk edges after the release, so the edge that the release meets
+# loads the value the flop already holds. The bench asserts that both ready
+# outputs stay low over those edges. In shift the reset pin is held high.
+set_false_path -hold -from [get_ports core_rst_n] \
+    -to [get_pins -of_objects [get_cells {u_issue.pref_ready_reg* u_issue.tex_ready_reg*}] -filter "name == RESETN"]
 
 # Raw ring reset to the ring synchronizer.
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]

@@ -2,7 +2,7 @@
 # exceptions.mk  Endpoints under the timing exceptions of each mode
 # ==============================================================================
 
-.PHONY: exceptions ready-removal
+.PHONY: exceptions
 
 EXCEPTIONS_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 EXCEPTIONS_SPEF    ?= $(FLOW_RESULTS)/6_final.spef
@@ -55,24 +55,3 @@ exceptions: $(call timing_copies,SS)
 	done
 	@python3 scripts/exceptions.py --output $(EXCEPTIONS_DIR)/table.txt \
 	    $(foreach mode,$(EXCEPTIONS_MODES),$(EXCEPTIONS_DIR)/$(mode).tsv)
-
-# ------------------------------------------------------------------------------
-# Removal at the ready flops
-# ------------------------------------------------------------------------------
-
-# Each corner is timed with the sign-off command's own extraction of it.
-REMOVAL_SPEF_DIR ?= build/signoff/dfu/parasitics
-REMOVAL_CORNERS   = SS FF
-
-ready-removal: $(foreach corner,$(REMOVAL_CORNERS),$(call timing_copies,$(corner)))
-	@for corner in $(REMOVAL_CORNERS); do \
-	    [ "$$corner" = SS ] && liberty="$(call timing_liberty,SS)" || liberty="$(call timing_liberty,FF)"; \
-	    for mode in $(EXCEPTIONS_MODES); do \
-	        log=$(EXCEPTIONS_DIR)/removal_$${mode}_$$corner.log; \
-	        REMOVAL_LIBERTY="$$liberty" REMOVAL_NETLIST=$(EXCEPTIONS_NETLIST) REMOVAL_SPEF=$(REMOVAL_SPEF_DIR)/$$corner.spef \
-	        REMOVAL_SDC=$(EXCEPTIONS_SDC) REMOVAL_MODE=$$mode REMOVAL_CORNER=$$corner \
-	            sta -no_init -no_splash -threads 1 -exit scripts/ready_removal.tcl > $$log 2>&1; \
-	        grep -E '^(FAIL|REMOVAL|RESET|TIMED)' $$log; \
-	        grep -q '^REMOVAL' $$log || { echo "log: $$log"; exit 1; }; \
-	    done; \
-	done

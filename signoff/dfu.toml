@@ -157,7 +157,7 @@ reason = "BIST result, held stable while the acknowledge is high and taken under
 scheme = "other"
 from   = ["core_rst_n"]
 to     = ["u_issue.pref_ready_reg", "u_issue.tex_ready_reg"]
-reason = "the ready flops are cleared asynchronously by the raw core reset so that no port accepts a transfer in reset; their release is timed by recovery and removal"
+reason = "the ready flops are cleared asynchronously by the raw core reset so that no port accepts a transfer in reset; their release is bounded by the reset maximum delay and needs no removal check, since the synchronized reset holds their D at the reset value for two edges after it, which the bench asserts"
 
 [[crossing]]
 scheme = "other"

@@ -106,6 +106,7 @@ module dfu_tb;
   longint      checked_count = 0;
 
   int         core_reset_edges      = 0;
+  int         core_release_edges    = 1000;
   bit         core_outputs_defined  = 1'b0;
 
   // Request and issue drivers
@@ -320,8 +321,10 @@ module dfu_tb;
     if (in_reset) begin
       core_reset_edges++;
       if (core_reset_edges == 2) core_outputs_defined = 1'b1;
+      core_release_edges = 0;
     end else begin
       core_reset_edges = 0;
+      if (core_release_edges < 1000) core_release_edges++;
     end
 
     // Port rules
@@ -331,6 +334,12 @@ module dfu_tb;
                        pref_ready, tex_ready, ureg_valid, miss_valid));
       if (pref_ready === 1'b1 && tex_ready === 1'b1) fail("pref_ready and tex_ready high in one cycle");
       if (in_reset && (pref_ready !== 1'b0 || tex_ready !== 1'b0)) fail("a ready output is high in core reset");
+      // The ready flops' removal is not timed: their D must still hold the
+      // reset value at the first edges after core_rst_n rises, while the
+      // synchronized reset is high. Sampled before each edge, the outputs
+      // show what the first three edges after the release loaded.
+      if (!in_reset && core_release_edges <= 4 && (pref_ready !== 1'b0 || tex_ready !== 1'b0))
+        fail($sformatf("a ready output is high %0d core_clk edges after the core reset release", core_release_edges));
       if (in_reset && core_reset_edges > 1 && (ureg_valid !== 1'b0 || miss_valid !== 1'b0))
         fail("ureg_valid or miss_valid high after the first edge of core reset");
     end
