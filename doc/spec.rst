@@ -444,7 +444,11 @@ Die area                                        26,206 um2
 The RTL is frozen at the commit that last changed rtl/ before this section
 was written (197cb25), with the outline of the table above. Later RTL
 changes need a reason from a report, a review or a failing test, and are
-listed in runs/.
+listed in runs/. Two have been made, both for the quarter-load power target
+(section 10): local clock gates on the fill register, the LRU bits and the
+prefetch queue's status bits (run r07), and the miss tracker's unit enable,
+which no longer counts sent entries that only wait for their fills (run
+r10).
 
 9.2 Macros and pins
 -------------------
@@ -656,6 +660,16 @@ clock to output. The tightest macro path is in cycle 5, from the tag outputs
 through the four-way compare and the way choice to the bank row address,
 with 909 - 240 - 55 - 27 = 587 ps.
 
+Each macro's clock pin gets a tap of its own after the tree is built: a
+buffer on a tree net within 50 um whose driver is x6 or stronger, or, where
+the unit's tree starts too late, a copy of the unit's clock gate fed from
+the free-running tree within 100 um. Every candidate is timed, and the one
+nearest a lead of 35 ps is kept. On run r10 the leads on extracted wires are
+8.8 to 45.5 ps, 5 of the 11 inside the window. Data banks 0 to 2 reach only
+8.8 to 13.2 ps, because no candidate within reach lands nearer, and hold at
+their inputs is met with hold buffers instead. The leads stay open in the
+sign-off configuration's pending list.
+
 11.3 Hold and threshold mix
 ---------------------------
 
@@ -664,6 +678,11 @@ with OCV. The budget is two BUFx2 per macro input, 1,338 x 2 x 0.073 = 195
 um2, which is 2.8% of the first cell estimate, against the specification's
 limit of 8% of cell area for hold buffers. SLVT cells are at most 25% of all
 cells.
+
+On run r10 the layout holds 7,470 hold buffers, 472 um2 or 7.56% of the
+cell area, of which 964 (58.1 um2) stand in front of the macros. Hold repair
+runs after the tree and again after routing on extracted wires with a
+margin of 12 ps.
 
 12 Verification plan
 ====================

@@ -63,8 +63,10 @@ picture: final
 # ------------------------------------------------------------------------------
 
 # The worst endpoints of each mode at SS and FF, timed by the final report's
-# view and by the last sign-off run, side by side in runs/. A difference over
-# 5 ps needs its reason in the reasons file. RUN names the run in the title.
+# view and by the last sign-off run, side by side in runs/. The flow's view is
+# timed once more on the sign-off command's SPEF, and a difference over 5 ps
+# that this second timing removes is put down to extraction. Any other needs
+# its reason in the reasons file. RUN names the run in the title.
 CORRELATION_SIGNOFF = build/signoff/dfu
 CORRELATION_RST     = runs/timing_correlation.rst
 CORRELATION_REASONS = runs/timing_correlation_reasons.txt
@@ -76,5 +78,10 @@ timing-correlation: final
 	python3 scripts/timing_correlation.py list --signoff $(CORRELATION_SIGNOFF) --output $(FLOW_DIR)/signoff_worst.tsv
 	$(FLOW_MAKE) run RUN_SCRIPT=flow/report_paths.tcl RUN_LOG_NAME_STEM=6_final_paths \
 	    PATHS_COUNT=20 PATHS_OUTPUT=$(FLOW_DIR)/flow_paths.tsv PATHS_SIGNOFF=$(FLOW_DIR)/signoff_worst.tsv
+	test -s $(CORRELATION_SIGNOFF)/parasitics/SS.spef || { echo "FAIL  timing correlation: no sign-off SPEF"; exit 1; }
+	$(FLOW_MAKE) run RUN_SCRIPT=flow/report_paths.tcl RUN_LOG_NAME_STEM=6_final_paths_signoff_spef \
+	    PATHS_COUNT=20 PATHS_OUTPUT=$(FLOW_DIR)/flow_paths_signoff_spef.tsv PATHS_SIGNOFF=$(FLOW_DIR)/signoff_worst.tsv \
+	    PATHS_SPEF=$(CORRELATION_SIGNOFF)/parasitics/SS.spef PATHS_EXTRA=$(FLOW_DIR)/flow_paths.tsv
 	python3 scripts/timing_correlation.py table --signoff $(CORRELATION_SIGNOFF) --flow $(FLOW_DIR)/flow_paths.tsv \
+	    --flow-signoff-spef $(FLOW_DIR)/flow_paths_signoff_spef.tsv \
 	    --reasons $(CORRELATION_REASONS) --run "$(RUN)" --output $(CORRELATION_RST)

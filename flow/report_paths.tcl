@@ -10,10 +10,15 @@ source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] modes.tcl]
 
 # The final stage report's view: the extraction, brought to the timer as SPEF,
-# and the constraints read again on it.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final_paths.spef
-read_spef $::env(RESULTS_DIR)/6_final_paths.spef
+# and the constraints read again on it. Given PATHS_SPEF, the timer reads that
+# SPEF instead, so that the same view can be timed on another extraction.
+if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
+    read_spef $::env(PATHS_SPEF)
+} else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/6_final_paths.spef
+    read_spef $::env(RESULTS_DIR)/6_final_paths.spef
+}
 source [file join [file dirname [info script]] modes.tcl]
 
 set count  $::env(PATHS_COUNT)
@@ -57,9 +62,24 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
 # Endpoints that the sign-off command ranks worst
 # ------------------------------------------------------------------------------
 
+# Given PATHS_EXTRA, a table of an earlier run of this script, its endpoints
+# are timed too, so that both runs cover the same endpoints.
+set rows {}
 set listed [open $::env(PATHS_SIGNOFF) r]
 while {[gets $listed line] >= 0} {
-    lassign [split $line "\t"] scene check endpoint
+    lappend rows [lrange [split $line "\t"] 0 2]
+}
+close $listed
+if {[info exists ::env(PATHS_EXTRA)] && $::env(PATHS_EXTRA) ne ""} {
+    set extra [open $::env(PATHS_EXTRA) r]
+    while {[gets $extra line] >= 0} {
+        lassign [split $line "\t"] scene check source endpoint
+        lappend rows [list $scene $check $endpoint]
+    }
+    close $extra
+}
+foreach row [lsort -unique $rows] {
+    lassign $row scene check endpoint
     if {$scene eq "scene"} {
         continue
     }
@@ -73,5 +93,4 @@ while {[gets $listed line] >= 0} {
     puts $output [format "%s\t%s\tsignoff\t%s\t%s" $scene $check $endpoint \
                       [expr {$slack eq "" ? "none" : [format %.6f $slack]}]]
 }
-close $listed
 close $output

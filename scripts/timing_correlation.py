@@ -110,6 +110,7 @@ def reason_for(reasons, mode, corner, check, endpoint):
 
 def command_table(options):
     flow, flow_worst = read_flow(options.flow)
+    on_spef, _ = read_flow(options.flow_signoff_spef)
     reasons = reasons_of(options.reasons)
     summary = []
     details = []
@@ -134,13 +135,17 @@ def command_table(options):
                         difference = 1000.0 * (timed - signoff)
                         largest = max(largest, abs(difference))
                     reason = ""
+                    respun = on_spef.get(key, {}).get(endpoint)
                     if difference is None or abs(difference) > AGREE_PS:
                         over += 1
                         reason = reason_for(reasons, mode, corner, check, endpoint)
+                        if (not reason and difference is not None and respun is not None
+                                and abs(1000.0 * (respun - signoff)) <= AGREE_PS):
+                            reason = "extraction"
                         if not reason:
                             unexplained += 1
                             reason = "no reason given"
-                    details.append((mode, corner, check, endpoint, signoff, timed, difference, reason))
+                    details.append((mode, corner, check, endpoint, signoff, timed, respun, difference, reason))
                 summary.append((mode, corner, check, len(endpoints), min(found[check].values()),
                                 min(flow[key].values()), largest, over))
 
@@ -161,7 +166,10 @@ def command_table(options):
     lines.append(f"wires read back as SPEF, constraints read on them) and by the sign-off")
     lines.append(f"command. The endpoints are the {options.count} worst of each check in the")
     lines.append(f"sign-off command's list and the {options.count} worst in the flow's, in ps.")
-    lines.append(f"Differences over {AGREE_PS:.0f} ps carry their reason.")
+    lines.append(f"Differences over {AGREE_PS:.0f} ps carry their reason. The flow's view is also timed")
+    lines.append(f"on the sign-off command's own SPEF (column Flow, SO SPEF). Where that")
+    lines.append(f"comes within {AGREE_PS:.0f} ps of sign-off, the difference lies in the two extractions")
+    lines.append(f"of the same wires, and the reason reads extraction.")
     lines.append("")
     lines.append("1 Summary")
     lines.append("=========")
@@ -180,10 +188,10 @@ def command_table(options):
     lines.append("The table lists every compared endpoint. A difference is the flow's slack")
     lines.append("less the sign-off command's.")
     lines.append("")
-    header = ("Mode", "Corner", "Check", "Endpoint", "Sign-off", "Flow", "Difference", "Reason")
-    rows = [(mode, corner, check, endpoint, slack_text(signoff), slack_text(timed),
+    header = ("Mode", "Corner", "Check", "Endpoint", "Sign-off", "Flow", "Flow, SO SPEF", "Difference", "Reason")
+    rows = [(mode, corner, check, endpoint, slack_text(signoff), slack_text(timed), slack_text(respun),
              "" if difference is None else f"{difference:+.1f}", reason)
-            for mode, corner, check, endpoint, signoff, timed, difference, reason in details]
+            for mode, corner, check, endpoint, signoff, timed, respun, difference, reason in details]
     lines.extend(rst_table(header, rows))
     with open(options.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -215,6 +223,7 @@ def main():
     table = commands.add_parser("table")
     table.add_argument("--signoff", required=True)
     table.add_argument("--flow", required=True)
+    table.add_argument("--flow-signoff-spef", required=True)
     table.add_argument("--count", type=int, default=20)
     table.add_argument("--reasons")
     table.add_argument("--run", required=True)
