@@ -105,7 +105,10 @@ dict for {inst_name root_name} $roots {
 
     # Where the unit's tree starts too late, as when the launching registers
     # sit under another unit gate, a copy of the unit gate with the same
-    # enables, fed from the free-running tree, drives the buffer instead.
+    # enables, fed from the free-running tree, drives the buffer instead. The
+    # copy drives one buffer, so smaller gates are tried too: several copies
+    # may share a tree net, and with the unit gate's x8 clock pins on one net
+    # the lead of data bank 0 fell from 35.9 ps alone to 13.3 ps.
     if {abs($lead - $tap_lead) > $tap_window} {
         lassign $buffer_best buffer_net buffer_cell
         set unit_gate [[driver_of $root] getInst]
@@ -122,7 +125,9 @@ dict for {inst_name root_name} $roots {
 
         set free_nets  [tree_nets [source_net [[$unit_gate findITerm CLK] getNet]]]
         set gate_nets  [within_reach [strong_nets $free_nets] $x $y [expr {2 * $tap_reach}]]
-        set gate_cells [list [[$unit_gate getMaster] getName]]
+        set gate_master [[$unit_gate getMaster] getName]
+        set gate_flavor [regsub {^ICGx[0-9p]+(DC)?} $gate_master ""]
+        set gate_cells  [list ICGx2$gate_flavor ICGx4$gate_flavor $gate_master]
         set gate_place [list $x [expr {$y + round(2.0 * $dbu)}]]
         set gate_lead  [lindex [place_tap $gate [$gate findITerm CLK] $gate_nets $gate_cells $pins $launch $gate_place $tap_lead] 2]
         if {abs($gate_lead - $tap_lead) < abs($lead - $tap_lead)} {
