@@ -29,7 +29,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # synchronizer, so the raw reset only has to reach its flip-flops within one
 # period of its own clock.
 
-# Raw core reset to the core synchronizer and the ready flip-flops.
+# Raw core reset to the core synchronizer and the ready flip-flops. Through
+# the synchronizer's scan-mode mux the bound also covers the synchronous
+# resets and gate enables of the core domain, which are real paths in shift
+# and logically closed otherwise.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # The synchronizer flops are set at once and released on their own clock, so
 # they have no removal check.
@@ -49,7 +52,9 @@ set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_captures
 set_false_path -hold -from [get_ports core_rst_n] \
     -to [get_pins -of_objects [get_cells {u_issue.pref_ready_reg* u_issue.tex_ready_reg*}] -filter "name == RESETN"]
 
-# Raw ring reset to the ring synchronizer.
+# Raw ring reset to the ring synchronizer, and through its scan-mode mux to
+# the synchronous resets and gate enables of the ring domain.
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
-# Assertion is asynchronous, so there is no removal check.
+# Assertion is asynchronous, so the synchronizer has no removal check. The
+# loads behind the scan-mode mux have none either, as for the core reset.
 set_false_path -hold -from [get_ports ring_rst_n]

@@ -162,7 +162,7 @@ reason = "the ready flops are cleared asynchronously by the raw core reset so th
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "ring_rst_n"]
-reason = "each synchronized reset asserts at once through the set of its synchronizer flops and releases on its own clock; the assertion is bounded by the reset's maximum delay in the constraints"
+reason = "each synchronized reset asserts at once through the set of its synchronizer flops and releases on its own clock; the maximum delay in the constraints bounds the raw reset to the set pins, the path through the set arcs is not timed, and the minimum reset length of eight clock edges covers it"
 
 # ---------------------------------------------------------------------------
 # Planted faults
