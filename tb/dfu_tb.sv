@@ -179,6 +179,18 @@ module dfu_tb;
   // BIST seen from the ports
   bit         bist_start_pending    = 1'b0;
 
+  // Macro pins, seen through the probes bound into the macro models
+  localparam int MACRO_QUEUE = 0;
+  localparam int MACRO_TAG   = 1;
+  localparam int MACRO_BANK  = 2;
+  localparam int MACRO_STAGE = 3;
+  localparam int MACRO_COUNT[4] = '{1, 4, 4, 2};
+
+  longint     macro_clocks[4]       = '{0, 0, 0, 0};
+  longint     macro_enables[4]      = '{0, 0, 0, 0};
+  int         stage_writes[$];
+  bit [255:0] stage_read_stuck      = '0;
+
   // Error counters are kept in the core, so after a ring reset alone their
   // ring copy is not compared until the next core reset.
   bit         error_counts_known    = 1'b1;
@@ -2207,6 +2219,35 @@ module dfu_tb;
     // Memory BIST
     // ==========================================================================
 
+    // A BIST from an idle unit enables each macro only for its own March
+    // C- test, ten operations on each row, and the tags again for the walk
+    // of their 64 sets.
+    task bist_macro_activity();
+      longint start[4];
+      longint wanted[4];
+      wanted[MACRO_QUEUE] = 10 * 64;
+      wanted[MACRO_TAG]   = 4 * (10 * 64 + 64);
+      wanted[MACRO_BANK]  = 4 * 10 * 256;
+      wanted[MACRO_STAGE] = 2 * 10 * 64;
+      wait_idle();
+      start = macro_enables;
+      run_bist();
+      for (int kind = 0; kind < 4; kind++)
+        expect_value($sformatf("enabled cycles of macro type %0d during an idle BIST", kind),
+                     macro_enables[kind] - start[kind], wanted[kind]);
+    endtask
+
+    // A stuck read bit in both staging macros fails the first of them,
+    // macro 9, and the next BIST clears the result.
+    task bist_stuck_bit();
+      wait_idle();
+      stage_read_stuck = 256'd1 << 77;
+      run_bist(1'b0);
+      stage_read_stuck = '0;
+      check_register(REG_BIST_STATUS, {26'd0, 4'd9, 2'b11}, "BIST_STATUS after a BIST with a stuck staging bit");
+      run_bist();
+    endtask
+
     task test_bist();
       bit [31:0] value;
       int        slot;
@@ -2322,6 +2363,13 @@ module dfu_tb;
       bist_start_pending = 1'b0;
       forget_slots();
       check_register(REG_BIST_STATUS, 32'd1, "BIST_STATUS after the BIST that a core reset restarted");
+      for (slot = 0; slot < 8; slot++) request_nowait(slot, slot % 2, cold_index(slot % 2));
+      wait_requests();
+      for (slot = 0; slot < 8; slot++) issue_nowait(slot, 1'b1, 1'b1);
+      wait_issues();
+
+      bist_macro_activity();
+      bist_stuck_bit();
       for (slot = 0; slot < 8; slot++) request_nowait(slot, slot % 2, cold_index(slot % 2));
       wait_requests();
       for (slot = 0; slot < 8; slot++) issue_nowait(slot, 1'b1, 1'b1);
@@ -2683,6 +2731,52 @@ module dfu_tb;
   initial begin
     #(400us);
     fatal("watchdog: the run did not finish in 400 us");
+  end
+
+
+  bind fakeregfile_64x64 dfu_macro_probe u_probe (
+    .clk (rclk), .enable (ren_in | wen_in), .write (wen_in), .address ({2'd0, waddr_in}), .macro_type (2'd0));
+  bind fakeram7_64x21 dfu_macro_probe u_probe (
+    .clk (clk), .enable (ce_in), .write (we_in), .address ({2'd0, addr_in}), .macro_type (2'd1));
+  bind fakeram_256x128 dfu_macro_probe u_probe (
+    .clk (clk), .enable (ce_in), .write (we_in), .address (addr_in), .macro_type (2'd2));
+  bind fakeram7_64x256 dfu_macro_probe u_probe (
+    .clk (clk), .enable (ce_in), .write (we_in), .address ({2'd0, addr_in}), .macro_type (2'd3));
+  bind fakeram7_64x256 dfu_stage_fault u_fault (.clk (clk));
+
+endmodule
+
+// ============================================================================
+// Macro probes
+// ============================================================================
+
+// Bound into every macro model, so that the same checks run on the RTL and
+// on a netlist, whatever the instance names. The queue register file is
+// counted at its read clock, with either port enabled.
+module dfu_macro_probe (
+  input       clk,
+  input       enable,
+  input       write,
+  input [7:0] address,
+  input [1:0] macro_type
+);
+
+  always @(posedge clk) begin
+    dfu_tb.macro_clocks[macro_type]++;
+    if (enable !== 1'b0) dfu_tb.macro_enables[macro_type]++;
+    if (macro_type == 2'd3 && enable === 1'b1 && write === 1'b1) dfu_tb.stage_writes.push_back(int'(address));
+  end
+
+endmodule
+
+// A defect in both staging macros, set by the testbench: read data bits
+// stuck at 1. It changes between reads only, at the falling edge.
+module dfu_stage_fault (
+  input clk
+);
+
+  always @(negedge clk) begin
+    fakeram7_64x256.read_stuck = dfu_tb.stage_read_stuck;
   end
 
 endmodule
