@@ -2047,6 +2047,26 @@ module dfu_tb;
     // Ring registers, addressing and configuration commits
     // ==========================================================================
 
+    // Each GATE_FORCE bit of a unit with macros, committed alone, keeps the
+    // clock of those macros running at every core_clk edge of an idle
+    // stretch.
+    task gate_force_sweep();
+      int     units[4] = '{0, 1, 3, 5};
+      int     kinds[4] = '{MACRO_QUEUE, MACRO_TAG, MACRO_BANK, MACRO_STAGE};
+      longint first_clocks;
+      longint first_cycle;
+      for (int number = 0; number < 4; number++) begin
+        configure(default_config(), 9'(1 << units[number]));
+        wait_idle();
+        first_clocks = macro_clocks[kinds[number]];
+        first_cycle  = cycle;
+        idle(200);
+        expect_value($sformatf("macro clock edges in 200 idle cycles with GATE_FORCE bit %0d", units[number]),
+                     macro_clocks[kinds[number]] - first_clocks, (cycle - first_cycle) * MACRO_COUNT[kinds[number]]);
+      end
+      configure(default_config());
+    endtask
+
     task test_config();
       bit [31:0]  value;
       heap_config config_a;
@@ -2207,6 +2227,7 @@ module dfu_tb;
       hits_across_commits();
       requests_before_commit();
       start_during_replays(1'b0);
+      gate_force_sweep();
 
       for (slot = 0; slot < 4; slot++) request_nowait(slot, slot % 2, cold_index(slot % 2));
       wait_requests();
