@@ -1420,6 +1420,43 @@ module dfu_tb;
       wait_idle();
     endtask
 
+    // Replays after the picker last served queue position 61: a fill that
+    // releases waiters at positions 2, 61 and 63 replays them round robin
+    // from position 62, so they are staged in the order 63, 2, 61. The
+    // allocating waiter of each line is staged from the fill first.
+    task replay_order();
+      int first_write;
+      int order[$];
+      int wanted[$];
+      l1_hold = 1'b1;
+      request(10, 1'b0, 32'(2 * 9100));
+      request(61, 1'b0, 32'(2 * 9100 + 1));
+      wait_misses_out(1);
+      idle(20);
+      fill_at(1'b0, 32'(2 * 9100), cycle + 2);
+      idle(60);
+
+      request(11, 1'b0, 32'(2 * 9101));
+      request(61, 1'b0, 32'(2 * 9101));
+      request(63, 1'b0, 32'(2 * 9101 + 1));
+      request(2, 1'b0, 32'(2 * 9101));
+      idle(20);
+      first_write = stage_writes.size();
+      fill_at(1'b0, 32'(2 * 9101), cycle + 2);
+      idle(60);
+      order  = stage_writes[first_write:$];
+      wanted = '{11, 63, 2, 61};
+      if (order != wanted) fail($sformatf("staging writes after a fill with three replays: %p, expected %p", order, wanted));
+      else checked_count++;
+
+      release_fills(2);
+      wait_idle();
+      foreach (wanted[number]) issue_nowait(wanted[number], 1'b1, 1'b0);
+      issue_nowait(10, 1'b1, 1'b0);
+      wait_issues();
+      wait_idle();
+    endtask
+
     // Two misses accepted in consecutive cycles to lines that differ in one
     // bit of the line offset (bits 0 to 24), then in the heap alone. Fills
     // are held until both miss requests are out, since each line needs its
@@ -1921,6 +1958,7 @@ module dfu_tb;
 
       picker_sweep();
       one_bit_pairs();
+      replay_order();
       finish_run();
     endtask
 
