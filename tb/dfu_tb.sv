@@ -2792,7 +2792,7 @@ module dfu_tb;
     fatal("watchdog: the run did not finish in 400 us");
   end
 
-
+  // Macro probes
   bind fakeregfile_64x64 dfu_macro_probe u_probe (
     .clk (rclk), .enable (ren_in | wen_in), .write (wen_in), .address ({2'd0, waddr_in}), .macro_type (2'd0));
   bind fakeram7_64x21 dfu_macro_probe u_probe (
