@@ -11,8 +11,6 @@ foreach library [[ord::get_db] getLibs] {
     }
 }
 
-set utilization  0.56
-set aspect       1.6
 set row_height   [expr {double([$site getHeight]) / $dbu}]
 set site_width   [expr {double([$site getWidth]) / $dbu}]
 set margin       [expr {8 * $row_height}]
@@ -37,14 +35,12 @@ foreach inst [$block getInsts] {
 # Outline
 # ------------------------------------------------------------------------------
 
-# The die is aspect:1 and the core sits a margin inside it, so the core height
-# h solves (aspect * (h + 2m) - 2m) * h = area / utilization.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set b           [expr {2.0 * $margin * ($aspect - 1.0)}]
-set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_target)) / (2.0 * $aspect)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# The outline was fixed at RTL freeze from the synthesized area of that time,
+# 56% utilization at 1.6:1, so later synthesis changes the utilization and not
+# the die. The core holds 458 rows of 3,712 sites.
+set core_height [expr {458 * $row_height}]
+set core_width  [expr {3712 * $site_width}]
 set die_height  [expr {$core_height + 2.0 * $margin}]
-set core_width  [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
 set die_width   [expr {$core_width + 2.0 * $margin}]
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
