@@ -6,6 +6,50 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# Sizing before the tree left some clock gates in LVT or RVT, and repair does
+# not touch the cells of the tree once it stands. A unit gate's enable comes
+# from the ports and must settle before the gate's own clock, which sits high
+# in the tree, so every clock gate is taken in SLVT. At SS its enable setup
+# is up to 19 ps shorter than in LVT and up to 49 ps shorter than in RVT.
+set slvt_gates 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(ICG\w+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} {
+        $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+        incr slvt_gates
+    }
+}
+puts "dfu clock: $slvt_gates clock gates taken in SLVT"
+
+# A unit gate sits high on the tree, ahead of its registers by the depth of
+# its subtree, and its enable comes from the ports. Where the subtree is so
+# deep that the enable misses its setup before repair, two buffers ahead of
+# the gate's clock pin move the gate and its unit about 40 ps later, before
+# the SRAM taps are chosen, and repair takes up the paths that leave the
+# unit. One buffer left the prefetch queue's gate enable at +16 ps after
+# routing.
+source [file join [file dirname [info script]] modes.tcl]
+estimate_parasitics -placement
+set delayed_gates 0
+foreach gate [get_cells {u_clkrst.gen_core_gate*.u_gate.u_cell u_clkrst.u_ring_gate.u_cell}] {
+    set enable [get_pins -of_objects $gate -filter "name == ENA"]
+    set slack  [get_property $enable slack_max]
+    if {$slack < 0.0} {
+        foreach stage {a b} {
+            set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R \
+                            -load_pins [get_pins -of_objects $gate -filter "name == CLK"] \
+                            -buffer_name unit_clock_delay_${stage}_$delayed_gates -net_name unit_clock_delay_net_${stage}_$delayed_gates]
+            set_dont_touch $buffer
+        }
+        puts [format "dfu clock: %s enable at %.1f ps, clock delayed by two buffers" [get_full_name $gate] $slack]
+        incr delayed_gates
+    }
+}
+puts "dfu clock: $delayed_gates unit gates delayed"
+
+# ------------------------------------------------------------------------------
 # SRAM clock taps
 # ------------------------------------------------------------------------------
 
