@@ -59,9 +59,11 @@ R11    medium     A large count times a large stride passes 2   Out of range at 
                   across two banks.
 R12    medium     Five hold buffers on each of the 1,338 macro  Macro clock pins are tapped 30 to 40 ps       hold repair at FF in every
                   inputs take 488 um2, 7% of the cell area,     ahead of their registers, and two buffers     mode, hold buffer area
-                  and 175 ps on every path into a macro.        per input are budgeted.                       against 8% (r08: 6.27%);
-                                                                                                              taps 22 to 53 ps ahead on
-                                                                                                              r08, window open
+                  and 175 ps on every path into a macro.        per input are budgeted.                       against 8% (r13: 7.43%,
+                                                                                                              393 buffers, 23.1 um2 in
+                                                                                                              front of the macros); 8 of
+                                                                                                              11 taps inside the window
+                                                                                                              on r13, window open
 R13    rejected   Setting MISS_ENTRIES to reach 50,000          Not taken, because the entry count is         runs r01 and r02,
                   instances was taken for logic added to reach  configuration within the accepted range, for  test=allmiss figures
                   a size.                                       which that count is the estimate. The

@@ -375,14 +375,21 @@ only while an entry is unsent, a fill or a kill is at its boundary, a lookup
 is in flight or a miss request waits, because sent entries change only on
 their fill or a kill and wait about 250 cycles for it. Its waiter masks
 reload on a kill only where the entry is valid and holds waiters. A
-registered enable would open the gate one edge after the handshake and lose the first transfer after idle,
-and a lost fill cannot be retried. A local gate's enable is ORed with the
+registered enable would open the gate one edge after the handshake and
+lose the first transfer after idle, and a lost fill cannot be retried. A local gate's enable is ORed with the
 synchronized reset.
 
 The fill enable has about 290 ps (section 11.1), so the unit gate of
 dfu_data is placed near the fill pins. The clock pins of the macros are
 tapped from the register tree 30 to 40 ps ahead of the registers that drive
 them, which eases hold at the macro inputs and setup at the macro outputs.
+
+Every clock gate is an SLVT cell, whose enable setup at SS is up to 19 ps
+shorter than LVT's, and a unit gate sits high on the tree, ahead of its
+registers by the depth of its subtree. Where a unit gate's enable misses
+setup before repair, the flow puts two BUFx4f ahead of the gate's clock pin,
+which moves the gate and its unit later. On run r13 the gates of the
+prefetch queue, data and issue units have them.
 
 8 Scan and BIST
 ===============
@@ -425,7 +432,10 @@ Core at 1.6:1                                   215.2 x 134.5 um
 
 The outline was recomputed from the synthesized cell area at MISS_ENTRIES
 24 and is fixed at RTL freeze. Synthesis gave far less cell area than the
-first estimate, so the outline is smaller than the estimate above.
+first estimate, so the outline is smaller than the estimate above. The
+floorplan holds the core at 458 rows of 3,712 sites whatever the synthesized
+area, which the RTL changes after freeze raised to 4,706 um2 (56.1%
+utilization).
 
 ==============================================  ==================
 Item                                            Value
@@ -663,11 +673,13 @@ with 909 - 240 - 55 - 27 = 587 ps.
 Each macro's clock pin gets a tap of its own after the tree is built: a
 buffer on a tree net within 50 um whose driver is x6 or stronger, or, where
 the unit's tree starts too late, a copy of the unit's clock gate fed from
-the free-running tree within 100 um. Every candidate is timed, and the one
-nearest a lead of 35 ps is kept. On run r10 the leads on extracted wires are
-8.8 to 45.5 ps, 5 of the 11 inside the window. Data banks 0 to 2 reach only
-8.8 to 13.2 ps, because no candidate within reach lands nearer, and hold at
-their inputs is met with hold buffers instead. The leads stay open in the
+the free-running tree within 100 um, in the unit gate's own size or as an
+ICGx2 or ICGx4. Every candidate is timed, and the one nearest a lead of 35
+ps is kept. On run r13 the leads on extracted wires are -0.0 to 91.0 ps. The
+four data banks and the four tag macros are inside the window, the queue
+macro lands at 25.9 ps and the staging macros at -0.0 and 91.0 ps, because
+no candidate within reach of their pins lands nearer. Hold at the staging
+inputs is met with hold buffers instead. The leads stay open in the
 sign-off configuration's pending list.
 
 11.3 Hold and threshold mix
@@ -679,8 +691,8 @@ um2, which is 2.8% of the first cell estimate, against the specification's
 limit of 8% of cell area for hold buffers. SLVT cells are at most 25% of all
 cells.
 
-On run r10 the layout holds 7,470 hold buffers, 472 um2 or 7.56% of the
-cell area, of which 964 (58.1 um2) stand in front of the macros. Hold repair
+On run r13 the layout holds 6,943 hold buffers, 461 um2 or 7.43% of the
+cell area, of which 393 (23.1 um2) stand in front of the macros. Hold repair
 runs after the tree and again after routing on extracted wires with a
 margin of 12 ps.
 

@@ -25,6 +25,11 @@ r05     see note   route        +12.7     0           +9.9      0 (grt)     1   
 r06     013beba    sign-off     +14.1     0           +10.4     0 (grt)     0      13,637      5 um mesh, dense M5 on tag and queue macros, macro spacing
 r07     1d9e5a0    sign-off     +13.8     0           +10.5     0 (grt)     0      13,639      fill register, LRU and queue status bits gated
 r08     38bed30    sign-off     +23.9     0           +10.1     0 (grt)     0      13,639      SRAM clock taps only on nets of x6 or stronger drivers
+r09     672da7c    route        n/r       n/r         n/r       n/r         n/r    n/r         SRAM clock taps chosen again after route (not kept)
+r10     a1fae02    sign-off     +27.0     0           +12.7     0 (grt)     0      13,917      spare cells, miss tracker enable, flow timed on SPEF
+r11     19f0c7e    slack        +25.9     0           +13.6     0 (grt)     n/r    13,917      smaller clock gates for the SRAM taps
+r12     ab2d166    slack        -14.6     n/r         +13.6     0 (grt)     n/r    13,917      die back at the frozen outline
+r13     605ee06    sign-off     @R13_SETUP@     0           @R13_HOLD@     0 (grt)     @R13_DRC@      13,917     SLVT clock gates, unit gate clocks delayed
 ======  =========  ===========  ========  ==========  ========  ==========  =====  ==========  ======================================
 
 A star marks a run made on a working tree that held, besides that commit,
@@ -39,17 +44,19 @@ setting tried are in the record of r01 and r02.
 
 Runs r06 to r08 were each rebuilt from a clean clone of their commit by
 ``make signoff SIGNOFF_FLAGS=--record``, and their record is
-r06_r08_grid_power_taps.rst. The sign-off command wrote runs/signoff.csv
-with --record on run r08, whose verdict was SIGNOFF PASS. Run r07 carries the only RTL change after RTL
+r06_r08_grid_power_taps.rst. Run r07 carries the first RTL change after RTL
 freeze, with its reason in that record. Setup and hold of the sign-off runs
-are the sign-off command's. The flow's own report on extracted wires, which
-times every mode in one session, reads hold of -21.7 ps at the slow scenes
-of r08. Its worst paths come from input ports, whose budgets the constraints
-derive from the clock arrivals at hand, and the sign-off command's database
-and parasitics time the worst of them (tex_data[6] to
-u_issue.gen_entry[0].word_reg[6]) at +64.2 ps at SS in func. The rest of the
-difference was not traced.
+are the sign-off command's.
 
-The timing exceptions of r08, the endpoints that each one covers in each
-mode and the removal check at the ready flops are recorded in
+Runs r09 to r13 are recorded in r09_r13_closure.rst. Run r09 was a flow run
+on a working tree whose build was not kept, so only its clock-tap figures
+are known (n/r: not recorded). Runs r10 and r13 were rebuilt from a clean
+clone by ``make signoff SIGNOFF_FLAGS=--record``; the sign-off command wrote
+runs/signoff.csv with --record on r13. Runs r11 and r12 were flow runs of
+the main checkout, and their setup and hold are the sign-off command's slack
+check alone. Run r10 carries the second RTL change after freeze.
+The flow's final report now times the extracted wires through a SPEF, which
+traced the hold difference of r08's report, and the flow and sign-off slacks
+of r13 are compared endpoint by endpoint in timing_correlation.rst. The
+timing exceptions of r13 and the endpoints that each covers are recorded in
 exceptions.rst.
