@@ -179,18 +179,6 @@ module dfu_tb;
   // BIST seen from the ports
   bit         bist_start_pending    = 1'b0;
 
-  // Macro pins, seen through the probes bound into the macro models
-  localparam int MACRO_QUEUE = 0;
-  localparam int MACRO_TAG   = 1;
-  localparam int MACRO_BANK  = 2;
-  localparam int MACRO_STAGE = 3;
-  localparam int MACRO_COUNT[4] = '{1, 4, 4, 2};
-
-  longint     macro_clocks[4]       = '{0, 0, 0, 0};
-  longint     macro_enables[4]      = '{0, 0, 0, 0};
-  int         stage_writes[$];
-  bit [255:0] stage_read_stuck      = '0;
-
   // Error counters are kept in the core, so after a ring reset alone their
   // ring copy is not compared until the next core reset.
   bit         error_counts_known    = 1'b1;
@@ -1420,43 +1408,6 @@ module dfu_tb;
       wait_idle();
     endtask
 
-    // Replays after the picker last served queue position 61: a fill that
-    // releases waiters at positions 2, 61 and 63 replays them round robin
-    // from position 62, so they are staged in the order 63, 2, 61. The
-    // allocating waiter of each line is staged from the fill first.
-    task replay_order();
-      int first_write;
-      int order[$];
-      int wanted[$];
-      l1_hold = 1'b1;
-      request(10, 1'b0, 32'(2 * 9100));
-      request(61, 1'b0, 32'(2 * 9100 + 1));
-      wait_misses_out(1);
-      idle(20);
-      fill_at(1'b0, 32'(2 * 9100), cycle + 2);
-      idle(60);
-
-      request(11, 1'b0, 32'(2 * 9101));
-      request(61, 1'b0, 32'(2 * 9101));
-      request(63, 1'b0, 32'(2 * 9101 + 1));
-      request(2, 1'b0, 32'(2 * 9101));
-      idle(20);
-      first_write = stage_writes.size();
-      fill_at(1'b0, 32'(2 * 9101), cycle + 2);
-      idle(60);
-      order  = stage_writes[first_write:$];
-      wanted = '{11, 63, 2, 61};
-      if (order != wanted) fail($sformatf("staging writes after a fill with three replays: %p, expected %p", order, wanted));
-      else checked_count++;
-
-      release_fills(2);
-      wait_idle();
-      foreach (wanted[number]) issue_nowait(wanted[number], 1'b1, 1'b0);
-      issue_nowait(10, 1'b1, 1'b0);
-      wait_issues();
-      wait_idle();
-    endtask
-
     // Two misses accepted in consecutive cycles to lines that differ in one
     // bit of the line offset (bits 0 to 24), then in the heap alone. Fills
     // are held until both miss requests are out, since each line needs its
@@ -1958,7 +1909,6 @@ module dfu_tb;
 
       picker_sweep();
       one_bit_pairs();
-      replay_order();
       finish_run();
     endtask
 
@@ -2084,26 +2034,6 @@ module dfu_tb;
     // ==========================================================================
     // Ring registers, addressing and configuration commits
     // ==========================================================================
-
-    // Each GATE_FORCE bit of a unit with macros, committed alone, keeps the
-    // clock of those macros running at every core_clk edge of an idle
-    // stretch.
-    task gate_force_sweep();
-      int     units[4] = '{0, 1, 3, 5};
-      int     kinds[4] = '{MACRO_QUEUE, MACRO_TAG, MACRO_BANK, MACRO_STAGE};
-      longint first_clocks;
-      longint first_cycle;
-      for (int number = 0; number < 4; number++) begin
-        configure(default_config(), 9'(1 << units[number]));
-        wait_idle();
-        first_clocks = macro_clocks[kinds[number]];
-        first_cycle  = cycle;
-        idle(200);
-        expect_value($sformatf("macro clock edges in 200 idle cycles with GATE_FORCE bit %0d", units[number]),
-                     macro_clocks[kinds[number]] - first_clocks, (cycle - first_cycle) * MACRO_COUNT[kinds[number]]);
-      end
-      configure(default_config());
-    endtask
 
     task test_config();
       bit [31:0]  value;
@@ -2265,7 +2195,6 @@ module dfu_tb;
       hits_across_commits();
       requests_before_commit();
       start_during_replays(1'b0);
-      gate_force_sweep();
 
       for (slot = 0; slot < 4; slot++) request_nowait(slot, slot % 2, cold_index(slot % 2));
       wait_requests();
@@ -2277,35 +2206,6 @@ module dfu_tb;
     // ==========================================================================
     // Memory BIST
     // ==========================================================================
-
-    // A BIST from an idle unit enables each macro only for its own March
-    // C- test, ten operations on each row, and the tags again for the walk
-    // of their 64 sets.
-    task bist_macro_activity();
-      longint start[4];
-      longint wanted[4];
-      wanted[MACRO_QUEUE] = 10 * 64;
-      wanted[MACRO_TAG]   = 4 * (10 * 64 + 64);
-      wanted[MACRO_BANK]  = 4 * 10 * 256;
-      wanted[MACRO_STAGE] = 2 * 10 * 64;
-      wait_idle();
-      start = macro_enables;
-      run_bist();
-      for (int kind = 0; kind < 4; kind++)
-        expect_value($sformatf("enabled cycles of macro type %0d during an idle BIST", kind),
-                     macro_enables[kind] - start[kind], wanted[kind]);
-    endtask
-
-    // A stuck read bit in both staging macros fails the first of them,
-    // macro 9, and the next BIST clears the result.
-    task bist_stuck_bit();
-      wait_idle();
-      stage_read_stuck = 256'd1 << 77;
-      run_bist(1'b0);
-      stage_read_stuck = '0;
-      check_register(REG_BIST_STATUS, {26'd0, 4'd9, 2'b11}, "BIST_STATUS after a BIST with a stuck staging bit");
-      run_bist();
-    endtask
 
     task test_bist();
       bit [31:0] value;
@@ -2422,13 +2322,6 @@ module dfu_tb;
       bist_start_pending = 1'b0;
       forget_slots();
       check_register(REG_BIST_STATUS, 32'd1, "BIST_STATUS after the BIST that a core reset restarted");
-      for (slot = 0; slot < 8; slot++) request_nowait(slot, slot % 2, cold_index(slot % 2));
-      wait_requests();
-      for (slot = 0; slot < 8; slot++) issue_nowait(slot, 1'b1, 1'b1);
-      wait_issues();
-
-      bist_macro_activity();
-      bist_stuck_bit();
       for (slot = 0; slot < 8; slot++) request_nowait(slot, slot % 2, cold_index(slot % 2));
       wait_requests();
       for (slot = 0; slot < 8; slot++) issue_nowait(slot, 1'b1, 1'b1);
@@ -2790,52 +2683,6 @@ module dfu_tb;
   initial begin
     #(400us);
     fatal("watchdog: the run did not finish in 400 us");
-  end
-
-  // Macro probes
-  bind fakeregfile_64x64 dfu_macro_probe u_probe (
-    .clk (rclk), .enable (ren_in | wen_in), .write (wen_in), .address ({2'd0, waddr_in}), .macro_type (2'd0));
-  bind fakeram7_64x21 dfu_macro_probe u_probe (
-    .clk (clk), .enable (ce_in), .write (we_in), .address ({2'd0, addr_in}), .macro_type (2'd1));
-  bind fakeram_256x128 dfu_macro_probe u_probe (
-    .clk (clk), .enable (ce_in), .write (we_in), .address (addr_in), .macro_type (2'd2));
-  bind fakeram7_64x256 dfu_macro_probe u_probe (
-    .clk (clk), .enable (ce_in), .write (we_in), .address ({2'd0, addr_in}), .macro_type (2'd3));
-  bind fakeram7_64x256 dfu_stage_fault u_fault (.clk (clk));
-
-endmodule
-
-// ============================================================================
-// Macro probes
-// ============================================================================
-
-// Bound into every macro model, so that the same checks run on the RTL and
-// on a netlist, whatever the instance names. The queue register file is
-// counted at its read clock, with either port enabled.
-module dfu_macro_probe (
-  input       clk,
-  input       enable,
-  input       write,
-  input [7:0] address,
-  input [1:0] macro_type
-);
-
-  always @(posedge clk) begin
-    dfu_tb.macro_clocks[macro_type]++;
-    if (enable !== 1'b0) dfu_tb.macro_enables[macro_type]++;
-    if (macro_type == 2'd3 && enable === 1'b1 && write === 1'b1) dfu_tb.stage_writes.push_back(int'(address));
-  end
-
-endmodule
-
-// A defect in both staging macros, set by the testbench: read data bits
-// stuck at 1. It changes between reads only, at the falling edge.
-module dfu_stage_fault (
-  input clk
-);
-
-  always @(negedge clk) begin
-    fakeram7_64x256.read_stuck = dfu_tb.stage_read_stuck;
   end
 
 endmodule

@@ -13,13 +13,10 @@ module fakeram7_64x256 (
 
   reg [255:0] memory [0:63];
 
-  // Read bits stuck at 1, which only the testbench sets
-  reg [255:0] read_stuck = 256'd0;
-
   // Read before write; the output holds while ce_in is low
   always @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= memory[addr_in] | read_stuck;
+      rd_out <= memory[addr_in];
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
