@@ -90,7 +90,7 @@ Path exceptions, counted per exception        2,895    2,892    2,889     8,676
 Endpoints under any path exception            1,241    1,238    1,241     3,720
 ==========================================  =======  =======  =======  ========
 
-@SIGNOFF_EXCEPTIONS@
+The sign-off command's exceptions check on r13 reports 15 exceptions over 8,678 of 55,173 timed endpoints.
 
 The timer reads the kit's slow Liberty. The kit's clock gates carry a
 condition on the clock arc that the timer takes as a closed gate wherever

@@ -29,7 +29,7 @@ r09     672da7c    route        n/r       n/r         n/r       n/r         n/r 
 r10     a1fae02    sign-off     +27.0     0           +12.7     0 (grt)     0      13,917      spare cells, miss tracker enable, flow timed on SPEF
 r11     19f0c7e    slack        +25.9     0           +13.6     0 (grt)     n/r    13,917      smaller clock gates for the SRAM taps
 r12     ab2d166    slack        -14.6     n/r         +13.6     0 (grt)     n/r    13,917      die back at the frozen outline
-r13     605ee06    sign-off     @R13_SETUP@     0           @R13_HOLD@     0 (grt)     @R13_DRC@      13,917     SLVT clock gates, unit gate clocks delayed
+r13     a015925    sign-off     +20.5     0           +14.3     0 (grt)     0      13,917      SLVT clock gates, unit gate clocks delayed
 ======  =========  ===========  ========  ==========  ========  ==========  =====  ==========  ======================================
 
 A star marks a run made on a working tree that held, besides that commit,
