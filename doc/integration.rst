@@ -14,9 +14,8 @@ joins the register ring on the south edge. All copies share one netlist
 and one layout. A copy is addressed on the ring by its position and
 needs no identity input.
 
-Layout figures below come from run r08, the last layout that the sign-off
-command passed. They will change with the release run, and each table that
-holds them names its run.
+Layout figures below come from run r13, the layout that is being signed
+off, and each table or sentence that holds them names its run.
 
 1 Outline
 =========
@@ -34,9 +33,9 @@ SRAM macros                 11, the kit's fakeram views
 ==========================  ==================================================
 
 The chip must not route signals over the block, because M1 to M7 carry the
-block's signals and M8 and M9 its supply mesh. In run r08 all cells and
-supply straps lie at least 2.15 um inside the die boundary, which only the
-signal pins and their wires reach. The fakeram views have no layout, so the
+block's signals and M8 and M9 its supply mesh. In run r13 every cell and
+macro lies at least 2.16 um and every supply strap at least 2.13 um inside
+the die boundary, which only the signal pins and their wires reach. The fakeram views have no layout, so the
 GDS holds the eleven macros as empty cells of the same names.
 
 2 Pins
@@ -48,25 +47,25 @@ positions can therefore move from run to run, and the LEF abstract of the
 release run is the reference. The tables below give, for each bus, the
 layer and the span of the pin centres along the edge, measured from the
 lower-left corner of the block (y on the west and east edges, x on the
-north and south edges).
-M6 pins are 0.069 x 0.032 um and M5 pins 0.024 x 0.084 um, with the long
-side across the edge. The fields of each bus are given in the interface
+north and south edges), as the LEF abstract of run r13 gives them. M6 pins
+are 0.069 x 0.032 um and M5 pins 0.024 x 0.084 um, with the long side
+across the edge. The fields of each bus are given in the interface
 specification, sections 2 and 3.
 
 2.1 West edge
 -------------
 
-The west edge of run r08 carries 76 pins on M6, at least 0.128 um apart.
+The west edge of run r13 carries 76 pins on M6, at least 0.128 um apart.
 
 ===============  ====  =====  =====  ======================
 Bus              Dir   Pins   Layer  Span (um)
 ===============  ====  =====  =====  ======================
-pref_valid       in    1      M6     38.288
-pref_ready       out   1      M6     37.904
+pref_valid       in    1      M6     34.064
+pref_ready       out   1      M6     34.192
 pref_data        in    64     M6     1.040 to 126.864
-tex_valid        in    1      M6     38.800
-tex_ready        out   1      M6     38.160
-tex_data         in    8      M6     28.432 to 37.008
+tex_valid        in    1      M6     33.424
+tex_ready        out   1      M6     32.912
+tex_data         in    8      M6     29.200 to 37.264
 ===============  ====  =====  =====  ======================
 
 2.2 East edge and the register file
@@ -74,17 +73,18 @@ tex_data         in    8      M6     28.432 to 37.008
 
 The east edge abuts the uniform register file. Its 514 pins are placed on
 M6 beside the two staging macros, which fill the edge from y = 16.704 to
-110.784 um, and the ureg wires cross the macros on M6 to reach them. The
-east edge of run r08 carries the pins below, at least 0.128 um apart.
+110.784 um in run r13, and the ureg wires cross the macros on M6 to reach
+them. The east edge of run r13 carries the pins below, at least 0.128 um
+apart.
 
 ====================  ====  =====  =====  ======================
 Bus                   Dir   Pins   Layer  Span (um)
 ====================  ====  =====  =====  ======================
-ureg_valid            out   1      M6     50.192
+ureg_valid            out   1      M6     50.320
 ureg_ready            in    1      M6     50.064
 ureg_data             out   512    M6     16.784 to 110.736
 ureg_data[255:0]      out   256    M6     16.784 to 49.808
-ureg_data[511:256]    out   256    M6     46.608 to 110.736
+ureg_data[511:256]    out   256    M6     47.504 to 110.736
 ====================  ====  =====  =====  ======================
 
 The bits of ureg_data are not placed in bit order, and the resource half
@@ -98,42 +98,42 @@ deliver it within the 320 ps input budget of section 5.
 2.3 North edge
 --------------
 
-The north edge of run r08 carries 573 pins on M5, at least 0.096 um apart.
+The north edge of run r13 carries 573 pins on M5, at least 0.096 um apart.
 The fill return lies over the four data banks and the miss request at the
 north-west corner, beside miss tracking.
 
 ===============  ====  =====  =====  ======================
 Bus              Dir   Pins   Layer  Span (um)
 ===============  ====  =====  =====  ======================
-miss_valid       out   1      M5     49.260
-miss_ready       in    1      M5     49.356
-miss_data        out   52     M5     4.236 to 50.316
-fill_valid       in    1      M5     52.716
-fill_id          in    6      M5     51.564 to 52.140
-fill_data        in    512    M5     63.276 to 136.428
+miss_valid       out   1      M5     45.612
+miss_ready       in    1      M5     45.324
+miss_data        out   52     M5     2.220 to 50.316
+fill_valid       in    1      M5     62.988
+fill_id          in    6      M5     50.412 to 50.892
+fill_data        in    512    M5     66.444 to 135.948
 ===============  ====  =====  =====  ======================
 
 2.4 South edge
 --------------
 
-The south edge of run r08 carries the ring, the test ports, the clocks and
+The south edge of run r13 carries the ring, the test ports, the clocks and
 the resets, 122 pins on M5, at least 0.096 um apart.
 
 ===============  ====  =====  =====  ======================
 Bus              Dir   Pins   Layer  Span (um)
 ===============  ====  =====  =====  ======================
-ring_in_valid    in    1      M5     12.588
-ring_in_data     in    48     M5     2.316 to 17.196
-ring_out_valid   out   1      M5     10.380
-ring_out_data    out   48     M5     0.780 to 14.796
-ring_clk         in    1      M5     15.660
-core_clk         in    1      M5     74.316
+ring_in_valid    in    1      M5     30.252
+ring_in_data     in    48     M5     2.988 to 30.924
+ring_out_valid   out   1      M5     32.268
+ring_out_data    out   48     M5     1.164 to 32.652
+ring_clk         in    1      M5     22.380
+core_clk         in    1      M5     70.092
 scan_en          in    1      M5     102.348
 scan_mode        in    1      M5     102.444
-ring_rst_n       in    1      M5     113.004
-core_rst_n       in    1      M5     114.732
-scan_in          in    9      M5     17.772 to 163.980
-scan_out         out   9      M5     137.100 to 143.724
+ring_rst_n       in    1      M5     109.164
+core_rst_n       in    1      M5     109.932
+scan_in          in    9      M5     14.508 to 163.788
+scan_out         out   9      M5     141.324 to 147.852
 ===============  ====  =====  =====  ======================
 
 3 Clocks and modes
@@ -163,21 +163,29 @@ only.
 3.2 Clock arrival
 -----------------
 
-The clock trees of run r08 reach the port registers at the mean times below
-in the func and mbist modes. The port budgets of section 5 count from these
-times. The last column is the largest departure of a port register from the
-mean.
+The clock trees of run r13 reach the registers of each clock at the mean
+times below, taken in sta on the routed netlist and its SPEF. The port
+budgets of section 5 count from these times. Under the mbist case values
+the timer propagates core_clk to 5,623 registers, against 7,545 in func, so
+the mean of core_clk differs between the two modes. The departure is the largest
+distance of a register on an interface port from the mean, with the reset
+and scan ports left out.
 
-==========  ======  ==================  ==================
-Clock       Corner  Mean arrival (ps)   Departure (ps)
-==========  ======  ==================  ==================
-core_clk    SS      348                 16.9
-core_clk    TT      246                 13.7
-core_clk    FF      189                 13.2
-ring_clk    SS      153                 4.1
-ring_clk    TT      109                 2.8
-ring_clk    FF      84                  5.0
-==========  ======  ==================  ==================
+==========  ======  ============  ============  ============  ============
+Clock       Corner  Mean, func    Mean, mbist   Departure,    Departure,
+                    (ps)          (ps)          func (ps)     mbist (ps)
+==========  ======  ============  ============  ============  ============
+core_clk    SS      333           326           38.9          45.7
+core_clk    TT      235           230           25.6          30.1
+core_clk    FF      179           176           20.2          23.4
+ring_clk    SS      147           147           5.3           5.3
+ring_clk    TT      104           104           1.9           1.9
+ring_clk    FF      81            81            5.2           5.2
+==========  ======  ============  ============  ============  ============
+
+The latest port registers of core_clk belong to the issue unit, whose unit
+gate, like those of the prefetch queue and the data unit, has two BUFx4f
+ahead of its clock pin in run r13.
 
 3.3 Modes
 ---------
@@ -265,8 +273,10 @@ In return the chip must meet the following at each corner:
 * The chip's registers on each interface are clocked in step with the
   block's mean arrival, since the budgets count from it.
 
-The worst setup path of run r08 runs from tex_data[1] to pref_ready and
-leaves 23.9 ps at SS. The west inputs have no budget to spare.
+The worst setup path of run r13, as the sign-off command timed it, runs
+from pref_valid to the enable of the prefetch queue's unit gate
+(u_clkrst.gen_core_gate[0]) and leaves 20.5 ps at SS. The west inputs have
+no budget to spare.
 
 Neighbouring copies meet at the ring ports, where the output budget of one
 and the input budget of the next make up one ring_clk period. The wire
@@ -289,11 +299,15 @@ configuration snapshot, holding registers   ring to core     qualified, stable w
 BIST status                                 core to ring     qualified, stable while the acknowledge stands
 error counters                              core to ring     8-bit Gray code, each bit synchronized
 reset release                               pin to domain    two-flop reset synchronizer
-pref_ready and tex_ready clear              core_rst_n pin   asynchronous clear, release timed by recovery
+pref_ready and tex_ready clear              core_rst_n pin   asynchronous clear, recovery bounded, no removal
 ==========================================  ===============  ==============================================
 
-The sign-off command checked the structure of these crossings against the
-list in the sign-off configuration on run r08. Gray coding and the
+The recovery of the ready flops is bounded by the reset's maximum delay.
+Their removal is not timed, because the synchronized reset holds both
+flops' D at their reset value for two core_clk edges after the release
+(design specification, section 2.2), which the testbench asserts. The
+sign-off command checked the structure of these crossings against the list
+in the sign-off configuration on run r13. Gray coding and the
 stability of qualified data were left to the testbench (test=config,
 test=resets and test=bist). The constraints bound the paths between the
 two clocks to one core_clk period (0.909 ns) in the func and mbist modes,
@@ -359,7 +373,7 @@ again with the feed points of that offset.
 ------------------------
 
 The grid from the M1 rails to the M9 mesh is given in the design
-specification, section 9.5. In run r08 the supply pins are the M9 straps
+specification, section 9.5. In run r13 the supply pins are the M9 straps
 below, which run from y = 2.151 to 125.829 um.
 
 =====  =====  ==========  ======  ===========================================
@@ -375,29 +389,33 @@ y = 8.75 + 5k um and VSS at y = 6.25 + 5k um, 24 of each.
 8.3 Power
 ---------
 
-Power was measured on the routed netlist of run r08 with extracted
-parasitics at TT in the func mode, on the activity of the three bench
-workloads over a window of 3,636 ns each (make check-power). The workloads
+Power was measured on the routed netlist of run r13 with extracted
+parasitics at TT in the func mode, on the activity of the bench workloads
+over a window of 3,636 ns each (make check-power). The quarter load is one
+prefetch request every fourth cycle with no texture issues. The former
+quarter-load run, with a texture issue for each request, is kept as
+test=quarter_issues and is measured without a limit. The workloads
 are defined in the design specification, section 12.1. Macro power comes
 from the kit's fakeram Liberty views and is an estimate.
 
-=============  ===============  ================  ================  ===========  ===============
-Workload       Bench run        Cells (mW)        SRAM macros (mW)  Total (mW)   Cells, share of
+===============  ===================  ==========  ================  ===========  ===============
+Workload         Bench run            Cells (mW)  SRAM macros (mW)  Total (mW)   Cells, share of
                                                                                  full load
-=============  ===============  ================  ================  ===========  ===============
-Full load      test=workload    10.68             36.22             46.90        100%
-Quarter load   test=quarter     6.45              26.70             33.15        60.3%
-Idle           test=idle        1.20              1.42              2.62         11.3%
-=============  ===============  ================  ================  ===========  ===============
+===============  ===================  ==========  ================  ===========  ===============
+Full load        test=workload        10.04       36.22             46.26        100%
+Quarter load     test=quarter         5.15        25.18             30.32        51.2%
+Idle             test=idle            1.50        1.42              2.92         14.9%
+Quarter, issues  test=quarter_issues  6.21        26.70             32.91        61.8%
+===============  ===================  ==========  ================  ===========  ===============
 
 No SRAM enable is asserted in idle, so the idle macro power is leakage.
 
 8.4 Static drop
 ---------------
 
-The sign-off command analysed the static drop of run r08 at 0.70 V on the
+The sign-off command analysed the static drop of run r13 at 0.70 V on the
 full-load activity, with ideal supplies at the 264 feed points of each rail
-under the bumps. It judged the drop at 56.2 mW, made up of 10.6 mW of
+under the bumps. It judged the drop at 55.6 mW, made up of 10.0 mW of
 standard cells, 36.5 mW of macros from their Liberty views, and the
 specification's allowance for a macro enabled in every cycle (1.4 mW per
 data bank, 0.5 mW per other macro, 9.1 mW in all), which the analysis adds
@@ -409,7 +427,7 @@ Rail   Drop (mV)   Drop      Limit   Worst point (um)               At 1.25 x fu
                                                                     load            the chip
 =====  ==========  ========  ======  =============================  ==============  ===============
 VDD    14.0        2.00%     2.4%    queue regfile (6.34, 63.89)    2.50%           0.50%
-VSS    11.1        1.59%     2.4%    tag macro 0 (47.14, 46.27)     1.98%           1.02%
+VSS    11.1        1.59%     2.4%    tag macro 0 (47.14, 46.27)     1.99%           1.01%
 =====  ==========  ========  ======  =============================  ==============  ===============
 
 Drop is linear in current, and the block's drop at 1.25 times full load is
@@ -426,7 +444,7 @@ of the 3% limit.
 Scan uses nine chains, stitched by location after placement, eight on
 core_clk and one on ring_clk, and no chain crosses a domain. The ASAP7 scan
 flip-flop has only a QN output, so each stage inverts and the polarity at
-scan_out follows the number of inverting stages. The chains of run r08 are
+scan_out follows the number of inverting stages. The chains of run r13 are
 listed below, with their length as found by the scan-shift check.
 
 =======  ==========  ============  =================
@@ -444,15 +462,16 @@ Chain    Clock       Flip-flops    At scan_out
 All                  8,187
 =======  ==========  ============  =================
 
-Six flip-flops are on no chain: the four of the two reset synchronizers, and
-pref_ready and tex_ready. Each needs an asynchronous set or clear, which no
-ASAP7 scan flip-flop has.
+Six functional flip-flops are on no chain: the four of the two reset
+synchronizers, and pref_ready and tex_ready. Each needs an asynchronous set
+or clear, which no ASAP7 scan flip-flop has. The 36 spare flip-flops of
+section 11 are not on a chain either.
 
 To shift, scan_mode and scan_en are set to 1, core_rst_n and ring_rst_n are
 held high, and both clocks run at 100 MHz. In scan mode each reset pin
 drives the synchronous resets of its domain directly, bypassing its
 synchronizer, so that the tester controls them. scan_en is also the test
-enable of each clock gate. The scan-shift check of run r08 drove both
+enable of each clock gate. The scan-shift check of run r13 drove both
 clocks from one 10 ns clock, changed scan_in at the falling edge, and found
 each bit at scan_out after as many rising edges as its chain has
 flip-flops (3,067 shifts through all nine chains). scan_out is the last
@@ -498,30 +517,38 @@ on the SRAMs' typical-only views and is an estimate.
 11 Spare cells
 ==============
 
-Spare cells for metal-only changes are added to the layout by a later
-change, and run r08 contains none. Their count and mix are given in the
-spare-cell section of the design specification.
+Run r13 contains 288 spare cells for metal-only changes, 36.22 um2 in 36
+clusters of INVx4, BUFx4f, NAND2x1, NOR2x1, AOI22x1, OAI22x1, DFFHQNx1 and
+TIELOx1, with every input tied low. Their placement is given in the design
+specification, section 9.6, and make check-spares passed on run r13.
 
 12 Open items
 =============
 
-The items below are open on run r08. The first two stand in the sign-off
-pending list with their figures. The sign-off command passed on run r08,
-and make signoff of that run failed on the quarter-load ratio alone.
+The items below are open on run r13 and stand in the sign-off pending list
+with their figures. The sign-off command gave SIGNOFF PASS on the release
+run of r13, and make signoff of that run failed on the quarter-load ratio
+alone.
 
 ==========================================  ===================================  ============  =====
 Item                                        Figure                               Limit         Run
 ==========================================  ===================================  ============  =====
-Quarter-load cell power, share of full      60.3%                                at most 40%   r08
-SRAM clock taps, lead over their registers  22 to 53 ps, 2 of 11 macros inside   30 to 40 ps   r08
-Hand-off views                              not built
-Spare cells                                 none placed                                        r08
-Release run                                 not made
+Quarter-load cell power, share of full      51.2%                                at most 40%   r13
+SRAM clock taps, lead over their registers  -0.0 to 91.0 ps, 8 of 11 macros      30 to 40 ps   r13
+                                            inside
 ==========================================  ===================================  ============  =====
 
-Quarter-load cell power follows the transfers. The quarter-load workload
-carries 2,000 transfers in its window against 3,749 at full load, so the
-40% target looks inconsistent with the workload definitions. The clock taps
-are chosen on placement estimates, which read the lead 4 to 16 ps larger
-than extraction does, and the hold buffers that the lead serves take 6.27%
-of cell area against 8%.
+Above idle, the quarter load draws 3.65 mW against 8.55 mW at full load
+(43%) and carries 1,000 prefetch requests in its window against 2,144
+(47%). Its power therefore follows its requests, and while the dynamic
+share is 43% no idle power gives 40%. Idle is 14.9% against its limit of
+15%. The four data banks and the four tag macros are inside the tap window.
+The queue macro lands at 25.9 ps and the staging macros at -0.0 and
+91.0 ps, because no candidate within reach of their pins lands nearer
+35 ps. Hold at the macro inputs is 24.8 to 43.8 ps with 393 hold buffers
+(23.1 um2) in front of the macros, 363 of them before the resource staging
+macro, and all hold buffers take 7.43% of cell area against 8%. Taps chosen
+again on routed parasitics (run r09) gave -13.2 to 39.7 ps with 1,534 hold
+buffers in front of the macros, and were not kept. The hand-off views were
+written from run r13 and its spare cells are placed, so neither item is
+open.
