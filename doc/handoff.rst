@@ -9,14 +9,14 @@ Sandakan-DFU hand-off views
 The block ``dfu`` is placed 96 times in the GPU, once in each shader core.
 The chip is built from the views below, which ``make handoff`` writes from
 the routed database ``6_final.odb`` of the flow. The figures in this
-document come from the views of run r08, the last signed-off layout. The
-final layout adds spare cells and a clock-tap ECO, so the views are written
-again from that database and the own check is run again then.
+document come from the views of run r13, the layout that is being signed
+off. It holds the spare cells and no clock-tap ECO: a tap ECO after route
+was tried on run r09 and was not kept.
 
 1 Views
 =======
 
-The table lists every view, its size from run r08 and whether it is
+The table lists every view, its size from run r13 and whether it is
 committed. The netlist, the SPEF and the GDS are not committed, and
 ``views/manifest.txt`` records the size and SHA-256 of every view together
 with the commit that built them and the checksum of the database.
@@ -25,29 +25,31 @@ with the commit that built them and the checksum of the database.
 File               Content                           Size       Committed
 =================  ================================  =========  =========
 dfu.lef            Abstract                          211 KB     yes
-dfu_SS.lib         Timing model at SS, func          3.3 MB     yes
+dfu_SS.lib         Timing model at SS, func          3.2 MB     yes
 dfu_TT.lib         Timing model at TT, func          3.3 MB     yes
-dfu_FF.lib         Timing model at FF, func          3.4 MB     yes
-dfu_func.sdc       Constraints in func               0.59 MB    yes
-dfu_shift.sdc      Constraints in shift              0.59 MB    yes
-dfu_mbist.sdc      Constraints in mbist              0.59 MB    yes
-dfu.v              Routed netlist                    5.0 MB     no
-dfu_SS.spef        Parasitics at SS                  48.5 MB    no
-dfu_TT.spef        Parasitics at TT                  48.5 MB    no
-dfu_FF.spef        Parasitics at FF                  48.5 MB    no
-dfu.gds            Layout                            59.6 MB    no
+dfu_FF.lib         Timing model at FF, func          3.3 MB     yes
+dfu_func.sdc       Constraints in func               1.1 MB     yes
+dfu_shift.sdc      Constraints in shift              1.1 MB     yes
+dfu_mbist.sdc      Constraints in mbist              1.1 MB     yes
+dfu.v              Routed netlist                    5.2 MB     no
+dfu_SS.spef        Parasitics at SS                  48.2 MB    no
+dfu_TT.spef        Parasitics at TT                  48.2 MB    no
+dfu_FF.spef        Parasitics at FF                  48.2 MB    no
+dfu.gds            Layout                            60.8 MB    no
 =================  ================================  =========  =========
 
 Committed views lie in ``views/``, and every view is built into
 ``build/views/``. Each committed view starts with a banner that names the
 script which wrote it. Two builds from the same database give files that
-are equal byte for byte, so the views hold no date or path.
+are equal byte for byte, so the views hold no date or path. A second build
+from the database of run r13 gave the committed LEF, models and SDC
+unchanged.
 
 2 Abstract
 ==========
 
-The block measures 204.768 um by 127.98 um. Its signal pins sit on the
-edges as the table shows.
+The block measures 204.768 um by 127.98 um. The signal pins of run r13
+sit on the edges as the table shows.
 
 ========  ======  ==========================================================
 Layer     Pins    Edges
@@ -90,8 +92,11 @@ arcs with an early and a late table, and each clock carries its insertion
 delay, minimum period and minimum pulse width. Under the func case analysis
 ``scan_en``, ``scan_mode`` and ``scan_out[8:0]`` have no arcs, and neither
 have the unread inputs ``pref_data[63:39]`` and the constant output
-``miss_data[51]``. The resets have no hold arc, since their removal is not
-timed.
+``miss_data[51]``. ``ring_rst_n`` has no hold arc. The SS model of run
+r13 carries a hold arc on ``core_rst_n``, although the block's constraints
+take each load of that reset out of hold timing, and sta with the block's
+SDC on the shipped netlist and SPEF finds no hold path from it at SS. The
+chip must not time the removal of ``core_rst_n`` on that arc.
 
 The model must be used as follows:
 
@@ -103,8 +108,8 @@ The model must be used as follows:
 * The reset bounds (``set_max_delay -ignore_clock_latency`` on
   ``core_rst_n`` and ``ring_rst_n``) are path exceptions, which the model
   cannot hold. The model's reset arcs have the capture clock latency taken
-  off, so they read up to 169 ps more slack than flat timing at SS (see
-  section 6). The reset nets must be checked flat, or against the bound of
+  off, so they read up to 144 ps more slack than flat timing at SS in run
+  r13 (see section 6). The reset nets must be checked flat, or against the bound of
   the block's SDC.
 
 4 Constraints by mode
@@ -117,14 +122,14 @@ from the clock arrival at one register of each clock (``-reference_pin``),
 the one nearest the mean arrival. The SDC is written with all three corners
 loaded, so that this register serves every corner. Sign-off reads the
 constraints one corner at a time and takes a neighbouring register at each.
-The registers and their distance from the sign-off choice, in flat timing
-with the shipped SPEF, are given below.
+The registers of run r13 and their distance from the sign-off choice, in
+flat timing with the shipped SPEF, are given below.
 
 =========  ======================================  ===========  ===========
 Clock      Reference register                      Off at SS    Off at FF
 =========  ======================================  ===========  ===========
-core_clk   ``u_pfq.live_reg[104]``                 1.7 ps       0.5 ps
-ring_clk   ``u_ring.smp_hold_reg[42]``             0.4 ps       0.8 ps
+core_clk   ``u_lookup.t_slot_reg[3]``              0.1 ps       0.0 ps
+ring_clk   ``u_ring.res_count_reg[25]``            0.6 ps       0.3 ps
 =========  ======================================  ===========  ===========
 
 The reference pins and the BIST select held in func and mbist are pins
@@ -144,17 +149,19 @@ rules (``rcx_patterns.rules``) and the layer and via resistances of
 ``flow/parasitics.tcl``, as the flow's final report uses them. The rules
 hold a single RC model, so the SPEF of SS, TT and FF are the same file, as
 their equal checksums in the manifest show. Sign-off extracts the same rules
-with the open extractor, and over the 43,532 nets that both files hold its
-extraction of run r08 has 60.4 pF of total capacitance against 65.6 pF here.
-The models follow the shipped SPEF, not sign-off's extraction. The worst
+with the open extractor, and its extraction of run r13 holds 59.8 pF of
+wire capacitance. The total capacitance of the nets that both files hold
+was not compared on run r13. The models follow the shipped SPEF, not
+sign-off's extraction. The worst
 slack of the block in func differs little between the two, as the table
-shows for sta with the block's constraints on the shipped netlist and SPEF.
+shows for run r13, with sta and the block's constraints on the shipped
+netlist and SPEF against the sign-off command's release run.
 
 ======  ===============  ===============  ===============  ===============
 Corner  Setup, SPEF      Setup, sign-off  Hold, SPEF       Hold, sign-off
 ======  ===============  ===============  ===============  ===============
-SS      +27.8 ps         +23.9 ps         +25.3 ps         +25.9 ps
-FF      +219.2 ps        +213.8 ps        +10.4 ps         +10.1 ps
+SS      +34.2 ps         +20.5 ps         +32.8 ps         +31.6 ps
+FF      +212.3 ps        +205.5 ps        +14.5 ps         +14.3 ps
 ======  ===============  ===============  ===============  ===============
 
 
@@ -177,66 +184,65 @@ The setup and hold slack of every port must agree within 5 ps, or the port
 must be listed in ``tests/views/differences.txt`` with its reason and the
 largest difference that it may show. A port that has a slack in one view
 and none in the other fails, and so does a listed port that no longer
-differs. The results on the views of run r08 are given below.
+differs. The results on the views of run r13 are given below.
 
 ======  =====  =====  ==========  ============  =========  ======
 Corner  Check  Ports  Worst       Port          Over 5 ps  Listed
 ======  =====  =====  ==========  ============  =========  ======
-SS      setup  1246   +168.9 ps   core_rst_n    11         11
-SS      hold   1244   +7.0 ps     scan_in[1]    1          1
-FF      setup  1246   +87.6 ps    core_rst_n    3          3
-FF      hold   1244   +5.3 ps     scan_in[1]    1          1
+SS      setup  1246   +143.9 ps   core_rst_n    2          2
+SS      hold   1245   -13.4 ps    pref_data[3]  11         11
+FF      setup  1246   +89.3 ps    core_rst_n    2          2
+FF      hold   1245   -6.5 ps     tex_data[2]   1          1
 ======  =====  =====  ==========  ============  =========  ======
 
 A positive difference means that the model reads more slack than flat
-timing. Outside the listed ports, every output agrees within 1.4 ps and
-every input within 5.0 ps (``scan_in[2]`` at SS reads 4.95 ps). The listed
-differences have three causes:
+timing. Outside the listed ports, every output agrees within 2.2 ps and
+every input within 3.8 ps (``scan_in[4]`` at FF reads 3.74 ps). The listed
+differences of run r13 have two causes:
 
-* Reset bounds (``core_rst_n`` and ``ring_rst_n``, setup, 169 and 38 ps at
-  SS). The model's arcs already have the clock latency taken off, which the
-  bound ignores (section 3).
-* A long port wire (``scan_in[1]``, 8.0 ps setup and 7.0 ps hold at SS). Its
-  net holds 16 fF of wire from the pin to its register. The model lumps the
-  wire into the pin capacitance and times it from an ideal ramp, so the
-  driver and the wire share the delay differently than in flat timing.
-* The timer (``pref_data[3:1]`` and ``tex_data[3:0]``, ``tex_data[5]``,
-  setup at SS, up to 7.6 ps, model pessimistic). These inputs end at the
-  ``pref_ready`` and ``tex_ready`` registers. The model is written by the
-  layout tool's timer, which puts one OA33x2 cell on the ``tex_data[5]``
-  path 6.6 ps slower than sta. The layout tool's own flat timing of that
-  port reads 411.5 ps, against 410.9 ps in the model and 418.5 ps in sta.
+* Reset bounds (``core_rst_n`` and ``ring_rst_n``, setup, 144 and 71 ps at
+  SS, 89 and 31 ps at FF). The model's arcs already have the clock latency
+  taken off, which the bound ignores (section 3).
+* The timer (``pref_data[5:0]``, ``tex_data[3:0]`` and ``tex_data[5]``,
+  hold at SS, up to 13.4 ps, and ``tex_data[2]``, hold at FF, 6.5 ps, model
+  pessimistic). The model is written by the layout tool's timer, which reads
+  the shortest paths from these inputs faster than sta on the same
+  parasitics. Its own flat timing agrees with the model within 1.5 ps at
+  each of them. On the path from ``pref_data[3]`` the difference lies in two
+  AO32x1 cells, 4.7 and 7.8 ps faster in the layout tool's timer.
 
 ``make check-views-case`` removes the setup arc of ``fill_valid`` from a
 copy of the SS model and must fail on that port. Both targets pass on the
-views of run r08.
+views of run r13.
 
 The check leaves some things open. The TT model is built but not compared,
 the shift and mbist modes have no model, and the SDC views and the abstract
-are not timed or compared against the layout by it. The flat timing has two
-tie cells whose output nets hold no parasitics.
+are not timed or compared against the layout by it. In the flat timing of
+run r13, three tie cells and the 252 spare gates and flip-flops, whose
+outputs drive nothing, have no parasitics on their outputs.
 
 7 Building
 ==========
 
 ``make handoff`` builds the views and copies the committed ones into
 ``views/`` with the manifest. ``HANDOFF_RESULTS`` names the flow's results
-folder, by default the one of this checkout; the views of run r08 were
-built with it set to that run's folder. ``make signoff`` builds the views
+folder, by default the one of this checkout; the views of run r13 were
+built from the results of that run. ``make signoff`` builds the views
 before the sign-off run, which proves the committed LEF, models and SDC
 equal to the fresh ones (``[[rebuilt]]`` in ``signoff/dfu.toml``; Liberty
 values may differ by 1% or 0.5 ps). The steps took the times below on run
-r08, each in one thread.
+r13, each in one thread, on a machine that was running a flow and sign-off
+at the same time.
 
 =====================================================  ==========
 Step                                                   Wall time
 =====================================================  ==========
-Abstract, netlist, extraction and SPEF                 5.4 s
-Timing model, each corner                              5.6 s
-SDC, each mode                                         4.5 s
-``make views`` in all                                  36 s
-Slack table of the model, each corner                  5.1 s
-Slack table of the flat netlist, each corner           26 to 30 s
-``make check-views`` in all                            68 s
-``make check-views-case``                              5.8 s
+Abstract, netlist, extraction and SPEF                 7.3 s
+Timing model, each corner                              8.3 to 10.0 s
+SDC, each mode                                         6.0 to 8.5 s
+``make views`` in all                                  59 s
+Slack table of the model, each corner                  5.9 to 6.5 s
+Slack table of the flat netlist, each corner           31 to 37 s
+``make check-views`` in all                            84 s
+``make check-views-case``                              6.8 s
 =====================================================  ==========
