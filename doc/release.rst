@@ -101,7 +101,7 @@ was run.
   GDS holds them as empty cells.
 * The kit has no LVS deck. The metal and vias of the GDS were traced to the
   cells' pins, and no device was extracted.
-* DRC ran on 55 of the die's 273 windows. The 41,003 markers in the 16 rules
+* DRC ran on 55 of the die's 273 windows. The 41,827 markers in the 16 rules
   that stock blocks also break were not judged.
 * Equivalence was proved with scan_en and scan_mode at 0. Against the RTL,
   32 of 26,598 compare points rest on 20,000 random cycles rather than a
