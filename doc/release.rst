@@ -15,7 +15,8 @@ decoded descriptors in one cycle. It is one flat ASAP7 layout of
 at SS, 0.63 V, 100 C, and the GPU places it 96 times.
 
 Release 1.0 is run r13, rebuilt by ``make signoff SIGNOFF_FLAGS=--record``
-from a clean clone of commit a015925. Later commits change documents only.
+from a clean clone of commit a015925. Later commits change documents, the
+sign-off record and pictures of r13 and the equivalence bad case only.
 
 1 Sign-off
 ==========
@@ -73,21 +74,68 @@ Hits, accepts a cycle                           1.000                           
 3 Views
 =======
 
-``make handoff`` writes the views below and lists them in views/manifest.
-None has been written for release 1.0 yet.
+The views of release 1.0 were written by ``make handoff`` from the routed
+database of run r13, in a checkout of commit 6cdb19dd9a45, which the
+manifest names. Between that commit and a015925 only documents, the
+testbench and the views changed. The committed views in ``views/`` are
+given below with their size in bytes.
 
-===================  =====================  ==============================  =====
-View                 Corners or modes       File                            Run
-===================  =====================  ==============================  =====
-LEF abstract                                built by make handoff
-Liberty              SS, TT, FF in func     built by make handoff
-Netlist                                     built by make handoff
-SDC                  func, shift, mbist     built by make handoff
-SPEF                 SS, TT, FF             built by make handoff
-GDS                                         built by make handoff
-===================  =====================  ==============================  =====
+=================  ==========================  ==========  =====
+File               Corner or mode              Bytes       Run
+=================  ==========================  ==========  =====
+dfu.lef            abstract, all corners           210967  r13
+dfu_SS.lib         SS (0.63 V, 100 C), func       3225554  r13
+dfu_TT.lib         TT (0.70 V, 25 C), func        3298894  r13
+dfu_FF.lib         FF (0.77 V, 0 C), func         3349260  r13
+dfu_func.sdc       func                           1115556  r13
+dfu_shift.sdc      shift                          1116643  r13
+dfu_mbist.sdc      mbist                          1115558  r13
+=================  ==========================  ==========  =====
 
-How the views are used in the chip is given in the integration guide.
+``make handoff`` builds twelve views into ``build/views/``, copies the
+abstract, the models and the SDC into ``views/`` and writes
+``views/manifest.txt``. The netlist, the SPEF and the GDS stay in
+``build/views/``. The manifest opens with the commit and the database that
+the views were written from:
+
+.. code-block:: text
+
+   commit    6cdb19dd9a45
+   database  6_final.odb  99324182 bytes  sha256 682d517e105205a16a41ae627f6d6dbe5ab57cbf36f0908c3ec129172ac668d4
+
+Its entry for each view is given below.
+
+=============  =============  ============  ========  ================================================================
+File           View           Kept in       Bytes     SHA-256
+=============  =============  ============  ========  ================================================================
+dfu.lef        abstract       views/          210967  bff2613fd40b6653d4eb71f338bb2a56c9f9d59fddc680edccc056cc40b0f12e
+dfu_SS.lib     model, SS      views/         3225554  6497d910da41d8750566381b131e47d4915d764d946fcb37d7725dc248027721
+dfu_TT.lib     model, TT      views/         3298894  7e4d69c360d291343d9f4e01c83c6a084d8c050713c86c10d682652081339b1a
+dfu_FF.lib     model, FF      views/         3349260  77f85d70d7e50351c1dd6660e8827c0bcce8b03e90743236adab9348af05c5d5
+dfu_func.sdc   SDC, func      views/         1115556  72a9daa3ac6de347458282ad7c68a087e7ffe0fd1de53be91215e33b063b3ff8
+dfu_shift.sdc  SDC, shift     views/         1116643  ab42998fe154d5b636a9bcac5822d8ff154bdb61d628ff7c51720b600127b8e6
+dfu_mbist.sdc  SDC, mbist     views/         1115558  bd7f76cd1136376293dd031c4b52101b563d9b6248878b3ba10c36ae8c9d4893
+dfu.v          netlist        build/views/   5155781  9429f1c4495df0c2ef31233af57df4e052fd6a315a396c27ebf9f21212cc0e8d
+dfu_SS.spef    SPEF, SS       build/views/  48237340  53dafc0f77a7b300ea79a9e131b52332ff2df937236d07a2cc0c9d7ac33bfe40
+dfu_TT.spef    SPEF, TT       build/views/  48237340  53dafc0f77a7b300ea79a9e131b52332ff2df937236d07a2cc0c9d7ac33bfe40
+dfu_FF.spef    SPEF, FF       build/views/  48237340  53dafc0f77a7b300ea79a9e131b52332ff2df937236d07a2cc0c9d7ac33bfe40
+dfu.gds        layout         build/views/  60792176  dbaa503ff07b84dcd30167071de365e314807b13e8250b8ce014d4286f969c16
+=============  =============  ============  ========  ================================================================
+
+The sizes and checksums of the seven committed files equal their manifest
+entries. The three SPEF files share one checksum, because the PDK's
+extraction rules hold a single RC model.
+
+``make signoff`` builds the views into ``build/views/`` before the sign-off
+run but does not rewrite the manifest. The sign-off command's rebuilt-views
+check pairs each committed LEF, Liberty and SDC file with the fresh file of
+the same name and requires the two to be equal, where Liberty values may
+differ by 1% or 0.5 ps. On run r13 all seven were equal (7 of 7). No check
+compares the netlist, the SPEF or the GDS, and the records of r13 hold no
+comparison of their rebuild with the manifest.
+
+How the views are used in the chip is given in the integration guide, and
+their content in the hand-off views document.
 
 4 Known limitations
 ===================
