@@ -53,21 +53,30 @@ alone. It was not repeated on the renewed record.
 
 The main figures of the block are given below. Cell power is the project's
 measurement on the routed netlist at TT, and macro power rests on the kit's
-fakeram Liberty views and is an estimate.
+fakeram Liberty views and is an estimate. The power judged for the static
+drop is the sign-off command's own, with the specification's allowance for
+macros enabled in every cycle.
 
 ==============================================  ==================================  =====
 Figure                                          Value                               Run
 ==============================================  ==================================  =====
 Die                                             204.77 x 127.98 um, 26,206 um2      r13
+Core                                            24,787 um2                          r13
+Cells from synthesis                            31,783                              r13
 Placed instances                                43,154                              r13
 Standard-cell area                              6,235.2 um2                         r13
+Wire length                                     362,886 um                          r13
+Timing exceptions                               15, over 8,678 of 55,173 endpoints  r13
 Spare cells                                     288 in 36 clusters, 36.22 um2       r13
 SLVT share of cells                             7.55%                               r13
 Hold buffers, share of cell area                7.43%                               r13
 Flip-flops behind clock gates                   98.2%                               r13
 Power at full load, quarter load, idle          46.26, 30.32 and 2.92 mW            r13
 Cell power at quarter load and idle             51.2% and 14.9% of full load        r13
+Power judged for the static drop                55.58 mW                            r13
+Bench power window                              1,353.5 to 4,989.5 ns               r13
 All-miss stream                                 8.36 cycles a line                  r13
+Miss round trip, cycles a line x entries        200.64                              r13
 Hits, accepts a cycle                           1.000                               r13
 ==============================================  ==================================  =====
 
