@@ -391,8 +391,9 @@ y = 8.75 + 5k um and VSS at y = 6.25 + 5k um, 24 of each.
 
 Power was measured on the routed netlist of run r13 with extracted
 parasitics at TT in the func mode, on the activity of the bench workloads
-over a window of 3,636 ns each (make check-power). The quarter load is one
-prefetch request every fourth cycle with no texture issues. The former
+over the bench's power window of 3,636 ns, from 1,353.5 to 4,989.5 ns
+(make check-power). The quarter load is one prefetch request every fourth
+cycle with no texture issues. The former
 quarter-load run, with a texture issue for each request, is kept as
 test=quarter_issues and is measured without a limit. The workloads
 are defined in the design specification, section 12.1. Macro power comes
@@ -496,19 +497,22 @@ numbering of the macros.
 10 Views
 ========
 
-``make handoff`` writes the views of the routed layout and lists them in
-views/manifest. The views are given below with their corners and modes.
+``make handoff`` writes the views of the routed layout into
+``build/views/`` and copies the abstract, the models and the SDC into
+``views/`` with a manifest of every view. The views of run r13 are given
+below with their corners and modes. Their sizes and checksums are given in
+the release notes, section 3.
 
-===================  =====================  ==============================
-View                 Corners or modes       File
-===================  =====================  ==============================
-LEF abstract                                built by make handoff
-Liberty              SS, TT, FF in func     built by make handoff
-Netlist                                     built by make handoff
-SDC                  func, shift, mbist     built by make handoff
-SPEF                 SS, TT, FF             built by make handoff
-GDS                                         built by make handoff
-===================  =====================  ==============================
+===================  =====================  ==========================================  =========
+View                 Corners or modes       Files                                       Committed
+===================  =====================  ==========================================  =========
+LEF abstract                                dfu.lef                                     yes
+Liberty              SS, TT, FF in func     dfu_SS.lib, dfu_TT.lib, dfu_FF.lib          yes
+SDC                  func, shift, mbist     dfu_func.sdc, dfu_shift.sdc, dfu_mbist.sdc  yes
+Netlist                                     dfu.v                                       no
+SPEF                 SS, TT, FF             dfu_SS.spef, dfu_TT.spef, dfu_FF.spef       no
+GDS                                         dfu.gds                                     no
+===================  =====================  ==========================================  =========
 
 The Liberty views cover the func mode only. At the boundary, the shift and
 mbist modes rest on the budgets of section 5. Timing through a macro rests
