@@ -287,7 +287,8 @@ Entries     Cycles a line     Margin to 17.0
 
 At 12 entries any extra cycle in the round trip, from a retried lookup or a
 stall on miss_ready, breaks the goal. The accepted range is therefore 13 to
-24 entries.
+24 entries. On run r13 the all-miss run at 24 entries measured 8.36 cycles
+a line, a product of 200.64.
 
 5.3 Choice of MISS_ENTRIES
 --------------------------
@@ -295,8 +296,18 @@ stall on miss_ready, breaks the goal. The accepted range is therefore 13 to
 The planned value, and the RTL default, is 16. After the first synthesis,
 MISS_ENTRIES is set within 13 to 24 to bring the placed instance count
 nearest 50,000, which is the estimate given for that range. Each entry adds
-about 200 flops and its comparators. The chosen value and the synthesized
-and placed counts are set after the first synthesis.
+about 200 flops and its comparators. The counts of the first synthesis are
+given below (runs r01 and r02), so MISS_ENTRIES is set to 24.
+
+==============  ==============  ==============
+MISS_ENTRIES    Synth. cells    Placed inst.
+==============  ==============  ==============
+16              27,895          34,245
+24              31,455          38,390
+==============  ==============  ==============
+
+On run r13 synthesis gives 31,783 cells, and the layout, with its hold
+buffers and spare cells, holds 43,154 placed instances.
 
 No port width follows MISS_ENTRIES. The miss ID field is 6 bits wide for the
 L1's client interface, and its bits above the highest entry number are
@@ -435,7 +446,7 @@ The outline was recomputed from the synthesized cell area at MISS_ENTRIES
 first estimate, so the outline is smaller than the estimate above. The
 floorplan holds the core at 458 rows of 3,712 sites whatever the synthesized
 area, which the RTL changes after freeze raised to 4,706 um2 (56.1%
-utilization).
+utilization on run r13).
 
 ==============================================  ==================
 Item                                            Value
