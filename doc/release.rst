@@ -86,7 +86,7 @@ Hits, accepts a cycle                           1.000                           
 The views of release 1.0 were written by ``make handoff`` from the routed
 database of run r13, in a checkout of commit 6cdb19dd9a45, which the
 manifest names. Between that commit and a015925 only documents, the
-testbench and the views changed. The committed views in ``views/`` are
+pending list, the testbench and the views changed. The committed views in ``views/`` are
 given below with their size in bytes.
 
 =================  ==========================  ==========  =====
