@@ -11,6 +11,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/power_breakdown.mk
 include model/protocol/model.mk
 
 .PHONY: help check-tools bench test early signoff signoff-run
@@ -23,6 +24,7 @@ help:
 	@echo "make signoff      every level from a clean checkout to GDS and the picture, then the whole sign-off and own checks"
 	@echo "make handoff      LEF, Liberty, SDC, netlist, SPEF and GDS of the routed block into views/ and build/views/"
 	@echo "make check-views  model against flat timing at the ports, at SS and FF"
+	@echo "make power-breakdown  cell power of check-power's runs by unit, kind, transfer and clock gate"
 
 # ------------------------------------------------------------------------------
 # Tools
