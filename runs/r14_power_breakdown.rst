@@ -93,22 +93,25 @@ quarter load, not 14%. The 14% is the quarter figure counted above full
 load's (14.5%). A request costs 3.42 issues at quarter load and 2.99 at full
 load, so the 40% bound at k = 3.42 needs an idle share under 2.8%.
 
-Above idle, quarter load draws 3.649 mW, of which u_mshr takes 0.972, u_pfq
-0.759, u_decode 0.720, u_lookup 0.339, u_data 0.324, u_mbist 0.167 and the
-macro taps 0.157 mW. A request every fourth cycle keeps the unit gates of
-the front units open in 71.5% (u_data) to 85.7% (u_decode) of the cycles,
-so each request holds each of them open for about three cycles. Those gates
-carry a change of some register in nearly every open cycle, but the large
-registers below them do not: 2,586 of 5,146 uW at quarter load follow
-transfers, and the rest is divided as shown below (section 5.5).
+Above idle, quarter load draws 3.649 mW, of which u_mshr takes 0.967,
+u_pfq 0.793, u_decode 0.662, u_lookup 0.353, u_data 0.353, u_stage 0.262
+and the macro taps 0.143 mW. A request every fourth cycle keeps the unit
+gates of the front units open in 71.5% (u_data) to 85.7% (u_decode) of the
+cycles, so each request holds each of them open for about three cycles.
+The gates of u_pfq, u_lookup and u_decode see some register below them
+change in every open cycle, and the miss tracker's in 56.2% of the cycles
+against 78.8% open, but the large registers below them change far less
+often. Of the 5.146 mW of quarter load,
+2.586 mW follow transfers, and the rest is divided as shown below (section
+5.5).
 
 =============================================================  =======  =====  =======  =====
 Power that does not follow a transfer                          Quarter  Share  Full     Share
 =============================================================  =======  =====  =======  =====
 flip-flops clocked with no change of output                    0.889    17.3%  2.068    20.6%
-port and hold buffers toggling into closed registers           0.551    10.7%  0.486    4.8%
+port and hold buffers toggling into closed registers           0.550    10.7%  0.486    4.8%
 free-running tree and the unit gate cells                      0.441    8.6%   0.465    4.6%
-logic toggling into registers not clocked at the next edge     0.382    7.4%   0.560    5.6%
+logic toggling into registers not clocked at the next edge     0.383    7.4%   0.557    5.5%
 gated clock network pulsing with no transfer below             0.238    4.6%   0.418    4.2%
 leakage                                                        0.058    1.1%   0.057    0.6%
 =============================================================  =======  =====  =======  =====
@@ -135,20 +138,18 @@ Idle draws 1.497 mW (section 5.6). The bench drives random data on every
 input bus whose valid is low, and fill_data toggles in half of its bits
 every cycle. Its 512 input buffers (0.203 mW), the 1,318 hold buffers
 behind them (0.310 mW) and the D pins of the closed fill register
-(0.145 mW) draw 0.658 mW, 44% of idle, and they draw the same in every
-other run. The free-running core_clk tree draws 0.363 mW, the ring domain
+(0.145 mW) draw 0.658 mW, 44% of idle, and the buffers draw the same in
+every other run. The free-running core_clk tree draws 0.363 mW, the ring domain
 (its tree, ungated and gated flops, buffers and logic) about 0.116 mW, the
 36 spare flip-flops 0.047 mW, the cones of tex_data and pref_data 0.064
-and 0.055 mW, and the ten unit gates 0.012 mW. u_mbist draws nothing in
-idle but 0.169 mW of logic at quarter load with its gate closed, because
-its compare logic follows the macro outputs.
+and 0.055 mW, and the ten unit gates 0.012 mW.
 
 The candidate causes are therefore, in order of their measured share at
 quarter load: large registers clocked while they hold their value (pending,
 live and LRU bits, the miss tracker's direct registers), the fill_data
 input and hold buffers toggling into the closed fill register, logic that
-toggles into closed registers (the BIST compare among it), and unit gates
-held open between sparse requests.
+toggles into registers that are not clocked, and unit gates held open
+between sparse requests.
 
 4 Not measured
 ==============
@@ -204,18 +205,18 @@ Row                           Clock  Flops  Logic  Leakage  Total
 ============================  =====  =====  =====  =======  =====
 u_clkrst                      0.012  0.003  0.000    0.002  0.017
 u_ring                        0.013  0.071  0.022    0.003  0.108
-u_mbist                       0.000  0.000  0.001    0.002  0.004
-u_pfq                         0.000  0.012  0.027    0.020  0.058
-u_lookup                      0.000  0.000  0.000    0.008  0.008
+u_mbist                       0.000  0.000  0.000    0.001  0.001
+u_pfq                         0.000  0.012  0.029    0.020  0.061
+u_lookup                      0.000  0.000  0.000    0.010  0.010
 u_mshr                        0.000  0.000  0.000    0.015  0.015
-u_data                        0.000  0.145  0.291    0.003  0.439
+u_data                        0.000  0.145  0.291    0.004  0.440
 u_decode                      0.000  0.000  0.000    0.001  0.001
-u_stage                       0.000  0.000  0.000    0.001  0.001
+u_stage                       0.000  0.000  0.000    0.002  0.002
 u_issue                       0.000  0.010  0.111    0.006  0.127
 free-running tree             0.385  0.000  0.000    0.000  0.385
-macro taps                    0.001  0.000  0.000    0.001  0.002
+macro taps                    0.001  0.000  0.000    0.000  0.001
 spare cells                   0.000  0.047  0.000    0.000  0.047
-port buffers                  0.000  0.000  0.283    0.000  0.283
+port buffers                  0.000  0.000  0.282    0.000  0.282
 total                         0.411  0.287  0.736    0.062  1.497
 of which hold buffers         0.000  0.000  0.350    0.000  0.350
 SRAM macros, apart                                          1.418
@@ -228,18 +229,18 @@ Row                           Clock  Flops  Logic  Leakage   Total
 ============================  =====  =====  =====  =======  ======
 u_clkrst                      0.053  0.003  0.025    0.001   0.082
 u_ring                        0.004  0.069  0.023    0.002   0.100
-u_mbist                       0.000  0.000  0.169    0.002   0.171
-u_pfq                         0.244  0.367  0.188    0.019   0.817
-u_lookup                      0.111  0.146  0.083    0.007   0.347
-u_mshr                        0.402  0.214  0.356    0.015   0.988
-u_data                        0.088  0.295  0.379    0.003   0.764
-u_decode                      0.179  0.351  0.189    0.001   0.721
-u_stage                       0.017  0.048  0.023    0.001   0.089
-u_issue                       0.009  0.025  0.144    0.006   0.185
+u_mbist                       0.000  0.000  0.004    0.001   0.004
+u_pfq                         0.244  0.367  0.224    0.019   0.854
+u_lookup                      0.111  0.146  0.097    0.009   0.363
+u_mshr                        0.402  0.214  0.351    0.015   0.982
+u_data                        0.088  0.295  0.408    0.003   0.793
+u_decode                      0.179  0.351  0.132    0.001   0.663
+u_stage                       0.017  0.048  0.197    0.002   0.264
+u_issue                       0.009  0.025  0.138    0.006   0.178
 free-running tree             0.385  0.000  0.000    0.000   0.385
-macro taps                    0.142  0.000  0.016    0.001   0.159
+macro taps                    0.142  0.000  0.002    0.000   0.144
 spare cells                   0.000  0.047  0.000    0.000   0.047
-port buffers                  0.000  0.000  0.292    0.000   0.292
+port buffers                  0.000  0.000  0.287    0.000   0.287
 total                         1.634  1.565  1.888    0.058   5.146
 of which hold buffers         0.000  0.000  0.429    0.000   0.429
 SRAM macros, apart                                          25.176
@@ -252,18 +253,18 @@ Row                           Clock  Flops  Logic  Leakage   Total
 ============================  =====  =====  =====  =======  ======
 u_clkrst                      0.065  0.003  0.027    0.001   0.096
 u_ring                        0.004  0.070  0.028    0.002   0.104
-u_mbist                       0.000  0.000  0.182    0.002   0.184
-u_pfq                         0.242  0.363  0.198    0.018   0.822
-u_lookup                      0.111  0.145  0.081    0.007   0.344
-u_mshr                        0.403  0.213  0.353    0.015   0.983
-u_data                        0.088  0.295  0.379    0.003   0.765
-u_decode                      0.182  0.356  0.199    0.001   0.738
-u_stage                       0.031  0.089  0.024    0.001   0.146
-u_issue                       0.206  0.538  0.252    0.005   1.001
+u_mbist                       0.000  0.000  0.005    0.001   0.006
+u_pfq                         0.242  0.363  0.234    0.019   0.858
+u_lookup                      0.111  0.145  0.096    0.009   0.360
+u_mshr                        0.403  0.213  0.348    0.015   0.978
+u_data                        0.088  0.295  0.408    0.003   0.794
+u_decode                      0.182  0.356  0.133    0.001   0.672
+u_stage                       0.031  0.089  0.227    0.002   0.349
+u_issue                       0.206  0.538  0.242    0.005   0.991
 free-running tree             0.385  0.000  0.000    0.000   0.385
-macro taps                    0.153  0.000  0.021    0.001   0.174
+macro taps                    0.153  0.000  0.003    0.000   0.155
 spare cells                   0.000  0.047  0.000    0.000   0.047
-port buffers                  0.000  0.000  0.421    0.000   0.421
+port buffers                  0.000  0.000  0.416    0.000   0.416
 total                         1.871  2.119  2.165    0.058   6.212
 of which hold buffers         0.000  0.000  0.447    0.000   0.448
 SRAM macros, apart                                          26.701
@@ -276,18 +277,18 @@ Row                           Clock  Flops  Logic  Leakage   Total
 ============================  =====  =====  =====  =======  ======
 u_clkrst                      0.076  0.003  0.017    0.001   0.097
 u_ring                        0.000  0.069  0.028    0.002   0.099
-u_mbist                       0.000  0.000  0.328    0.002   0.331
-u_pfq                         0.400  0.652  0.310    0.019   1.380
-u_lookup                      0.185  0.263  0.141    0.008   0.597
-u_mshr                        0.499  0.300  0.650    0.015   1.465
-u_data                        0.116  0.342  0.405    0.003   0.866
-u_decode                      0.299  0.692  0.399    0.001   1.391
-u_stage                       0.059  0.171  0.049    0.001   0.281
-u_issue                       0.375  1.024  0.373    0.005   1.777
+u_mbist                       0.000  0.000  0.009    0.001   0.010
+u_pfq                         0.400  0.652  0.376    0.019   1.447
+u_lookup                      0.185  0.263  0.164    0.010   0.621
+u_mshr                        0.499  0.300  0.643    0.015   1.457
+u_data                        0.116  0.342  0.431    0.003   0.893
+u_decode                      0.299  0.692  0.269    0.001   1.261
+u_stage                       0.059  0.171  0.449    0.002   0.682
+u_issue                       0.375  1.024  0.355    0.005   1.758
 free-running tree             0.385  0.000  0.000    0.000   0.385
-macro taps                    0.216  0.000  0.034    0.001   0.251
+macro taps                    0.216  0.000  0.002    0.000   0.218
 spare cells                   0.000  0.047  0.000    0.000   0.047
-port buffers                  0.000  0.000  0.527    0.000   0.527
+port buffers                  0.000  0.000  0.518    0.000   0.518
 total                         2.610  3.563  3.260    0.059   9.493
 of which hold buffers         0.000  0.000  0.522    0.000   0.522
 SRAM macros, apart                                          36.900
@@ -300,18 +301,18 @@ Row                           Clock  Flops  Logic  Leakage   Total
 ============================  =====  =====  =====  =======  ======
 u_clkrst                      0.076  0.003  0.019    0.001   0.099
 u_ring                        0.004  0.070  0.027    0.002   0.103
-u_mbist                       0.000  0.000  0.359    0.002   0.361
-u_pfq                         0.419  0.697  0.454    0.018   1.588
-u_lookup                      0.247  0.374  0.212    0.007   0.840
-u_mshr                        0.521  0.413  0.820    0.015   1.769
-u_data                        0.147  0.467  0.490    0.003   1.107
-u_decode                      0.277  0.651  0.375    0.001   1.304
-u_stage                       0.058  0.162  0.042    0.001   0.263
-u_issue                       0.308  0.827  0.322    0.005   1.462
+u_mbist                       0.000  0.000  0.010    0.001   0.011
+u_pfq                         0.419  0.697  0.521    0.018   1.655
+u_lookup                      0.247  0.374  0.237    0.009   0.866
+u_mshr                        0.521  0.413  0.807    0.015   1.755
+u_data                        0.147  0.467  0.564    0.003   1.181
+u_decode                      0.277  0.651  0.254    0.001   1.183
+u_stage                       0.058  0.162  0.412    0.001   0.634
+u_issue                       0.308  0.827  0.304    0.005   1.445
 free-running tree             0.385  0.000  0.000    0.000   0.385
-macro taps                    0.211  0.000  0.029    0.001   0.241
+macro taps                    0.211  0.000  0.001    0.000   0.213
 spare cells                   0.000  0.047  0.000    0.000   0.047
-port buffers                  0.000  0.000  0.474    0.000   0.474
+port buffers                  0.000  0.000  0.465    0.000   0.466
 total                         2.655  3.710  3.622    0.057  10.043
 of which hold buffers         0.000  0.000  0.516    0.000   0.516
 SRAM macros, apart                                          36.218
@@ -324,18 +325,18 @@ Row                            idle  quarter  quarter_issues   hits   full  quar
 ============================  =====  =======  ==============  =====  =====  ============  =========
 u_clkrst                      0.017    0.082           0.096  0.097  0.099         0.065      0.082
 u_ring                        0.108    0.100           0.104  0.099  0.103        -0.009     -0.005
-u_mbist                       0.004    0.171           0.184  0.331  0.361         0.167      0.357
-u_pfq                         0.058    0.817           0.822  1.380  1.588         0.759      1.530
-u_lookup                      0.008    0.347           0.344  0.597  0.840         0.339      0.832
-u_mshr                        0.015    0.988           0.983  1.465  1.769         0.972      1.754
-u_data                        0.439    0.764           0.765  0.866  1.107         0.324      0.667
-u_decode                      0.001    0.721           0.738  1.391  1.304         0.720      1.303
-u_stage                       0.001    0.089           0.146  0.281  0.263         0.088      0.262
-u_issue                       0.127    0.185           1.001  1.777  1.462         0.058      1.335
+u_mbist                       0.001    0.004           0.006  0.010  0.011         0.004      0.010
+u_pfq                         0.061    0.854           0.858  1.447  1.655         0.793      1.594
+u_lookup                      0.010    0.363           0.360  0.621  0.866         0.353      0.856
+u_mshr                        0.015    0.982           0.978  1.457  1.755         0.967      1.740
+u_data                        0.440    0.793           0.794  0.893  1.181         0.353      0.741
+u_decode                      0.001    0.663           0.672  1.261  1.183         0.662      1.182
+u_stage                       0.002    0.264           0.349  0.682  0.634         0.262      0.632
+u_issue                       0.127    0.178           0.991  1.758  1.445         0.051      1.318
 free-running tree             0.385    0.385           0.385  0.385  0.385         0.000      0.000
-macro taps                    0.002    0.159           0.174  0.251  0.241         0.157      0.239
+macro taps                    0.001    0.144           0.155  0.218  0.213         0.143      0.212
 spare cells                   0.047    0.047           0.047  0.047  0.047         0.000      0.000
-port buffers                  0.283    0.292           0.421  0.527  0.474         0.009      0.191
+port buffers                  0.282    0.287           0.416  0.518  0.466         0.005      0.184
 ============================  =====  =======  ==============  =====  =====  ============  =========
 
 5.3 Energy per transfer
@@ -348,18 +349,18 @@ Row                           Request quarter  Issue  Request full  Request hits
 ============================  ===============  =====  ============  ============  ======
 u_clkrst                                 0.24   0.05          0.10          0.09    0.04
 u_ring                                  -0.03   0.02         -0.02         -0.03    0.08
-u_mbist                                  0.61   0.05          0.57          0.55    0.14
-u_pfq                                    2.76   0.02          2.58          2.39    1.17
-u_lookup                                 1.23  -0.01          1.42          1.08    2.02
-u_mshr                                   3.54  -0.02          2.99          2.65    2.00
-u_data                                   1.18   0.01          1.13          0.77    2.13
-u_decode                                 2.62   0.06          2.16          2.46   -1.80
-u_stage                                  0.32   0.21          0.29          0.30   -0.07
-u_issue                                  0.21   2.97          0.04          0.03    0.07
+u_mbist                                  0.01   0.01          0.01          0.01    0.01
+u_pfq                                    2.88   0.01          2.69          2.50    1.12
+u_lookup                                 1.28  -0.01          1.46          1.12    2.02
+u_mshr                                   3.52  -0.01          2.96          2.64    1.94
+u_data                                   1.28   0.00          1.25          0.82    2.60
+u_decode                                 2.41   0.03          1.98          2.26   -1.65
+u_stage                                  0.95   0.31          0.84          0.92   -0.51
+u_issue                                  0.19   2.96          0.02          0.01    0.07
 free-running tree                        0.00   0.00          0.00          0.00    0.00
-macro taps                               0.57   0.06          0.36          0.40   -0.20
+macro taps                               0.52   0.04          0.33          0.35   -0.15
 spare cells                              0.00   0.00          0.00          0.00    0.00
-port buffers                             0.03   0.47         -0.03         -0.03   -0.01
+port buffers                             0.02   0.47         -0.04         -0.04   -0.00
 cells                                   13.27   3.88         11.59         10.66    5.57
 SRAM macros                             86.38   5.55         54.86         58.96  -24.45
 ============================  ===============  =====  ============  ============  ======
@@ -496,10 +497,10 @@ Cause                                                        idle  quarter  quar
 free-running tree and unit gate cells                       0.399    0.441           0.453   0.465
 gated clock network pulsed with no transfer below           0.013    0.238           0.256   0.418
 flip-flops clocked with no change of output                 0.081    0.889           1.196   2.068
-logic toggling into registers not clocked at the next edge  0.120    0.382           0.305   0.560
-port and hold buffers toggling into closed registers        0.585    0.551           0.539   0.486
+logic toggling into registers not clocked at the next edge  0.114    0.383           0.312   0.557
+port and hold buffers toggling into closed registers        0.578    0.550           0.539   0.486
 leakage                                                     0.062    0.058           0.058   0.057
-rest, which follows transfers                               0.236    2.586           3.405   5.991
+rest, which follows transfers                               0.249    2.586           3.398   5.994
 cells                                                       1.497    5.146           6.212  10.044
 ==========================================================  =====  =======  ==============  ======
 
@@ -515,7 +516,7 @@ free-running tree of core_clk                  71    0.363    24.2       0.363  
 hold buffers behind fill_data                1318    0.310    20.7       0.310    0.310
 input buffers of fill_data                    512    0.203    13.6       0.203    0.203
 gated flip-flops of u_data                    794    0.145     9.7       0.295    0.467
-logic of u_issue                             1563    0.052     3.5       0.063    0.246
+logic of u_issue                             1548    0.052     3.5       0.062    0.240
 ungated flip-flops of u_ring on ring_clk      136    0.049     3.3       0.049    0.049
 spare flip-flops on core_clk                   36    0.047     3.1       0.047    0.047
 logic of u_issue fed only by tex_data          56    0.044     3.0       0.045    0.018
@@ -523,7 +524,6 @@ hold buffers behind pref_data                 101    0.023     1.6       0.023  
 free-running tree of ring_clk                  12    0.023     1.5       0.023    0.023
 input buffers of pref_data                     39    0.017     1.2       0.017    0.006
 logic of u_ring                              1318    0.017     1.2       0.018    0.018
-logic of u_issue fed only by pref_data         13    0.015     1.0       0.015    0.008
 gated flip-flops of u_ring                    792    0.014     0.9       0.012    0.012
 input buffers of tex_data                       5    0.013     0.9       0.013    0.004
 clock buffers and local gates of u_ring        81    0.013     0.9       0.004    0.004
@@ -531,17 +531,18 @@ unit gates in u_clkrst                         10    0.012     0.8       0.053  
 gated flip-flops of u_pfq                     603    0.012     0.8       0.367    0.697
 gated flip-flops of u_issue                  1072    0.010     0.7       0.025    0.827
 input buffers of fill_id                        6    0.009     0.6       0.009    0.009
+logic of u_issue fed only by pref_data         11    0.009     0.6       0.009    0.005
 output buffers                                626    0.008     0.6       0.010    0.185
 ungated flip-flops of u_ring on core_clk        6    0.008     0.5       0.008    0.008
 hold buffers behind tex_data                   27    0.007     0.5       0.007    0.003
+logic of u_pfq fed only by pref_data            2    0.006     0.4       0.006    0.003
 hold buffers behind fill_id                    20    0.004     0.3       0.004    0.004
 input buffers of ring_in_data                  48    0.004     0.3       0.004    0.004
 hold buffers of u_ring                        604    0.003     0.2       0.004    0.005
 ungated flip-flops of u_clkrst on core_clk      2    0.003     0.2       0.003    0.003
 hold buffers behind ring_in_data               48    0.002     0.1       0.002    0.002
 logic of port buffers                         628    0.001     0.1       0.001    0.026
-macro taps                                     12    0.001     0.1       0.142    0.211
-other groups                                         0.001     0.1
+other groups                                         0.002     0.1
 leakage of every cell                                0.062     4.2
 ==========================================  =====  =======  ======  ==========  =======
 

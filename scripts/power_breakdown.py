@@ -74,6 +74,7 @@ def read_lef(paths):
 
 class Netlist:
     def __init__(self, path, directions, macros):
+        self.path = path
         with open(path) as handle:
             text = handle.read()
         body = text[text.index(");") + 2:]
@@ -94,7 +95,7 @@ class Netlist:
         self.driver = {}
         self.sinks = defaultdict(list)
         pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$\[\]\.]+)\s*\((.*?)\);", re.S | re.M)
-        connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
+        connection = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)?\s*\)")
         for match in pattern.finditer(body):
             master, name = match.group(1), clean(match.group(2))
             if master in ("wire", "input", "output", "assign", "module"):
@@ -106,12 +107,22 @@ class Netlist:
             for pin, net in connection.findall(match.group(3)):
                 if not net:
                     continue
-                net = clean(net)
-                pins[pin] = net
-                if directions[master].get(pin) == "OUTPUT":
-                    self.driver[net] = (name, pin)
+
+                # A bus pin of a macro is a concatenation, most significant bit first.
+                if net.startswith("{"):
+                    items = [item.strip() for item in net[1:-1].split(",")]
+                    bits = [(f"{pin}[{len(items) - 1 - number}]", item) for number, item in enumerate(items)]
                 else:
-                    self.sinks[net].append((name, pin))
+                    bits = [(pin, net)]
+                for bit, item in bits:
+                    if not item or "'" in item:
+                        continue
+                    item = clean(item)
+                    pins[bit] = item
+                    if directions[master].get(bit) == "OUTPUT":
+                        self.driver[item] = (name, bit)
+                    else:
+                        self.sinks[item].append((name, bit))
             self.pins[name] = pins
         self.directions = directions
         self.macros = {name for name, master in self.master.items() if master in macros}
@@ -190,6 +201,7 @@ class Design:
 
         for name in master:
             if name in netlist.macros:
+                self.row[name] = prefix(name)
                 continue
             self.kind[name] = ("clock" if name in self.clock_cells else
                                "flops" if FLOP_MASTER.match(master[name]) else "logic")
@@ -202,7 +214,8 @@ class Design:
             if name not in netlist.macros and name not in self.row:
                 self.share[name] = self.forward(name)
         for name, row in self.row.items():
-            self.share[name] = {row: 1.0}
+            if name not in netlist.macros:
+                self.share[name] = {row: 1.0}
 
     def named_row(self, name):
         """Row of a cell that its name or its place in the clock tree settles."""
@@ -555,7 +568,8 @@ def load_activity_shared(run, folder):
 def load_activity(run, probe, folder):
     """The summary of a run's dump, kept beside the reports and renewed when the dump is newer."""
     path = os.path.join(folder, f"{run.role}.activity.json")
-    if os.path.exists(path) and os.path.getmtime(path) > os.path.getmtime(run.vcd):
+    inputs = (run.vcd, probe.design.netlist.path, os.path.abspath(__file__))
+    if os.path.exists(path) and all(os.path.getmtime(path) > os.path.getmtime(item) for item in inputs):
         with open(path) as handle:
             return json.load(handle)
     activity = scan_vcd(run.vcd, probe)
