@@ -60,3 +60,8 @@ traced the hold difference of r08's report, and the flow and sign-off slacks
 of r13 are compared endpoint by endpoint in timing_correlation.rst. The
 timing exceptions of r13 and the endpoints that each covers are recorded in
 exceptions.rst.
+
+Run r14 is no layout run and has no row. It rebuilt the layout of r13 with
+``make final``, reproduced r13's power figures with ``make check-power``
+and split them by unit, kind and transfer with ``make power-breakdown``. Its
+record is r14_power_breakdown.rst.

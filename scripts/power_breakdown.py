@@ -996,7 +996,8 @@ class Report:
         self.add("Every clock gate is listed below with the share of core_clk cycles (ring_clk for the ring "
                  "gate's edges, counted against core_clk cycles) in which its output pulses, in which at "
                  "least one flip-flop below it changes its output, and in which it pulses with no such "
-                 "change. Waste is the power of the clock cells below the gate (down to the next gates) in "
+                 "change. Flops counts the flip-flops on the gate's own tree, not those behind the gates below it. "
+                 "Waste is the power of the clock cells below the gate (down to the next gates) in "
                  "those idle pulses, and unloaded is the clock-pin power of the gate's own flip-flops in "
                  "pulses that left them unchanged. The gates are sorted by the sum of both at quarter load.\n")
         self.add(rst_table(["Gate", "Unit", "Flops", "Q open %", "Q transfer %", "Q idle %", "Q waste",
