@@ -157,18 +157,20 @@ between sparse requests.
 The fill column of the energy table (section 5.3) does not separate. It is
 the remainder of full load after its issues and its requests at the
 hit-stream cost, and it comes out negative for u_decode, u_stage, the macro
-taps and the macros, because a request does not cost the same at every load.
-A least-squares fit of one cost per request, issue and fill over the four
-loaded runs gives a fill a negative cost (-0.33 pJ) and leaves residuals of
--9.7% to +6.8%, so the four runs hold no cost per fill that holds at every
-load. The unused-toggle figure
-counts a toggle as used whenever a register that it reaches is clocked, so
-it misses registers that reload their own value through a feedback
-multiplexer, and it spreads a cell's internal power in proportion to its
-output toggles. The clock-pin energy of SDFHx4 (SLVT) rests on few
-flip-flops. The ring gate's pulses are counted against core_clk cycles.
-Per-instance power was not compared with another power tool, and no change
-was tried.
+taps and the macros, because a request does not cost the same at every
+load. A least-squares fit of one cost per request, issue and fill over the
+four loaded runs gives a fill a negative cost (-0.33 pJ) and leaves
+residuals of -9.7% to +6.8%, so the four runs hold no cost per fill that
+holds at every load.
+
+The unused-toggle figure counts a toggle as used whenever a register that
+it reaches is clocked, so it misses registers that reload their own value
+through a feedback multiplexer, and it spreads a cell's internal power in
+proportion to its output toggles. The clock-pin energy rests on 788
+unchanged SDFHx1 RVT flops, but on one flop each for SDFHx3 and SDFHx4
+SLVT (7.09 fJ, an outlier), and those two figures stand for 26 flops. The
+ring gate's pulses are counted against core_clk cycles. Per-instance power
+was not compared with another power tool, and no design change was tried.
 
 5 Tables
 ========
