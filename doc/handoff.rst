@@ -155,7 +155,8 @@ was not compared on run r13. The models follow the shipped SPEF, not
 sign-off's extraction. The worst
 slack of the block in func differs little between the two, as the table
 shows for run r13, with sta and the block's constraints on the shipped
-netlist and SPEF against the sign-off command's release run.
+netlist and SPEF against the sign-off command's runs on r13 and on the
+release run, which read the same slacks.
 
 ======  ===============  ===============  ===============  ===============
 Corner  Setup, SPEF      Setup, sign-off  Hold, SPEF       Hold, sign-off

@@ -530,9 +530,10 @@ specification, section 9.6, and make check-spares passed on run r13.
 =============
 
 The items below are open on run r13 and stand in the sign-off pending list
-with their figures. The sign-off command gave SIGNOFF PASS on the release
-run of r13, and make signoff of that run failed on the quarter-load ratio
-alone.
+with their figures. The sign-off command gave SIGNOFF PASS on the record
+run r13 and under the release bars on the release run, a clean clone of
+commit bb2bd1f that rebuilt the same layout, and make signoff of both failed
+on the quarter-load ratio alone.
 
 ==========================================  ===================================  ============  =====
 Item                                        Figure                               Limit         Run

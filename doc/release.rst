@@ -16,7 +16,10 @@ at SS, 0.63 V, 100 C, and the GPU places it 96 times.
 
 Release 1.0 is run r13, rebuilt by ``make signoff SIGNOFF_FLAGS=--record``
 from a clean clone of commit a015925. Later commits change documents, the
-sign-off record and pictures of r13 and the equivalence bad case only.
+sign-off record and pictures of r13 and the equivalence bad case only. The
+release run, ``make signoff SIGNOFF_FLAGS=--release``, ran alone in a clean
+clone of commit bb2bd1f, which holds the renewed record, and rebuilt the
+same layout.
 
 1 Sign-off
 ==========
@@ -37,16 +40,30 @@ Static drop at full load, worse rail            2.00% (at most 2.4%)            
 Router markers and DRC markers                  0 and 0                             r13
 LVS, equivalence, gate-level simulation         pass                                r13
 Line and branch coverage                        99.1% and 98.6%                     r13
-Mutants caught, all and control draws           90% and 90%                         r13
+Mutants caught, all and control draws           90% and 85% to 90%                  r13, release
 Planted review faults caught                    21 of 21                            r13
 Hand-off views rebuilt equal to the committed   7 of 7                              r13
 Project checks                                  all but the quarter-load ratio      r13
-Release bars (``signoff run --release``)        SIGNOFF FAIL on record only         r13
+Release bars (``signoff run --release``)        SIGNOFF PASS, 30 checks             release
 ==============================================  ==================================  =====
 
-The release run ran beside the record run on the same commit, so it
-compared its figures with the record of r08 and failed on the record check
-alone. It was not repeated on the renewed record.
+A first release run beside the record run compared its figures with the
+record of r08 and failed on the record check alone. The release run was
+repeated alone on the renewed record, and printed the lines below. It found
+no item open, and its figures equal those of r13.
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 8 s
+   PASS  mutants      2 of 2 items passed, 2432 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS dfu: 30 passed; not applicable: lock, frozen, antenna, levels
+   FAIL  power ratio quarter: 51.2% of full load (at most 40%)
+
+Its mutant check caught 27 of 30 in the general draw and 18 of 20 in the
+control draw, with mutant 99 proved equivalent and replaced. ``make
+signoff`` took 82 minutes of wall time and exited with status 2, from the
+quarter-load ratio alone.
 
 2 Figures
 =========
@@ -140,8 +157,10 @@ run but does not rewrite the manifest. The sign-off command's rebuilt-views
 check pairs each committed LEF, Liberty and SDC file with the fresh file of
 the same name and requires the two to be equal, where Liberty values may
 differ by 1% or 0.5 ps. On run r13 all seven were equal (7 of 7). No check
-compares the netlist, the SPEF or the GDS, and the records of r13 hold no
-comparison of their rebuild with the manifest.
+compares the netlist, the SPEF or the GDS. In the release run the rebuilt
+netlist, SPEF and routed database had the sizes and checksums of the
+manifest, and the GDS its size with another checksum, since the GDS header
+holds the time that it was written.
 
 How the views are used in the chip is given in the integration guide, and
 their content in the hand-off views document.
@@ -167,8 +186,18 @@ was run.
   and the stability of qualified data rest on the testbench.
 * The scan chains were shifted in simulation. Capture has not been simulated
   and no test patterns have been generated.
-* Five drawn mutants survive within the sign-off command's bars (README,
-  status).
+* Five drawn mutants survive within the sign-off command's bars in every
+  run (12, 20, 29, 90 and 94), and a sixth, 99, in some (README, status).
+  Mutant 99 holds the waiter mask of miss entry 10 clocked whenever the
+  miss tracker's unit clock runs, which changes no output. The per-mutant
+  tables of the release run and of a run of the mutant check alone on the
+  same checkout differ only there: the release run proved 99 equivalent and
+  drew mutant 110 in its place (caught), and the other run left 99's proof
+  undecided within its time bound, so 99 survived and the control draw
+  read 17 of 20 (85%). A second clean run of the same commit read the same
+  85%. No testbench check judges the waiter masks' clock pulses, which a
+  test for 99 would need. It is listed and not written, since the testbench
+  stays at its release 1.0 content.
 
 5 Open items
 ============

@@ -194,10 +194,35 @@ once on the same commit in a second clean clone, in parallel with the
 record run, so it compared its figures with the record of r08: SIGNOFF
 FAIL, failed only on record (exceptions 15 against 13 recorded, excepted
 endpoints 8,678 against 8,710, cell area 6,235 against 6,068 um2, and
-die_aspect missing). Run again on the renewed record it was not, for lack
-of time.
+die_aspect missing).
+
+The release run was then repeated alone, with no other sign-off run beside
+it (a layout flow of later work and short testbench runs shared the
+machine), by ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+commit bb2bd1f, which holds the renewed record and the RTL, constraints,
+flow and testbench of a015925. It rebuilt the layout and the views and gave
+SIGNOFF PASS under the release bars, with the record equal to the renewed
+runs/signoff.csv (24 of 24 figures) and no item open:
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 8 s
+   PASS  slack        63 of 63 items passed, 685 s
+   PASS  mutants      2 of 2 items passed, 2432 s
+   PASS  faults       21 of 21 items passed, 540 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS dfu: 30 passed; not applicable: lock, frozen, antenna, levels
+   FAIL  power ratio quarter: 51.2% of full load (at most 40%)
+   POWER CHECK FAILED: 1 items
+
+Its figures equal those of r13: setup +20.5 ps (func, SS), hold +14.3 ps
+(FF), static drop 2.00%, 43,154 placed cells, cell area 6,235.2 um2. The
+project's own checks passed but for the quarter-load ratio, which stands in
+signoff/pending, so ``make signoff`` exited with status 2 after 82 minutes
+of wall time. The rebuilt netlist, SPEF and routed database have the
+checksums of views/manifest.txt. The GDS has the same size and another
+checksum, since its header holds the time that it was written.
 
 Open and unchecked: the quarter-load ratio and the SRAM clock taps stay in
 signoff/pending; setup is 3.4 ps under r08's, for the reason in section 5;
-five mutants survive (README); the release run was not repeated on the
-renewed record.
+five mutants survive (README).
