@@ -390,6 +390,32 @@ registered enable would open the gate one edge after the handshake and
 lose the first transfer after idle, and a lost fill cannot be retried. A local gate's enable is ORed with the
 synchronized reset.
 
+Three enables follow the transfers more closely than a unit's busy state.
+They were set after run r13, whose quarter load drew 51.2% of full-load
+power, and the record of run r14 gives the measurements behind them.
+
+* The gate of the 128 pending and 128 replay bits of dfu_pfq opens on a new
+  request, a fill's replay, any pending or replay bit already set, or a
+  bounce that can come in that cycle. A bounce can come only from a lookup
+  in the tag stage while the tags are busy (a walk or a fill write), or from
+  one in the compare stage while a fill writes or no miss entry is free
+  (every entry valid). These terms come from registers and the fill
+  register, ahead of the tag compare. On r13 the gate opened on any lookup
+  in flight, in 53.9% of the quarter load's cycles, while its bits changed
+  in 3.2%.
+* The gate of the 128 live bits opens on a request only while the request's
+  live bit is clear, since a set bit stays set until a configuration load
+  or a clear of the staged descriptors, which still open it.
+* The fill register's data and ID inputs are ANDed with fill_valid at the
+  unit's boundary. The fill bus may carry any value between fills, and on
+  r13 the hold buffers and register inputs behind it drew 0.455 mW in idle,
+  30% of idle power. Outside reset the register loads only under
+  fill_valid, so the AND changes no value that a later stage reads, and the
+  hold buffers of those inputs stand after the AND.
+
+None of the three changes a value that a later stage reads, so no latency
+or rate changes.
+
 The fill enable has about 290 ps (section 11.1), so the unit gate of
 dfu_data is placed near the fill pins. The clock pins of the macros are
 tapped from the register tree 30 to 40 ps ahead of the registers that drive
