@@ -98,3 +98,54 @@ S6     high       Ring writes during a commit's drain changed   The high-word wr
 =====  =========  ============================================  ============================================  ==========================
 
 Run names follow the testbench's run list.
+
+2 Transfer enables
+==================
+
+The enables of the specification's section 7 that follow transfers (run
+r15) were reviewed before their RTL against the requirements and the
+changed plan alone. The findings and their fixes are given below. Each
+enable was also narrowed on purpose, one term at a time, and the testbench
+was run on the result (column Covered by).
+
+=====  =========  ============================================  ============================================  ==========================
+No.    Severity   Failing case                                  Fix or reason                                 Covered by
+=====  =========  ============================================  ============================================  ==========================
+T1     high       The plan said that a stall between tag read   The plan names the two bounces and nothing    test=workload and 7 more
+                  and bank read returns the lookup to pending,  else: tags busy in the tag stage, and a fill  runs fail with the
+                  but the new enable covered only tags busy,    write or no free entry in the compare stage.  full-table term removed;
+                  a fill write and a full miss table. A stall   The RTL has no other stall in that window.    the walk term is reached
+                  with no fill and free entries would find the  A fill write bounces in the cycle of its      by no run (weakness W1)
+                  gate closed and lose the lookup.              replay, which opens the gate already.
+T2     high       "A request" could be read as the pref         The term is the queue write, from the         test=replace, test=workload
+                  handshake. A request held in the request      request or the parking register, which is
+                  register behind a texture issue writes its    the RTL's enable term.
+                  pending bit cycles later, with no handshake,
+                  and would be lost.
+T3     high       If an allocation sat in a register of its     An allocation sets the entry's valid          test=workload and 7 more
+                  own for a cycle, every valid register could   register at the allocating edge, and the      runs fail with the
+                  read a free entry while the next miss still   free vector is built from those registers,    full-table term removed
+                  bounced on a full table.                      so a miss that finds no entry sees every
+                                                                valid register set. Stated in the plan.
+T4     medium     The plan did not say what sets or clears a    Set by a queue write, all cleared by a        test=workload and 9 more
+                  live bit. A clear of one bit arriving as a    configuration load or the clear after a       runs fail with the live
+                  request would be blocked by the new term.     BIST run, never one bit. Stated in the plan.  enable inverted
+T5     medium     fill_valid gains 518 loads on a path with     The fill and unit gates keep their own        timing of run r15
+                  about 290 ps to the unit gate (section        branch near the pins. The AND path is timed
+                  11.1), and a new path from fill_valid         with the rest, in every mode and corner.
+                  through the AND to the fill register.
+T6     medium     Nothing makes the flow put the fill inputs'   Checked by the idle power of the hold         power breakdown of run r15
+                  hold buffers behind the AND, and a buffer on  buffers behind the fill inputs.
+                  the port net would still toggle.
+T7     medium     The plan gave no expected figures, and the    Expected savings and shares are given in      check-power of run r15
+                  AND lowers full load too, so the shares fall  section 7: about 48% at quarter load and
+                  less than the milliwatts.                     11% in idle, short of 40%.
+T8     low        The RTL freeze section still listed two       Lists the third change with its area.         none needed
+                  changes after freeze.
+=====  =========  ============================================  ============================================  ==========================
+
+The term for a lookup in the tag stage during a walk is reached by no
+testbench run (W1). The ring starts a walk only once the lookup pipe has
+drained, and pref_ready stays low until it ends, so no lookup meets a walk.
+The term is kept because the lookup unit bounces on a walk by its own
+logic, and removing it left every run passing.

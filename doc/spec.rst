@@ -154,8 +154,11 @@ meanwhile, so the issue that holds the request always completes.
 The picker serves replays first, then a round robin over the 128 pending
 bits, and reads the picked entry one cycle later. An idle queue bypasses the
 regfile read. A lookup never waits between its tag read and its bank read. A
-stall in that window, or a fill that writes its set in that window, returns
-the lookup to pending, and it is picked again. The tag is {valid, heap, line
+bounce in that window returns the lookup to pending, and it is picked again.
+There are exactly two: in the tag stage, the tags are busy with a walk or a
+fill write; in the compare stage, a fill writes (a hit or a null lookup
+would meet the fill at the banks) or a miss finds no entry to allocate or
+merge into. The tag is {valid, heap, line
 offset [24:6]}, 21 bits, and the set is line offset [5:0]. LRU is a 3-bit
 tree per set, held in 192 flops.
 
@@ -394,18 +397,26 @@ Three enables follow the transfers more closely than a unit's busy state.
 They were set after run r13, whose quarter load drew 51.2% of full-load
 power, and the record of run r14 gives the measurements behind them.
 
-* The gate of the 128 pending and 128 replay bits of dfu_pfq opens on a new
-  request, a fill's replay, any pending or replay bit already set, or a
-  bounce that can come in that cycle. A bounce can come only from a lookup
-  in the tag stage while the tags are busy (a walk or a fill write), or from
-  one in the compare stage while a fill writes or no miss entry is free
-  (every entry valid). These terms come from registers and the fill
-  register, ahead of the tag compare. On r13 the gate opened on any lookup
-  in flight, in 53.9% of the quarter load's cycles, while its bits changed
-  in 3.2%.
-* The gate of the 128 live bits opens on a request only while the request's
-  live bit is clear, since a set bit stays set until a configuration load
-  or a clear of the staged descriptors, which still open it.
+* The gate of the 128 pending and 128 replay bits of dfu_pfq opens on a
+  queue write (a request applied from the request or the parking register,
+  which may come cycles after its handshake), a fill's replay, any pending
+  or replay bit already set, or a bounce that can come in that cycle. The
+  two bounces of section 3 are covered by a lookup in the tag stage during
+  a walk, by one in the compare stage while every miss entry's valid
+  register is set, and, for a fill write in either stage, by the fill's
+  replay, which is the same signal. An allocation sets its entry's valid register at the
+  allocating edge, and the free vector is the inverse of those registers
+  plus the entry that a fill frees, so a miss that finds no entry always
+  sees every valid register set. These terms come from registers, ahead of
+  the tag compare. On r13 the gate opened on any
+  lookup in flight, in 53.9% of the quarter load's cycles, while its bits
+  changed in 3.2%. Queue writes alone open it in about a quarter of the
+  quarter load's cycles.
+* A live bit is set by a queue write for its slot and kind, and all 128 are
+  cleared together by a configuration load or a clear of the staged
+  descriptors after a BIST run. Nothing clears one bit. Their gate
+  therefore opens on a queue write only while that bit is clear, and on
+  every load or clear as before.
 * The fill register's data and ID inputs are ANDed with fill_valid at the
   unit's boundary. The fill bus may carry any value between fills, and on
   r13 the hold buffers and register inputs behind it drew 0.455 mW in idle,
@@ -414,7 +425,17 @@ power, and the record of run r14 gives the measurements behind them.
   hold buffers of those inputs stand after the AND.
 
 None of the three changes a value that a later stage reads, so no latency
-or rate changes.
+or rate changes. From the r14 measurements, the AND should save about
+0.45 mW in every run (hold buffers 0.310 mW and register inputs 0.145 mW;
+the 512 port buffers in front of it, 0.203 mW, still toggle), the pending
+gate up to 0.13 mW at quarter load and the live gate 0.06 mW. That gives
+about 4.5 mW at quarter load against 9.4 mW at full load (48%) and idle at
+about 1.05 mW (11%), so these changes alone do not meet the quarter-load
+target. The fill_valid path gains 518 loads. The unit gate of dfu_data and
+the fill gate keep a branch of their own near the pins, and the AND path
+(fill_valid to the fill register, 909 - 380 = 529 ps less setup) is
+checked in the timing of run r15. That the hold buffers stand behind the AND
+is checked by their idle power in the power breakdown of that run.
 
 The fill enable has about 290 ps (section 11.1), so the unit gate of
 dfu_data is placed near the fill pins. The clock pins of the macros are
@@ -491,11 +512,12 @@ Die area                                        26,206 um2
 The RTL is frozen at the commit that last changed rtl/ before this section
 was written (197cb25), with the outline of the table above. Later RTL
 changes need a reason from a report, a review or a failing test, and are
-listed in runs/. Two have been made, both for the quarter-load power target
-(section 10): local clock gates on the fill register, the LRU bits and the
-prefetch queue's status bits (run r07), and the miss tracker's unit enable,
+listed in runs/. Three have been made, all for the quarter-load power
+target (section 10): local clock gates on the fill register, the LRU bits and
+the prefetch queue's status bits (run r07), the miss tracker's unit enable,
 which no longer counts sent entries that only wait for their fills (run
-r10).
+r10), and the enables of section 7 that follow transfers, with 518 AND gates
+at the fill inputs (about 45 um2, run r15).
 
 9.2 Macros and pins
 -------------------
