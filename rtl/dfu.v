@@ -185,6 +185,7 @@ module dfu #(
   wire         bounce_c_valid;
   wire         bounce_c_kind;
   wire [5:0]   bounce_c_slot;
+  wire         bounce_possible;
   wire         replay_valid;
   wire [127:0] replay_mask;
   wire         lookup_busy;
@@ -225,7 +226,7 @@ module dfu #(
     .bounce_c_slot  (bounce_c_slot),
     .replay_valid   (replay_valid),
     .replay_mask    (replay_mask),
-    .lookup_busy    (lookup_busy),
+    .bounce_possible (bounce_possible),
     .x_valid        (x_valid),
     .x_kind         (x_kind),
     .x_slot         (x_slot),
@@ -263,6 +264,7 @@ module dfu #(
   wire [45:0]  c_line;
   wire [1:0]   c_slice;
   wire         mshr_full;
+  wire         mshr_crowded;
   wire         fill_write;
   wire [5:0]   fill_set;
   wire         fill_heap;
@@ -303,12 +305,14 @@ module dfu #(
     .c_line         (c_line),
     .c_slice        (c_slice),
     .mshr_full      (mshr_full),
+    .mshr_crowded   (mshr_crowded),
     .bounce_t_valid (bounce_t_valid),
     .bounce_t_kind  (bounce_t_kind),
     .bounce_t_slot  (bounce_t_slot),
     .bounce_c_valid (bounce_c_valid),
     .bounce_c_kind  (bounce_c_kind),
     .bounce_c_slot  (bounce_c_slot),
+    .bounce_possible (bounce_possible),
     .fill_write     (fill_write),
     .fill_set       (fill_set),
     .fill_heap      (fill_heap),
@@ -383,6 +387,7 @@ module dfu #(
     .miss_data        (miss_data),
     .lookup_busy      (lookup_busy),
     .idle             (mshr_idle),
+    .crowded          (mshr_crowded),
     .active           (core_unit_active[UNIT_MSHR])
   );
 

@@ -99,9 +99,14 @@ module dfu_data (
     .gated_clk   (fill_clk)
   );
 
+  // The bus may toggle between fills, so its hold buffers stand behind an
+  // AND with fill_valid and stay still then.
+  wire [5:0]   fill_id_open   = fill_id & {6{fill_valid}};
+  wire [511:0] fill_data_open = fill_data & {512{fill_valid}};
+
   always @(posedge fill_clk) begin
-    fill_id_reg   <= fill_id;
-    fill_data_reg <= fill_data;
+    fill_id_reg   <= fill_id_open;
+    fill_data_reg <= fill_data_open;
   end
 
   // ---------------------------------------------------------------------------

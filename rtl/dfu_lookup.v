@@ -33,6 +33,7 @@ module dfu_lookup (
   output [45:0]  c_line,
   output [1:0]   c_slice,
   input          mshr_full,
+  input          mshr_crowded,
 
   output         bounce_t_valid,
   output         bounce_t_kind,
@@ -40,6 +41,7 @@ module dfu_lookup (
   output         bounce_c_valid,
   output         bounce_c_kind,
   output [5:0]   bounce_c_slot,
+  output         bounce_possible,
 
   input          fill_write,
   input  [5:0]   fill_set,
@@ -308,6 +310,11 @@ module dfu_lookup (
   assign bounce_c_valid = (c_live && fill_write && (c_null_reg || c_hit_any)) || (c_miss && mshr_full);
   assign bounce_c_kind  = c_kind_reg;
   assign bounce_c_slot  = c_slot_reg;
+
+  // Registers only, ahead of the tag compare, for the pending bits' clock
+  // gate. A bounce on a fill write is left out, since the fill's replay
+  // opens that gate in the same cycle.
+  assign bounce_possible = (t_valid_reg && walk_busy_reg) || (c_valid_reg && mshr_crowded);
 
   assign fill_way = victim;
 

@@ -44,6 +44,7 @@ module dfu_mshr #(
 
   input          lookup_busy,
   output         idle,
+  output         crowded,
   output         active
 );
 
@@ -348,7 +349,8 @@ module dfu_mshr #(
   assign miss_valid = miss_valid_reg;
   assign miss_data  = {{(6-ID_BITS){1'b0}}, miss_id_reg, miss_line_reg};
 
-  assign idle = !(|entry_valid);
+  assign idle    = !(|entry_valid);
+  assign crowded = &entry_valid;
 
   // Entries that wait for their fill change only on a fill or a kill, so the
   // unit clock stops while every valid entry has been sent.

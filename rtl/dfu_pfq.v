@@ -29,7 +29,7 @@ module dfu_pfq (
   input  [5:0]   bounce_c_slot,
   input          replay_valid,
   input  [127:0] replay_mask,
-  input          lookup_busy,
+  input          bounce_possible,
 
   output         x_valid,
   output         x_kind,
@@ -229,10 +229,11 @@ module dfu_pfq (
   // ---------------------------------------------------------------------------
 
   wire live_clk;
+  wire live_set = apply && !live_reg[apply_bit];
 
   dfu_icg u_live_gate (
     .clk         (clk),
-    .enable      (apply || cfg_loaded || clear_staged || rst),
+    .enable      (live_set || cfg_loaded || clear_staged || rst),
     .test_enable (scan_en),
     .gated_clk   (live_clk)
   );
@@ -290,12 +291,13 @@ module dfu_pfq (
 
   // A pick clears only a bit that is set, so the gate stays open while any
   // bit is set rather than waiting for the picker's late enable. A bounce
-  // comes late from the tag compare, so any lookup in flight opens it.
+  // comes late from the tag compare, so the lookup's early bounce term
+  // opens it.
   wire pending_clk;
 
   dfu_icg u_pending_gate (
     .clk         (clk),
-    .enable      (apply || lookup_busy || replay_valid || pending_any || replay_any || rst),
+    .enable      (apply || bounce_possible || replay_valid || pending_any || replay_any || rst),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
