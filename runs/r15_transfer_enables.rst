@@ -1,0 +1,124 @@
+.. ===========================================================================
+.. r15_transfer_enables.rst : enables that follow transfers, run r15
+.. ===========================================================================
+
+==================================================================
+Run r15: clock-gate enables and fill inputs that follow transfers
+==================================================================
+
+Run r13 (release 1.0) drew 51.2% of full-load standard-cell power at quarter
+load, against at most 40%, and 14.9% in idle, against at most 15%. The
+breakdown of run r14 showed where the power went that follows no transfer.
+Three of its causes were cheap to remove, and they are the third RTL change
+after freeze. The plan (design specification, section 7) was written and
+reviewed first, and the review's findings are in the design review, section
+2.
+
+1 Causes and fixes
+==================
+
+In idle the bench drives random data on the fill bus, and half of its 512
+bits toggle every cycle. The 1,318 hold buffers behind those inputs and the
+D pins of the closed fill register drew 0.455 mW of r13's 1.497 mW. The
+fill register's data and ID inputs are now ANDed with fill_valid in
+dfu_data, so that the hold buffers stand behind the AND and stay still
+between fills. The 512 port buffers in front of the AND still toggle.
+
+The gate of the 128 pending and 128 replay bits of dfu_pfq opened on any
+lookup in flight, because a bounce comes late from the tag compare. It was
+open in 53.9% of the quarter load's cycles, while its bits changed in 3.2%.
+It now opens on a lookup that can bounce: one in the tag stage during a walk,
+or one in the compare stage while every miss entry's valid register is set
+(dfu_lookup's bounce_possible, from registers only). A bounce on a fill
+write comes in the cycle of the fill's replay, which opens the gate already.
+The gate of the 128 live bits opened on every queue write, and its bits
+never changed at quarter load, because a request's live bit is mostly set
+already. It now opens on a queue write only while that bit is clear.
+
+Each enable was also narrowed by hand, one term at a time, and the bench run
+on the result. Without the full-table term 8 runs fail (texture issues not
+accepted), and with the live term inverted 10 runs fail (a wrong uniform
+register write). Without the walk term every run passes, because no lookup
+meets a walk in any run (design review, W1).
+
+2 Results
+=========
+
+The layout was rebuilt from the changed RTL with ``make final`` and
+measured with ``make check-power`` and ``make power-breakdown``, at TT on
+the routed parasitics, over the same windows as r13. The table gives each
+run's standard-cell power and its share of full load.
+
+==============  =========  =======  =========  =======
+Run             r13 mW     r13 %    r15 mW     r15 %
+==============  =========  =======  =========  =======
+full               10.044    100.0      9.480    100.0
+hits                9.493     94.5      8.656     91.3
+quarter_issues      6.212     61.8      5.602     59.1
+quarter             5.146     51.2      4.545     47.9
+idle                1.497     14.9      1.051     11.1
+==============  =========  =======  =========  =======
+
+Full load still draws the most of the five runs, and its cell power fell by
+0.564 mW. Quarter load fell by 0.601 mW and idle by 0.446 mW, so both shares
+fell. In the breakdown the fill unit's row fell from 0.440 to 0.021 mW in
+idle, the prefetch queue's from 0.854 to 0.673 mW at quarter load, and the
+pending gate now opens in 28.3% of the quarter load's cycles. The
+free-running tree rose from 0.385 to 0.417 mW. On this placement six unit
+gates, not three, missed enable setup before repair, and each got two delay
+buffers ahead of its clock pin.
+
+The energy above idle fell little per transfer, as the table below gives
+(pJ, from the breakdown's section 5.3). Most of the gain is the idle power
+that every run carries.
+
+====================  =====  =====
+Transfer              r13    r15
+====================  =====  =====
+request, quarter      13.27  12.71
+request, full         11.59  11.42
+request, hits         10.66   9.98
+texture issue          3.88   3.84
+====================  =====  =====
+
+3 The bound
+===========
+
+Above idle, quarter load draws 3.494 mW and full load 8.429 mW on r15, so
+quarter's dynamic share is 41.5% of full's. With no idle power at all the
+quarter-load ratio would still be 41.5%, over 40%. A request costs 3.30
+texture issues at quarter load and 2.97 at full load, and a request at
+quarter load costs 11.3% more than at full load, from gates that stay open
+for about three cycles for each request. If a request cost the same at both
+loads, k times an issue, the dynamic share would be D = 1 / (2.144 + 1.605 /
+k), and 40% needs an idle share I with I + D (1 - I) at most 0.40. At k =
+3.30, D is 38.0% and idle would have to be under 3.2% of full load, against
+11.1% today. At an idle share near 11%, k must be 1.74 or less.
+
+What limits it is the energy of a request against that of an issue. A
+request moves a 256-bit slice from the banks through the decoder's wide
+stage registers into staging and compares its line with the 24 miss
+entries, whose unit gate is open in 78.8% of the quarter load's cycles and
+draws 0.948 mW above idle there, the most of any unit. An issue reads
+staging and drives the 512-bit ureg bus. The target needs the energy of a
+request to fall by about half with that of an issue unchanged, and the
+idle power to fall by about three quarters, which these changes do not
+reach.
+
+4 Sign-off
+==========
+
+Setup, hold and the other sign-off figures of r15 come from the clean-clone
+run of section 5. The sign-off command's slack check on the layout of the
+working tree read setup +10.5 ps at SS (func and mbist), against r13's
++20.5 ps, and hold +14.2 ps at FF. The worst setup path runs from
+tex_data[1] to u_issue.pref_ready_reg, whose logic the change did not
+touch. It moved with the placement, and the margin is smaller for that
+reason. make test, with the bench, coverage and mutant checks on the
+changed RTL, the equivalence proof of the placed netlist and the placed
+checks, passed on the working tree.
+
+5 Clean-clone run
+=================
+
+Not yet recorded.
