@@ -14,8 +14,10 @@ joins the register ring on the south edge. All copies share one netlist
 and one layout. A copy is addressed on the ring by its position and
 needs no identity input.
 
-Layout figures below come from run r13, the layout that is being signed
-off, and each table or sentence that holds them names its run.
+Layout figures below come from run r15, the layout that is being signed
+off, and each table or sentence that holds them names its run. Where no
+report of run r15 gives a figure, the figure of run r13 is kept and named
+as such.
 
 1 Outline
 =========
@@ -47,7 +49,7 @@ positions can therefore move from run to run, and the LEF abstract of the
 release run is the reference. The tables below give, for each bus, the
 layer and the span of the pin centres along the edge, measured from the
 lower-left corner of the block (y on the west and east edges, x on the
-north and south edges), as the LEF abstract of run r13 gives them. M6 pins
+north and south edges), as the LEF abstract of run r15 gives them. M6 pins
 are 0.069 x 0.032 um and M5 pins 0.024 x 0.084 um, with the long side
 across the edge. The fields of each bus are given in the interface
 specification, sections 2 and 3.
@@ -55,17 +57,17 @@ specification, sections 2 and 3.
 2.1 West edge
 -------------
 
-The west edge of run r13 carries 76 pins on M6, at least 0.128 um apart.
+The west edge of run r15 carries 76 pins on M6, at least 0.128 um apart.
 
 ===============  ====  =====  =====  ======================
 Bus              Dir   Pins   Layer  Span (um)
 ===============  ====  =====  =====  ======================
-pref_valid       in    1      M6     34.064
-pref_ready       out   1      M6     34.192
+pref_valid       in    1      M6     38.416
+pref_ready       out   1      M6     35.216
 pref_data        in    64     M6     1.040 to 126.864
-tex_valid        in    1      M6     33.424
-tex_ready        out   1      M6     32.912
-tex_data         in    8      M6     29.200 to 37.264
+tex_valid        in    1      M6     39.312
+tex_ready        out   1      M6     38.160
+tex_data         in    8      M6     34.320 to 46.992
 ===============  ====  =====  =====  ======================
 
 2.2 East edge and the register file
@@ -73,18 +75,18 @@ tex_data         in    8      M6     29.200 to 37.264
 
 The east edge abuts the uniform register file. Its 514 pins are placed on
 M6 beside the two staging macros, which fill the edge from y = 16.704 to
-110.784 um in run r13, and the ureg wires cross the macros on M6 to reach
-them. The east edge of run r13 carries the pins below, at least 0.128 um
-apart.
+110.784 um (a figure of run r13, which the abstract does not give), and the
+ureg wires cross the macros on M6 to reach them. The east edge of run r15
+carries the pins below, at least 0.128 um apart.
 
 ====================  ====  =====  =====  ======================
 Bus                   Dir   Pins   Layer  Span (um)
 ====================  ====  =====  =====  ======================
-ureg_valid            out   1      M6     50.320
-ureg_ready            in    1      M6     50.064
+ureg_valid            out   1      M6     50.576
+ureg_ready            in    1      M6     50.448
 ureg_data             out   512    M6     16.784 to 110.736
-ureg_data[255:0]      out   256    M6     16.784 to 49.808
-ureg_data[511:256]    out   256    M6     47.504 to 110.736
+ureg_data[255:0]      out   256    M6     16.784 to 50.320
+ureg_data[511:256]    out   256    M6     44.944 to 110.736
 ====================  ====  =====  =====  ======================
 
 The bits of ureg_data are not placed in bit order, and the resource half
@@ -98,42 +100,42 @@ deliver it within the 320 ps input budget of section 5.
 2.3 North edge
 --------------
 
-The north edge of run r13 carries 573 pins on M5, at least 0.096 um apart.
+The north edge of run r15 carries 573 pins on M5, at least 0.096 um apart.
 The fill return lies over the four data banks and the miss request at the
 north-west corner, beside miss tracking.
 
 ===============  ====  =====  =====  ======================
 Bus              Dir   Pins   Layer  Span (um)
 ===============  ====  =====  =====  ======================
-miss_valid       out   1      M5     45.612
-miss_ready       in    1      M5     45.324
-miss_data        out   52     M5     2.220 to 50.316
-fill_valid       in    1      M5     62.988
+miss_valid       out   1      M5     47.244
+miss_ready       in    1      M5     46.188
+miss_data        out   52     M5     3.660 to 50.316
+fill_valid       in    1      M5     65.388
 fill_id          in    6      M5     50.412 to 50.892
-fill_data        in    512    M5     66.444 to 135.948
+fill_data        in    512    M5     65.484 to 136.620
 ===============  ====  =====  =====  ======================
 
 2.4 South edge
 --------------
 
-The south edge of run r13 carries the ring, the test ports, the clocks and
+The south edge of run r15 carries the ring, the test ports, the clocks and
 the resets, 122 pins on M5, at least 0.096 um apart.
 
 ===============  ====  =====  =====  ======================
 Bus              Dir   Pins   Layer  Span (um)
 ===============  ====  =====  =====  ======================
-ring_in_valid    in    1      M5     30.252
-ring_in_data     in    48     M5     2.988 to 30.924
-ring_out_valid   out   1      M5     32.268
-ring_out_data    out   48     M5     1.164 to 32.652
-ring_clk         in    1      M5     22.380
-core_clk         in    1      M5     70.092
+ring_in_valid    in    1      M5     8.364
+ring_in_data     in    48     M5     2.508 to 11.628
+ring_out_valid   out   1      M5     5.100
+ring_out_data    out   48     M5     0.780 to 10.092
+ring_clk         in    1      M5     14.028
+core_clk         in    1      M5     75.852
 scan_en          in    1      M5     102.348
 scan_mode        in    1      M5     102.444
-ring_rst_n       in    1      M5     109.164
-core_rst_n       in    1      M5     109.932
-scan_in          in    9      M5     14.508 to 163.788
-scan_out         out   9      M5     141.324 to 147.852
+ring_rst_n       in    1      M5     111.660
+core_rst_n       in    1      M5     112.908
+scan_in          in    9      M5     15.564 to 165.516
+scan_out         out   9      M5     139.596 to 145.836
 ===============  ====  =====  =====  ======================
 
 3 Clocks and modes
@@ -164,7 +166,8 @@ only.
 -----------------
 
 The clock trees of run r13 reach the registers of each clock at the mean
-times below, taken in sta on the routed netlist and its SPEF. The port
+times below, taken in sta on the routed netlist and its SPEF. The reports
+of run r15 give no mean arrival, so the table keeps the figures of run r13. The port
 budgets of section 5 count from these times. Under the mbist case values
 the timer propagates core_clk to 5,623 registers, against 7,545 in func, so
 the mean of core_clk differs between the two modes. The departure is the largest
@@ -273,10 +276,22 @@ In return the chip must meet the following at each corner:
 * The chip's registers on each interface are clocked in step with the
   block's mean arrival, since the budgets count from it.
 
-The worst setup path of run r13, as the sign-off command timed it, runs
-from pref_valid to the enable of the prefetch queue's unit gate
-(u_clkrst.gen_core_gate[0]) and leaves 20.5 ps at SS. The west inputs have
-no budget to spare.
+The worst slacks of run r15, as the sign-off command timed it, are given
+below. The mbist mode has the worst paths of func at every corner.
+
+=====  ======  ============  ==========
+Mode   Corner  Setup         Hold
+=====  ======  ============  ==========
+func   SS      +10.5 ps      +28.4 ps
+func   TT      +136.2 ps     +20.0 ps
+func   FF      +199.7 ps     +14.2 ps
+mbist  SS      +10.5 ps      +28.4 ps
+shift  SS      +6.17 ns      +28.4 ps
+=====  ======  ============  ==========
+
+The worst setup path runs from tex_data[1] to the pref_ready flip-flop of
+the issue unit (u_issue.pref_ready_reg) and leaves 10.5 ps at SS. The west
+inputs have no budget to spare.
 
 Neighbouring copies meet at the ring ports, where the output budget of one
 and the input budget of the next make up one ring_clk period. The wire
@@ -373,7 +388,7 @@ again with the feed points of that offset.
 ------------------------
 
 The grid from the M1 rails to the M9 mesh is given in the design
-specification, section 9.5. In run r13 the supply pins are the M9 straps
+specification, section 9.5. In run r15 the supply pins are the M9 straps
 below, which run from y = 2.151 to 125.829 um.
 
 =====  =====  ==========  ======  ===========================================
@@ -389,24 +404,27 @@ y = 8.75 + 5k um and VSS at y = 6.25 + 5k um, 24 of each.
 8.3 Power
 ---------
 
-Power was measured on the routed netlist of run r13 with extracted
+Power was measured on the routed netlist of run r15 with extracted
 parasitics at TT in the func mode, on the activity of the bench workloads
-over the bench's power window of 3,636 ns, from 1,353.5 to 4,989.5 ns
-(make check-power). The quarter load is one prefetch request every fourth
-cycle with no texture issues. The former
-quarter-load run, with a texture issue for each request, is kept as
-test=quarter_issues and is measured without a limit. The workloads
-are defined in the design specification, section 12.1. Macro power comes
-from the kit's fakeram Liberty views and is an estimate.
+(make check-power). Each window is 3,636 ns long, from 1,353.5 to
+4,989.5 ns under load and from 1,080.8 to 4,716.8 ns in idle. The hit
+stream runs for 1,363.5 ns only. The quarter load is one prefetch request
+every fourth cycle with no texture issues. The former quarter-load run,
+with a texture issue for each request, is kept as test=quarter_issues, and
+it and test=hits are measured without a limit. The workloads are defined in
+the design specification, section 12.1. Macro power comes from the kit's
+fakeram Liberty views and is an estimate. The results of run r15 are given
+below.
 
 ===============  ===================  ==========  ================  ===========  ===============
 Workload         Bench run            Cells (mW)  SRAM macros (mW)  Total (mW)   Cells, share of
                                                                                  full load
 ===============  ===================  ==========  ================  ===========  ===============
-Full load        test=workload        10.04       36.22             46.26        100%
-Quarter load     test=quarter         5.15        25.18             30.32        51.2%
-Idle             test=idle            1.50        1.42              2.92         14.9%
-Quarter, issues  test=quarter_issues  6.21        26.70             32.91        61.8%
+Full load        test=workload        9.480       36.218            45.698       100%
+Quarter load     test=quarter         4.545       25.176            29.721       47.9%
+Idle             test=idle            1.051       1.418             2.469        11.1%
+Quarter, issues  test=quarter_issues  5.602       26.701            32.304       59.1%
+All hits         test=hits            8.656       36.900            45.556       91.3%
 ===============  ===================  ==========  ================  ===========  ===============
 
 No SRAM enable is asserted in idle, so the idle macro power is leakage.
@@ -421,7 +439,8 @@ standard cells, 36.5 mW of macros from their Liberty views, and the
 specification's allowance for a macro enabled in every cycle (1.4 mW per
 data bank, 0.5 mW per other macro, 9.1 mW in all), which the analysis adds
 to the Liberty power of each macro. The result is given below against the
-specification's limit of 2.4% at full load.
+specification's limit of 2.4% at full load. No drop analysis of run r15
+was read for this guide, so the figures are those of run r13.
 
 =====  ==========  ========  ======  =============================  ==============  ===============
 Rail   Drop (mV)   Drop      Limit   Worst point (um)               At 1.25 x full  Left of 3% for
@@ -445,7 +464,7 @@ of the 3% limit.
 Scan uses nine chains, stitched by location after placement, eight on
 core_clk and one on ring_clk, and no chain crosses a domain. The ASAP7 scan
 flip-flop has only a QN output, so each stage inverts and the polarity at
-scan_out follows the number of inverting stages. The chains of run r13 are
+scan_out follows the number of inverting stages. The chains of run r15 are
 listed below, with their length as found by the scan-shift check.
 
 =======  ==========  ============  =================
@@ -472,7 +491,7 @@ To shift, scan_mode and scan_en are set to 1, core_rst_n and ring_rst_n are
 held high, and both clocks run at 100 MHz. In scan mode each reset pin
 drives the synchronous resets of its domain directly, bypassing its
 synchronizer, so that the tester controls them. scan_en is also the test
-enable of each clock gate. The scan-shift check of run r13 drove both
+enable of each clock gate. The scan-shift check of run r15 drove both
 clocks from one 10 ns clock, changed scan_in at the falling edge, and found
 each bit at scan_out after as many rising edges as its chain has
 flip-flops (3,067 shifts through all nine chains). scan_out is the last
@@ -499,9 +518,10 @@ numbering of the macros.
 
 ``make handoff`` writes the views of the routed layout into
 ``build/views/`` and copies the abstract, the models and the SDC into
-``views/`` with a manifest of every view. The views of run r13 are given
-below with their corners and modes. Their sizes and checksums are given in
-the release notes, section 3.
+``views/`` with a manifest of every view. The views of run r15 are given
+below with their corners and modes. Their sizes are given in the
+Sandakan-DFU hand-off views, section 1, and their checksums in the
+manifest.
 
 ===================  =====================  ==========================================  =========
 View                 Corners or modes       Files                                       Committed
@@ -533,25 +553,28 @@ specification, section 9.6, and make check-spares passed on run r13.
 12 Open items
 =============
 
-The items below are open on run r13 and stand in the sign-off pending list
-with their figures. The sign-off command gave SIGNOFF PASS on the record
-run r13 and under the release bars on the release run, a clean clone of
-commit bb2bd1f that rebuilt the same layout, and make signoff of both failed
-on the quarter-load ratio alone.
+The items below stand in the sign-off pending list with their figures.
+The sign-off command gave SIGNOFF PASS on the record run r13 and under the
+release bars on the release run, a clean clone of commit bb2bd1f that
+rebuilt the same layout, and make signoff of both failed on the
+quarter-load ratio alone. On run r15 make check-power fails on the same
+ratio alone.
 
 ==========================================  ===================================  ============  =====
 Item                                        Figure                               Limit         Run
 ==========================================  ===================================  ============  =====
-Quarter-load cell power, share of full      51.2%                                at most 40%   r13
+Quarter-load cell power, share of full      47.9%                                at most 40%   r15
 SRAM clock taps, lead over their registers  -0.0 to 91.0 ps, 8 of 11 macros      30 to 40 ps   r13
                                             inside
 ==========================================  ===================================  ============  =====
 
-Above idle, the quarter load draws 3.65 mW against 8.55 mW at full load
-(43%) and carries 1,000 prefetch requests in its window against 2,144
-(47%). Its power therefore follows its requests, and while the dynamic
-share is 43% no idle power gives 40%. Idle is 14.9% against its limit of
-15%. The four data banks and the four tag macros are inside the tap window.
+Above idle, the quarter load of run r15 draws 3.49 mW against 8.43 mW at
+full load (41%). In run r13 it carried 1,000 prefetch requests in its window
+against 2,144 (47%), and the requests were not counted again on run r15.
+The power follows the requests, and while the dynamic share is 41% no idle
+power gives 40%. Idle is 11.1% against its limit of 15%. The tap figures
+below are those of run r13. The four data banks and the four tag macros are
+inside the tap window.
 The queue macro lands at 25.9 ps and the staging macros at -0.0 and
 91.0 ps, because no candidate within reach of their pins lands nearer
 35 ps. Hold at the macro inputs is 24.8 to 43.8 ps with 393 hold buffers
@@ -559,5 +582,5 @@ The queue macro lands at 25.9 ps and the staging macros at -0.0 and
 macro, and all hold buffers take 7.43% of cell area against 8%. Taps chosen
 again on routed parasitics (run r09) gave -13.2 to 39.7 ps with 1,534 hold
 buffers in front of the macros, and were not kept. The hand-off views were
-written from run r13 and its spare cells are placed, so neither item is
+written from run r15 and its spare cells are placed, so neither item is
 open.
