@@ -9,14 +9,15 @@ Sandakan-DFU hand-off views
 The block ``dfu`` is placed 96 times in the GPU, once in each shader core.
 The chip is built from the views below, which ``make handoff`` writes from
 the routed database ``6_final.odb`` of the flow. The figures in this
-document come from the views of run r13, the layout that is being signed
-off. It holds the spare cells and no clock-tap ECO: a tap ECO after route
+document come from the views of run r15, the layout that is being signed
+off. Where no report of run r15 gives a figure, the figure of run r13 is
+kept and named as such. It holds the spare cells and no clock-tap ECO: a tap ECO after route
 was tried on run r09 and was not kept.
 
 1 Views
 =======
 
-The table lists every view, its size from run r13 and whether it is
+The table lists every view, its size from run r15 and whether it is
 committed. The netlist, the SPEF and the GDS are not committed, and
 ``views/manifest.txt`` records the size and SHA-256 of every view together
 with the commit that built them and the checksum of the database.
@@ -27,15 +28,15 @@ File               Content                           Size       Committed
 dfu.lef            Abstract                          211 KB     yes
 dfu_SS.lib         Timing model at SS, func          3.2 MB     yes
 dfu_TT.lib         Timing model at TT, func          3.3 MB     yes
-dfu_FF.lib         Timing model at FF, func          3.3 MB     yes
+dfu_FF.lib         Timing model at FF, func          3.4 MB     yes
 dfu_func.sdc       Constraints in func               1.1 MB     yes
 dfu_shift.sdc      Constraints in shift              1.1 MB     yes
 dfu_mbist.sdc      Constraints in mbist              1.1 MB     yes
 dfu.v              Routed netlist                    5.2 MB     no
-dfu_SS.spef        Parasitics at SS                  48.2 MB    no
-dfu_TT.spef        Parasitics at TT                  48.2 MB    no
-dfu_FF.spef        Parasitics at FF                  48.2 MB    no
-dfu.gds            Layout                            60.8 MB    no
+dfu_SS.spef        Parasitics at SS                  50.0 MB    no
+dfu_TT.spef        Parasitics at TT                  50.0 MB    no
+dfu_FF.spef        Parasitics at FF                  50.0 MB    no
+dfu.gds            Layout                            62.8 MB    no
 =================  ================================  =========  =========
 
 Committed views lie in ``views/``, and every view is built into
@@ -43,12 +44,12 @@ Committed views lie in ``views/``, and every view is built into
 script which wrote it. Two builds from the same database give files that
 are equal byte for byte, so the views hold no date or path. A second build
 from the database of run r13 gave the committed LEF, models and SDC
-unchanged.
+unchanged. No second build of run r15 was compared.
 
 2 Abstract
 ==========
 
-The block measures 204.768 um by 127.98 um. The signal pins of run r13
+The block measures 204.768 um by 127.98 um. The signal pins of run r15
 sit on the edges as the table shows.
 
 ========  ======  ==========================================================
@@ -92,11 +93,11 @@ arcs with an early and a late table, and each clock carries its insertion
 delay, minimum period and minimum pulse width. Under the func case analysis
 ``scan_en``, ``scan_mode`` and ``scan_out[8:0]`` have no arcs, and neither
 have the unread inputs ``pref_data[63:39]`` and the constant output
-``miss_data[51]``. ``ring_rst_n`` has no hold arc. The SS model of run
-r13 carries a hold arc on ``core_rst_n``, although the block's constraints
-take each load of that reset out of hold timing, and sta with the block's
-SDC on the shipped netlist and SPEF finds no hold path from it at SS. The
-chip must not time the removal of ``core_rst_n`` on that arc.
+``miss_data[51]``. ``ring_rst_n`` has no hold arc. The SS and FF models of
+run r15 carry a hold arc on ``core_rst_n``, although the block's constraints
+take each load of that reset out of hold timing. On run r13, sta with the
+block's SDC on the shipped netlist and SPEF found no hold path from it at
+SS. The chip must not time the removal of ``core_rst_n`` on that arc.
 
 The model must be used as follows:
 
@@ -108,8 +109,8 @@ The model must be used as follows:
 * The reset bounds (``set_max_delay -ignore_clock_latency`` on
   ``core_rst_n`` and ``ring_rst_n``) are path exceptions, which the model
   cannot hold. The model's reset arcs have the capture clock latency taken
-  off, so they read up to 144 ps more slack than flat timing at SS in run
-  r13 (see section 6). The reset nets must be checked flat, or against the bound of
+  off, so they read up to 203 ps more slack than flat timing at SS in run
+  r15 (see section 6). The reset nets must be checked flat, or against the bound of
   the block's SDC.
 
 4 Constraints by mode
@@ -122,15 +123,23 @@ from the clock arrival at one register of each clock (``-reference_pin``),
 the one nearest the mean arrival. The SDC is written with all three corners
 loaded, so that this register serves every corner. Sign-off reads the
 constraints one corner at a time and takes a neighbouring register at each.
-The registers of run r13 and their distance from the sign-off choice, in
-flat timing with the shipped SPEF, are given below.
+The reference pins of the views of run r15 are given below. For core_clk
+the nearest pin is the read clock of the queue macro.
 
-=========  ======================================  ===========  ===========
-Clock      Reference register                      Off at SS    Off at FF
-=========  ======================================  ===========  ===========
-core_clk   ``u_lookup.t_slot_reg[3]``              0.1 ps       0.0 ps
-ring_clk   ``u_ring.res_count_reg[25]``            0.6 ps       0.3 ps
-=========  ======================================  ===========  ===========
+=========  ======================================
+Clock      Reference pin
+=========  ======================================
+core_clk   ``u_pfq.u_queue.u_ram/rclk``
+ring_clk   ``u_ring.smp_hold_reg[36]``
+=========  ======================================
+
+In func, the sign-off run of r15 took ``u_ring.core_bist_fail_reg`` at SS
+and ``u_mshr.g_entry[22].waiters_reg[60]`` at FF for core_clk, and
+``u_ring.smp_base_hi_reg[13]`` at FF for ring_clk. The distance between
+the arrival at these and at the views' pins was not measured on run r15.
+On run r13, in flat timing with the shipped SPEF, the views' registers lay
+within 0.1 ps of the sign-off choice for core_clk and within 0.6 ps for
+ring_clk at SS and FF.
 
 The reference pins and the BIST select held in func and mbist are pins
 inside the block, so these SDC files serve timing with the netlist and the
@@ -151,19 +160,23 @@ hold a single RC model, so the SPEF of SS, TT and FF are the same file, as
 their equal checksums in the manifest show. Sign-off extracts the same rules
 with the open extractor, and its extraction of run r13 holds 59.8 pF of
 wire capacitance. The total capacitance of the nets that both files hold
-was not compared on run r13. The models follow the shipped SPEF, not
-sign-off's extraction. The worst
-slack of the block in func differs little between the two, as the table
-shows for run r13, with sta and the block's constraints on the shipped
+was not compared on run r13. The extraction of run r15 was not read for
+this document. The models follow the shipped SPEF, not sign-off's
+extraction. On run r13 the worst slack of the block in func differed little
+between the two, with sta and the block's constraints on the shipped
 netlist and SPEF against the sign-off command's runs on r13 and on the
-release run, which read the same slacks.
+release run, which read the same slacks. The table gives these figures
+together with the sign-off slacks of run r15. Timing on the shipped SPEF
+was not run on r15.
 
-======  ===============  ===============  ===============  ===============
-Corner  Setup, SPEF      Setup, sign-off  Hold, SPEF       Hold, sign-off
-======  ===============  ===============  ===============  ===============
-SS      +34.2 ps         +20.5 ps         +32.8 ps         +31.6 ps
-FF      +212.3 ps        +205.5 ps        +14.5 ps         +14.3 ps
-======  ===============  ===============  ===============  ===============
+======  ===========  ==============  ==============  ==============
+Corner  Check        SPEF, r13       Sign-off, r13   Sign-off, r15
+======  ===========  ==============  ==============  ==============
+SS      setup        +34.2 ps        +20.5 ps        +10.5 ps
+SS      hold         +32.8 ps        +31.6 ps        +28.4 ps
+FF      setup        +212.3 ps       +205.5 ps       +199.7 ps
+FF      hold         +14.5 ps        +14.3 ps        +14.2 ps
+======  ===========  ==============  ==============  ==============
 
 
 The GDS is the flow's merged layout, copied unchanged.
@@ -185,41 +198,49 @@ The setup and hold slack of every port must agree within 5 ps, or the port
 must be listed in ``tests/views/differences.txt`` with its reason and the
 largest difference that it may show. A port that has a slack in one view
 and none in the other fails, and so does a listed port that no longer
-differs. The results on the views of run r13 are given below.
+differs. The results on the views of run r15 are given below.
 
 ======  =====  =====  ==========  ============  =========  ======
 Corner  Check  Ports  Worst       Port          Over 5 ps  Listed
 ======  =====  =====  ==========  ============  =========  ======
-SS      setup  1246   +143.9 ps   core_rst_n    2          2
-SS      hold   1245   -13.4 ps    pref_data[3]  11         11
-FF      setup  1246   +89.3 ps    core_rst_n    2          2
-FF      hold   1245   -6.5 ps     tex_data[2]   1          1
+SS      setup  1246   +202.6 ps   core_rst_n    8          8
+SS      hold   1245   -14.3 ps    pref_data[5]  4          4
+FF      setup  1246   +92.5 ps    core_rst_n    4          4
+FF      hold   1245   -5.1 ps     pref_valid    1          1
 ======  =====  =====  ==========  ============  =========  ======
 
 A positive difference means that the model reads more slack than flat
-timing. Outside the listed ports, every output agrees within 2.2 ps and
-every input within 3.8 ps (``scan_in[4]`` at FF reads 3.74 ps). The listed
-differences of run r13 have two causes:
+timing. Outside the listed ports, every output agrees within 1.7 ps and
+every input within 5.0 ps (``scan_in[0]``, hold at SS, reads 4.98 ps). The
+listed differences of run r15 have four causes:
 
-* Reset bounds (``core_rst_n`` and ``ring_rst_n``, setup, 144 and 71 ps at
-  SS, 89 and 31 ps at FF). The model's arcs already have the clock latency
+* Reset bounds (``core_rst_n`` and ``ring_rst_n``, setup, 203 and 132 ps at
+  SS, 93 and 71 ps at FF). The model's arcs already have the clock latency
   taken off, which the bound ignores (section 3).
-* The timer (``pref_data[5:0]``, ``tex_data[3:0]`` and ``tex_data[5]``,
-  hold at SS, up to 13.4 ps, and ``tex_data[2]``, hold at FF, 6.5 ps, model
-  pessimistic). The model is written by the layout tool's timer, which reads
-  the shortest paths from these inputs faster than sta on the same
-  parasitics. Its own flat timing agrees with the model within 1.5 ps at
-  each of them. On the path from ``pref_data[3]`` the difference lies in two
-  AO32x1 cells, 4.7 and 7.8 ps faster in the layout tool's timer.
+* The timer (``pref_data[1]``, ``pref_data[2]`` and ``pref_data[5]``, hold
+  at SS, up to 14.3 ps, ``pref_data[3]`` and ``pref_data[5]``, setup at SS,
+  up to 9.2 ps, ``pref_data[3]``, setup at FF, 5.3 ps, and ``pref_valid``,
+  hold at FF, 5.1 ps). The model is written by the layout tool's timer,
+  which reads these paths differently from sta on the same parasitics. Its
+  own flat timing agrees with the model within 0.6 ps at each of them.
+* Model below flat timing (``scan_in[0]``, ``scan_in[4]``, ``tex_data[5]``
+  and ``tex_data[7]``, setup at SS, up to 10.7 ps, and ``tex_data[7]``,
+  setup at FF, 7.5 ps). The model is pessimistic here, and the cause was
+  not traced.
+* Model above flat timing (``tex_data[7]``, hold at SS, 5.9 ps). The cause
+  was not traced. The model is optimistic at this port, and the integration
+  guide asks the chip for hold margin there.
 
 ``make check-views-case`` removes the setup arc of ``fill_valid`` from a
-copy of the SS model and must fail on that port. Both targets pass on the
-views of run r13.
+copy of the SS model and must fail on that port. On run r15 the comparison
+passes on the slack tables that ``make check-views`` wrote. ``make
+check-views-case`` passed on the views of run r13 and has not been run on
+those of run r15.
 
 The check leaves some things open. The TT model is built but not compared,
 the shift and mbist modes have no model, and the SDC views and the abstract
 are not timed or compared against the layout by it. In the flat timing of
-run r13, three tie cells and the 252 spare gates and flip-flops, whose
+run r15, two tie cells and the 252 spare gates and flip-flops, whose
 outputs drive nothing, have no parasitics on their outputs.
 
 7 Building
@@ -227,7 +248,7 @@ outputs drive nothing, have no parasitics on their outputs.
 
 ``make handoff`` builds the views and copies the committed ones into
 ``views/`` with the manifest. ``HANDOFF_RESULTS`` names the flow's results
-folder, by default the one of this checkout; the views of run r13 were
+folder, by default the one of this checkout. The views of run r15 were
 built from the results of that run. ``make signoff`` builds the views
 before the sign-off run, which proves the committed LEF, models and SDC
 equal to the fresh ones (``[[rebuilt]]`` in ``signoff/dfu.toml``; Liberty
