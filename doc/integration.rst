@@ -167,12 +167,12 @@ only.
 
 The clock trees of run r13 reach the registers of each clock at the mean
 times below, taken in sta on the routed netlist and its SPEF. The reports
-of run r15 give no mean arrival, so the table keeps the figures of run r13. The port
-budgets of section 5 count from these times. Under the mbist case values
-the timer propagates core_clk to 5,623 registers, against 7,545 in func, so
-the mean of core_clk differs between the two modes. The departure is the largest
-distance of a register on an interface port from the mean, with the reset
-and scan ports left out.
+of run r15 give no mean arrival, so the table keeps the figures of run
+r13. The port budgets of section 5 count from these times. Under the mbist
+case values the timer propagates core_clk to 5,623 registers, against
+7,545 in func, so the mean of core_clk differs between the two modes. The
+departure is the largest distance of a register on an interface port from
+the mean, with the reset and scan ports left out.
 
 ==========  ======  ============  ============  ============  ============
 Clock       Corner  Mean, func    Mean, mbist   Departure,    Departure,
