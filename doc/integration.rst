@@ -572,8 +572,8 @@ Above idle, the quarter load of run r15 draws 3.49 mW against 8.43 mW at
 full load (41%). In run r13 it carried 1,000 prefetch requests in its window
 against 2,144 (47%), and the requests were not counted again on run r15.
 The power follows the requests, and while the dynamic share is 41% no idle
-power gives 40%. Idle is 11.1% against its limit of 15%. The tap figures
-below are those of run r13. The four data banks and the four tag macros are
+power gives 40%. Idle is 11.1% against its limit of 15%. The tap and
+hold-buffer figures below are those of run r13. The four data banks and the four tag macros are
 inside the tap window.
 The queue macro lands at 25.9 ps and the staging macros at -0.0 and
 91.0 ps, because no candidate within reach of their pins lands nearer
