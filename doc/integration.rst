@@ -572,10 +572,11 @@ Above idle, the quarter load of run r15 draws 3.49 mW against 8.43 mW at
 full load (41%). In run r13 it carried 1,000 prefetch requests in its window
 against 2,144 (47%), and the requests were not counted again on run r15.
 The power follows the requests, and while the dynamic share is 41% no idle
-power gives 40%. Idle is 11.1% against its limit of 15%. The tap and
-hold-buffer figures below are those of run r13. The four data banks and the four tag macros are
-inside the tap window.
-The queue macro lands at 25.9 ps and the staging macros at -0.0 and
+power gives 40%. Idle is 11.1% against its limit of 15%.
+
+The tap and hold-buffer figures that follow are those of run r13. The four
+data banks and the four tag macros are inside the tap window. The queue
+macro lands at 25.9 ps and the staging macros at -0.0 and
 91.0 ps, because no candidate within reach of their pins lands nearer
 35 ps. Hold at the macro inputs is 24.8 to 43.8 ps with 393 hold buffers
 (23.1 um2) in front of the macros, 363 of them before the resource staging
