@@ -6,18 +6,18 @@ dfu,bench_miss_entries,24
 dfu,bench_miss_line_cycles,8.36
 dfu,bench_window_end_ns,4989.5
 dfu,bench_window_start_ns,1353.5
-dfu,cell_area_um2,6235.21
+dfu,cell_area_um2,6310.19
 dfu,core_area_um2,24787.4
 dfu,die_area_um2,26206.2
 dfu,die_aspect,1.6
-dfu,excepted_endpoints,8678
+dfu,excepted_endpoints,8698
 dfu,exceptions,15
-dfu,hold_slack_ns,0.014312
+dfu,hold_slack_ns,0.014191
 dfu,max_delays_ns,15.909
 dfu,miss_round_trip_cycles,200.64
 dfu,period_ns,0.909
-dfu,power_mw,55.5832
-dfu,setup_slack_ns,0.020526
-dfu,synth_cells,31783
-dfu,timed_endpoints,55173
-dfu,wire_length_um,362886
+dfu,power_mw,55.0225
+dfu,setup_slack_ns,0.010477
+dfu,synth_cells,32492
+dfu,timed_endpoints,55183
+dfu,wire_length_um,378389
