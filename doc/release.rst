@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. release.rst : release notes of dfu 1.0
+.. release.rst : release notes of dfu
 .. ===========================================================================
 
 =============================================
-Sandakan-DFU release 1.0 notes
+Sandakan-DFU release notes
 =============================================
 
 Sandakan-DFU is the bindless descriptor fetch unit of a GPU shader core. The
@@ -14,15 +14,113 @@ decoded descriptors in one cycle. It is one flat ASAP7 layout of
 204.768 x 127.980 um with eleven SRAM macros, closed at 1.1 GHz (0.909 ns)
 at SS, 0.63 V, 100 C, and the GPU places it 96 times.
 
-Release 1.0 is run r13, rebuilt by ``make signoff SIGNOFF_FLAGS=--record``
+Release 1.1, run r15, is described in section 1. Release 1.0 is run r13, rebuilt by ``make signoff SIGNOFF_FLAGS=--record``
 from a clean clone of commit a015925. Later commits change documents, the
 sign-off record and pictures of r13 and the equivalence bad case only. The
 release run, ``make signoff SIGNOFF_FLAGS=--release``, ran alone in a clean
 clone of commit bb2bd1f, which holds the renewed record, and rebuilt the
 same layout.
 
-1 Sign-off
-==========
+1 Release 1.1
+=============
+
+Release 1.1 is run r15, made by ``make signoff SIGNOFF_FLAGS=--record``
+from a clean clone of commit 4b1d719. It changes three clock-gate enables
+of the prefetch queue and ANDs the fill register's inputs with fill_valid
+(design specification, section 7), which lowers the power that follows no
+transfer. Ports, interface, outline, latencies and rates are those of
+release 1.0. The change was reviewed before its RTL (design review, section
+2), and its record is runs/r15_transfer_enables.rst.
+
+1.1 Sign-off
+------------
+
+The record run and the release run gave the results below.
+
+==============================================  ==================================  =========
+Check                                           Result                              Run
+==============================================  ==================================  =========
+Sign-off command, record run                    SIGNOFF FAIL on faults alone        r15
+Planted review faults, after the patch rebase   21 of 21                            8e828bc
+Release bars (``signoff run --release``)        RELEASE-RESULT                      release
+Setup at SS, func and mbist                     +10.5 ps and +10.5 ps               r15
+Setup at SS, shift                              +6.17 ns                            r15
+Hold at SS, TT and FF, all modes                +28.4, +20.0 and +14.2 ps           r15
+Static drop at full load, VDD and VSS           2.00% and 1.58% (at most 2.4%)      r15
+Router markers and DRC markers                  0 and 0                             r15
+LVS, equivalence, gate-level simulation         pass                                r15
+Line and branch coverage                        99.1% and 98.6%                     r15
+Mutants caught, all and control draws           90% and 90%                         r15
+Hand-off views rebuilt equal to the committed   7 of 7                              r15
+Project checks                                  all but the quarter-load ratio      r15
+==============================================  ==================================  =========
+
+The record run failed on the faults check alone: the patch that plants the
+fault of review item R3 no longer applied to the lookup unit, whose bounce
+outputs gained a line. The patch was rebased onto the changed unit in
+commit 8e828bc, and the faults check passed 21 of 21 there. RELEASE-TEXT
+
+1.2 Figures
+-----------
+
+The figures of release 1.1 that differ from release 1.0 are given below.
+Cell power is the project's measurement on the routed netlist at TT.
+
+==============================================  ==================  ==================
+Figure                                          Release 1.0 (r13)   Release 1.1 (r15)
+==============================================  ==================  ==================
+Synthesized cells                               31,783              32,492
+Placed instances                                43,154              44,057
+Standard-cell area                              6,235.2 um2         6,310.2 um2
+SLVT share of cells                             7.55%               4.98%
+Hold buffers, share of cell area                7.43% (6,943)       7.37% (7,125)
+Wire length                                     362,886 um          378,389 um
+Excepted endpoints of 15 exceptions             8,678 of 55,173     8,698 of 55,183
+Cell power, full load                           10.044 mW           9.480 mW
+Cell power, hits                                9.493 mW (94.5%)    8.656 mW (91.3%)
+Cell power, quarter_issues                      6.212 mW (61.8%)    5.602 mW (59.1%)
+Cell power, quarter load                        5.146 mW (51.2%)    4.545 mW (47.9%)
+Cell power, idle                                1.497 mW (14.9%)    1.051 mW (11.1%)
+SRAM clock taps inside 30 to 40 ps              8 of 11             5 of 11
+Hold buffers in front of the macros             393                 971
+==============================================  ==================  ==================
+
+1.3 Views
+---------
+
+``make handoff`` wrote the views of release 1.1 from the routed database of
+r15, and views/manifest.txt names commit 2a1bdd9 and gives each view's size
+and checksum. The record run rebuilt the committed LEF, models and SDC
+equal to them (7 of 7). The models agree with flat timing within 5 ps at
+every port but those listed in tests/views/differences.txt, among them a
+hold difference of 5.5 ps on the unsafe side at tex_data[7], for which the
+integration guide asks for margin.
+
+1.4 Open items
+--------------
+
+The items below are open on release 1.1. The first two stand in the
+sign-off pending list with their figures.
+
+==========================================  ===================================  ============
+Item                                        Figure                               Limit
+==========================================  ===================================  ============
+Quarter-load cell power, share of full      47.9%                                at most 40%
+SRAM clock taps, lead over their registers  16.2 to 36.9 ps, 5 of 11 inside      30 to 40 ps
+Setup slack against r13                     +10.5 ps against +20.5 ps
+==========================================  ===================================  ============
+
+Above idle the quarter load draws 41.5% of what full load draws, so no idle
+power gives 40%. A prefetch request costs 3.3 texture issues in energy, and
+40% needs that ratio near 1.7 with idle under a third of today's (record of
+r15, section 3). The worst setup path runs from tex_data[1] to
+u_issue.pref_ready_reg, whose logic release 1.1 did not touch. Five mutants
+survive within the bars, as in release 1.0, and the walk term of the
+pending bits' gate is reached by no testbench run.
+
+
+2 Sign-off of release 1.0
+=========================
 
 The sign-off command gave SIGNOFF PASS on run r13 (29 checks passed, lock,
 frozen, antenna, levels and record not applicable). The project's own checks
@@ -65,8 +163,8 @@ control draw, with mutant 99 proved equivalent and replaced. ``make
 signoff`` took 82 minutes of wall time and exited with status 2, from the
 quarter-load ratio alone.
 
-2 Figures
-=========
+3 Figures of release 1.0
+========================
 
 The main figures of the block are given below. Cell power is the project's
 measurement on the routed netlist at TT, and macro power rests on the kit's
@@ -97,8 +195,8 @@ Miss round trip, cycles a line x entries        200.64                          
 Hits, accepts a cycle                           1.000                               r13
 ==============================================  ==================================  =====
 
-3 Views
-=======
+4 Views of release 1.0
+======================
 
 The views of release 1.0 were written by ``make handoff`` from the routed
 database of run r13, in a checkout of commit 6cdb19dd9a45, which the
@@ -165,7 +263,7 @@ holds the time that it was written.
 How the views are used in the chip is given in the integration guide, and
 their content in the hand-off views document.
 
-4 Known limitations
+5 Known limitations
 ===================
 
 The limitations below hold for run r13 and follow from the kit or from what
@@ -199,8 +297,8 @@ was run.
   test for 99 would need. It is listed and not written, since the testbench
   stays at its release 1.0 content.
 
-5 Open items
-============
+6 Open items of release 1.0
+===========================
 
 The items below are open. The first two stand in the sign-off pending list.
 

@@ -290,8 +290,8 @@ Entries     Cycles a line     Margin to 17.0
 
 At 12 entries any extra cycle in the round trip, from a retried lookup or a
 stall on miss_ready, breaks the goal. The accepted range is therefore 13 to
-24 entries. On run r13 the all-miss run at 24 entries measured 8.36 cycles
-a line, a product of 200.64.
+24 entries. On runs r13 and r15 the all-miss run at 24 entries measured
+8.36 cycles a line, a product of 200.64.
 
 5.3 Choice of MISS_ENTRIES
 --------------------------
@@ -309,8 +309,9 @@ MISS_ENTRIES    Synth. cells    Placed inst.
 24              31,455          38,390
 ==============  ==============  ==============
 
-On run r13 synthesis gives 31,783 cells, and the layout, with its hold
-buffers and spare cells, holds 43,154 placed instances.
+On run r15 synthesis gives 32,492 cells, and the layout, with its hold
+buffers and spare cells, holds 44,057 placed instances (31,783 and 43,154
+on run r13).
 
 No port width follows MISS_ENTRIES. The miss ID field is 6 bits wide for the
 L1's client interface, and its bits above the highest entry number are
@@ -446,8 +447,9 @@ Every clock gate is an SLVT cell, whose enable setup at SS is up to 19 ps
 shorter than LVT's, and a unit gate sits high on the tree, ahead of its
 registers by the depth of its subtree. Where a unit gate's enable misses
 setup before repair, the flow puts two BUFx4f ahead of the gate's clock pin,
-which moves the gate and its unit later. On run r13 the gates of the
-prefetch queue, data and issue units have them.
+which moves the gate and its unit later. On run r15 the gates of the
+prefetch queue, lookup, data, staging, issue and BIST units have them (on
+run r13 those of the prefetch queue, data and issue units).
 
 8 Scan and BIST
 ===============
@@ -492,8 +494,8 @@ The outline was recomputed from the synthesized cell area at MISS_ENTRIES
 24 and is fixed at RTL freeze. Synthesis gave far less cell area than the
 first estimate, so the outline is smaller than the estimate above. The
 floorplan holds the core at 458 rows of 3,712 sites whatever the synthesized
-area, which the RTL changes after freeze raised to 4,706 um2 (56.1%
-utilization on run r13).
+area, which the RTL changes after freeze raised to 4,778 um2 (56.4%
+utilization on run r15, 4,706 um2 and 56.1% on run r13).
 
 ==============================================  ==================
 Item                                            Value
@@ -734,11 +736,12 @@ buffer on a tree net within 50 um whose driver is x6 or stronger, or, where
 the unit's tree starts too late, a copy of the unit's clock gate fed from
 the free-running tree within 100 um, in the unit gate's own size or as an
 ICGx2 or ICGx4. Every candidate is timed, and the one nearest a lead of 35
-ps is kept. On run r13 the leads on extracted wires are -0.0 to 91.0 ps. The
-four data banks and the four tag macros are inside the window, the queue
-macro lands at 25.9 ps and the staging macros at -0.0 and 91.0 ps, because
-no candidate within reach of their pins lands nearer. Hold at the staging
-inputs is met with hold buffers instead. The leads stay open in the
+ps is kept. On run r15 the leads on extracted wires are 16.2 to 36.9 ps.
+Data banks 2 and 3, the queue macro and both staging macros are inside the
+window, and data banks 0 and 1 (22.3 and 21.3 ps) and the tag macros (16.2
+to 28.1 ps) land early. On run r13 the leads were -0.0 to 91.0 ps with 8 of
+11 inside. Hold at the macro inputs is met with hold buffers where the lead
+falls short. The leads stay open in the
 sign-off configuration's pending list.
 
 11.3 Hold and threshold mix
@@ -750,8 +753,9 @@ um2, which is 2.8% of the first cell estimate, against the specification's
 limit of 8% of cell area for hold buffers. SLVT cells are at most 25% of all
 cells.
 
-On run r13 the layout holds 6,943 hold buffers, 461 um2 or 7.43% of the
-cell area, of which 393 (23.1 um2) stand in front of the macros. Hold repair
+On run r15 the layout holds 7,125 hold buffers, 462 um2 or 7.37% of the
+cell area, of which 971 (58.6 um2) stand in front of the macros (6,943,
+7.43% and 393 on run r13). Hold repair
 runs after the tree and again after routing on extracted wires with a
 margin of 12 ps.
 

@@ -121,4 +121,48 @@ checks, passed on the working tree.
 5 Clean-clone run
 =================
 
-Not yet recorded.
+Run r15 was rebuilt from a clean clone of commit 4b1d719 by ``make signoff
+SIGNOFF_FLAGS=--record``. Its layout equals that of the working tree
+(same 6_final.odb checksum), and the sign-off command printed:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 1053 s
+   PASS  mutants      2 of 2 items passed, 2704 s
+   ERROR faults       20 of 21 items passed, 457 s
+           error r3_hit_waits_over_fill: patch exited with 1: 1 out of 5 hunks FAILED
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL dfu (not signed off): 28 passed; failed: faults; not applicable: lock, frozen, antenna, levels, record
+   FAIL  power ratio quarter: 47.9% of full load (at most 40%)
+   PASS  power ratio idle: 11.1% of full load (at most 15%)
+
+The patch that plants review item R3 no longer matched the lookup unit,
+whose bounce outputs gained the early bounce term, so the fault could not be
+applied. make test does not run the faults check, which is why it passed.
+The patch was rebased in commit 8e828bc, which changes no design file.
+The faults check alone (``signoff run --only faults``) then passed on that
+commit:
+
+.. code-block:: text
+
+   PASS  faults       21 of 21 items passed, 237 s
+
+Setup is +10.5 ps (func and mbist, SS) and +6.17 ns (shift), hold +28.4,
++20.0 and +14.2 ps at SS, TT and FF, the static drop 2.00% (VDD) and 1.58%
+(VSS), router and DRC markers 0, coverage 99.1% of lines and 98.6% of
+branches, and mutants 90% of both draws. The same five mutants survive as
+in release 1.0, and the one drawn on the changed RTL (the live bit term of
+the live gate, inverted) was caught by test=hits. The waiter-mask mutant
+of release 1.0 (100 here) was proved equivalent. The project's checks
+passed but for the quarter-load ratio: SLVT 4.98%, hold buffers 7,125 or
+7.37% of cell area, gating 98.2% in two levels, the enable check, spare
+cells 0.58%, and the views against flat timing with the differences listed
+in tests/views/differences.txt. Synthesis gives 32,492 cells and the layout
+44,057 placed instances, 6,310.2 um2 of standard cells.
+
+RELEASE-RESULT-RECORD
+
+Not run on r15: the timing correlation of the flow against sign-off
+(timing_correlation.rst is r13's) and the exception count by exception
+(exceptions.rst is r13's; the sign-off command counts 15 exceptions over
+8,698 of 55,183 endpoints on r15).

@@ -30,6 +30,7 @@ r10     a1fae02    sign-off     +27.0     0           +12.7     0 (grt)     0   
 r11     19f0c7e    slack        +25.9     0           +13.6     0 (grt)     n/r    13,917      smaller clock gates for the SRAM taps
 r12     ab2d166    slack        -14.6     n/r         +13.6     0 (grt)     n/r    13,917      die back at the frozen outline
 r13     a015925    sign-off     +20.5     0           +14.3     0 (grt)     0      13,917      SLVT clock gates, unit gate clocks delayed
+r15     4b1d719    sign-off     +10.5     0           +14.2     0 (grt)     0      13,989      transfer enables, fill inputs ANDed with fill_valid
 ======  =========  ===========  ========  ==========  ========  ==========  =====  ==========  ======================================
 
 A star marks a run made on a working tree that held, besides that commit,
@@ -65,3 +66,7 @@ Run r14 is no layout run and has no row. It rebuilt the layout of r13 with
 ``make final``, reproduced r13's power figures with ``make check-power``
 and split them by unit, kind and transfer with ``make power-breakdown``. Its
 record is r14_power_breakdown.rst.
+
+Run r15 carries the third RTL change after freeze, the enables that follow
+transfers, and was rebuilt from a clean clone by ``make signoff
+SIGNOFF_FLAGS=--record``. Its record is r15_transfer_enables.rst.
