@@ -42,7 +42,7 @@ Check                                           Result                          
 ==============================================  ==================================  =========
 Sign-off command, record run                    SIGNOFF FAIL on faults alone        r15
 Planted review faults, after the patch rebase   21 of 21                            8e828bc
-Release bars (``signoff run --release``)        RELEASE-RESULT                      release
+Release bars (``signoff run --release``)        not ended when written              98018b7
 Setup at SS, func and mbist                     +10.5 ps and +10.5 ps               r15
 Setup at SS, shift                              +6.17 ns                            r15
 Hold at SS, TT and FF, all modes                +28.4, +20.0 and +14.2 ps           r15
@@ -58,7 +58,9 @@ Project checks                                  all but the quarter-load ratio  
 The record run failed on the faults check alone: the patch that plants the
 fault of review item R3 no longer applied to the lookup unit, whose bounce
 outputs gained a line. The patch was rebased onto the changed unit in
-commit 8e828bc, and the faults check passed 21 of 21 there. RELEASE-TEXT
+commit 8e828bc, and the faults check passed 21 of 21 there. The release
+run, in a clean clone of commit 98018b7, had not ended when these notes were
+written.
 
 1.2 Figures
 -----------

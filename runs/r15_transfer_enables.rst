@@ -160,7 +160,8 @@ cells 0.58%, and the views against flat timing with the differences listed
 in tests/views/differences.txt. Synthesis gives 32,492 cells and the layout
 44,057 placed instances, 6,310.2 um2 of standard cells.
 
-RELEASE-RESULT-RECORD
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
+of commit 98018b7, had not ended when this record was written.
 
 Not run on r15: the timing correlation of the flow against sign-off
 (timing_correlation.rst is r13's) and the exception count by exception
