@@ -63,7 +63,11 @@ Full load still draws the most of the five runs, and its cell power fell by
 0.564 mW. Quarter load fell by 0.601 mW and idle by 0.446 mW, so both shares
 fell. In the breakdown the fill unit's row fell from 0.440 to 0.021 mW in
 idle, the prefetch queue's from 0.854 to 0.673 mW at quarter load, and the
-pending gate now opens in 28.3% of the quarter load's cycles. The
+pending gate now opens in 28.3% of the quarter load's cycles. The live gate
+opens in none (24.9% on r13). All hold buffers together drew 0.066 mW in
+idle against 0.350 mW on r13, so those of the fill inputs stand behind the
+AND as planned, and the 512 input buffers of fill_data in front of it drew
+0.153 mW against 0.203 mW. The
 free-running tree rose from 0.385 to 0.417 mW. On this placement six unit
 gates, not three, missed enable setup before repair, and each got two delay
 buffers ahead of its clock pin.
