@@ -42,7 +42,7 @@ Check                                           Result                          
 ==============================================  ==================================  =========
 Sign-off command, record run                    SIGNOFF FAIL on faults alone        r15
 Planted review faults, after the patch rebase   21 of 21                            8e828bc
-Release bars (``signoff run --release``)        not ended when written              98018b7
+Release bars (``signoff run --release``)        SIGNOFF PASS, 30 checks             release
 Setup at SS, func and mbist                     +10.5 ps and +10.5 ps               r15
 Setup at SS, shift                              +6.17 ns                            r15
 Hold at SS, TT and FF, all modes                +28.4, +20.0 and +14.2 ps           r15
@@ -59,8 +59,17 @@ The record run failed on the faults check alone: the patch that plants the
 fault of review item R3 no longer applied to the lookup unit, whose bounce
 outputs gained a line. The patch was rebased onto the changed unit in
 commit 8e828bc, and the faults check passed 21 of 21 there. The release
-run, in a clean clone of commit 98018b7, had not ended when these notes were
-written.
+run, ``make signoff SIGNOFF_FLAGS=--release`` alone in a clean clone of
+commit 98018b7, which holds the rebased patch and the renewed record,
+rebuilt the same layout and printed the lines below. It found no item open.
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 7 s
+   PASS  mutants      2 of 2 items passed, 2596 s
+   PASS  faults       21 of 21 items passed, 558 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS dfu: 30 passed; not applicable: lock, frozen, antenna, levels
 
 1.2 Figures
 -----------

@@ -164,8 +164,13 @@ cells 0.58%, and the views against flat timing with the differences listed
 in tests/views/differences.txt. Synthesis gives 32,492 cells and the layout
 44,057 placed instances, 6,310.2 um2 of standard cells.
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
-of commit 98018b7, had not ended when this record was written.
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` alone in a clean
+clone of commit 98018b7 (the rebased patch and the renewed record), rebuilt
+the same layout and gave SIGNOFF PASS under the release bars, 30 checks,
+with the faults check at 21 of 21, the record at 24 of 24 figures and no
+item open. Its mutant check gave the same verdicts as the record run's.
+Its project checks, which run after the sign-off command, had not ended
+when this record was written.
 
 Not run on r15: the timing correlation of the flow against sign-off
 (timing_correlation.rst is r13's) and the exception count by exception
