@@ -537,10 +537,9 @@ GDS                                         dfu.gds                             
 The Liberty views cover the func mode only. At the boundary, the shift and
 mbist modes rest on the budgets of section 5. The models agree with flat
 timing within 5 ps at every port but those listed in
-tests/views/differences.txt with their reasons. On the views of run r16 the
-model reads more hold slack than flat timing at two inputs, 6.3 ps at SS and
-5.3 ps at FF at tex_data[7] and 5.2 ps at SS at scan_in[1], so the chip
-should keep 7 ps of hold margin at tex_data[7] and 6 ps at scan_in[1]. Timing through a macro rests
+tests/views/differences.txt with their reasons. On the views of run r15 the
+SS model reads 5.5 ps more hold slack at tex_data[7] than flat timing, so
+the chip should keep 6 ps of hold margin at that port. Timing through a macro rests
 on the SRAMs' typical-only views and is an estimate.
 
 11 Spare cells

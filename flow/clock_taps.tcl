@@ -14,6 +14,14 @@ proc late_arrival {pin} {
     get_property $pin arrival_max_rise
 }
 
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [late_arrival $pin]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -52,46 +60,21 @@ proc tree_nets {root} {
 }
 
 # Clock pins of the registers of the macro's own clock that launch into its
-# inputs, through the arcs that the mode leaves enabled, each with a weight.
-# Every input counts once, shared among its registers, so that a wide bus
-# that one register drives a bit weighs as much as its width and a control
-# input with hundreds of registers behind it as one input.
-proc launch_weights {macro clocks} {
-    set weights [dict create]
-    set inputs  0
-    foreach input [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"] {
-        set found {}
-        foreach start [get_fanin -to $input -startpoints_only -flat -trace_arcs enabled] {
-            if {[get_property $start is_register_clock]
-                && ![string match fake* [get_property [get_cells -of_objects $start] ref_name]]
-                && [clock_names $start] eq $clocks} {
-                lappend found $start
-            }
-        }
-        foreach start $found {
-            set weight [expr {[dict exists $weights $start] ? [dict get $weights $start] : 0.0}]
-            dict set weights $start [expr {$weight + 1.0 / [llength $found]}]
-        }
-        if {[llength $found]} {
-            incr inputs
+# inputs, through the arcs that the mode leaves enabled.
+proc launch_clock_pins {inst clocks} {
+    set found {}
+    set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    foreach start [get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled] {
+        if {[get_property $start is_register_clock]
+            && ![string match fake* [get_property [get_cells -of_objects $start] ref_name]]
+            && [clock_names $start] eq $clocks} {
+            lappend found $start
         }
     }
-    if {!$inputs} {
-        error "clock_taps.tcl: no register launches into [get_full_name $macro]"
+    if {![llength $found]} {
+        error "cts_repair.tcl: no register launches into [$inst getName]"
     }
-    dict for {start weight} $weights {
-        dict set weights $start [expr {$weight / $inputs}]
-    }
-    return $weights
-}
-
-# Weighted mean late arrival at the launching registers.
-proc launch_arrival {weights} {
-    set total 0.0
-    dict for {start weight} $weights {
-        set total [expr {$total + $weight * [late_arrival $start]}]
-    }
-    return $total
+    return $found
 }
 
 proc nearest_pin {net x y} {
@@ -123,24 +106,6 @@ proc strong_nets {nets} {
 proc within_reach {nets x y reach} {
     set near [lmap net $nets {expr {[nearest_pin $net $x $y] <= $reach ? $net : [continue]}}]
     expr {[llength $near] ? $near : $nets}
-}
-
-# Tree nets that the searches above left out, whose clock lands where the
-# best choice so far would have to start to reach the lead, nearest first.
-# Within reach, a tree may offer only nets that start too late.
-proc nets_at_arrival {nets tried best x y lead} {
-    lassign $best best_net best_cell best_lead
-    set wanted [expr {[late_arrival [sta_pin [driver_of $best_net]]] - ($lead - $best_lead)}]
-    set found {}
-    foreach net $nets {
-        if {$net in $tried} {
-            continue
-        }
-        if {abs([late_arrival [sta_pin [driver_of $net]]] - $wanted) <= 10.0} {
-            lappend found [list $net [nearest_pin $net $x $y]]
-        }
-    }
-    lmap entry [lrange [lsort -real -index 1 $found] 0 5] {lindex $entry 0}
 }
 
 # Root net of the free-running tree above a net.

@@ -86,7 +86,7 @@ proc place_tap {tap input nets cells pins launch place tap_lead} {
             $input disconnect
             $input connect $net
             estimate_parasitics -placement
-            set lead [expr {[launch_arrival $launch] - [late_arrival [sta_pin [lindex $pins 0]]]}]
+            set lead [expr {[mean_arrival $launch] - [late_arrival [sta_pin [lindex $pins 0]]]}]
             if {![llength $best] || abs($lead - $tap_lead) < abs([lindex $best 2] - $tap_lead)} {
                 set best [list $net $cell $lead]
             }
@@ -136,7 +136,7 @@ dict for {inst_name root_name} $roots {
     foreach pin $pins {
         $pin connect $tap_net
     }
-    set launch [launch_weights [get_cells [$inst getName]] [clock_names [sta_pin [driver_of $root]]]]
+    set launch [launch_clock_pins $inst [clock_names [sta_pin [driver_of $root]]]]
 
     # Buffers on the tree of the unit gate
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tap_cells 0]] "sram_clock_tap_$index"]
@@ -145,15 +145,6 @@ dict for {inst_name root_name} $roots {
     set nets [within_reach [strong_nets [tree_nets $root]] $x $y $tap_reach]
     set buffer_best [place_tap $buffer [$buffer findITerm A] $nets $tap_cells $pins $launch [list $x $y] $tap_lead]
     set lead [lindex $buffer_best 2]
-    if {abs($lead - $tap_lead) > $tap_window} {
-        set more [nets_at_arrival [strong_nets [tree_nets $root]] $nets $buffer_best $x $y $tap_lead]
-        if {[llength $more]} {
-            set nets [concat $nets $more]
-            set buffer_best [place_tap $buffer [$buffer findITerm A] [concat [lindex $buffer_best 0] $more] $tap_cells \
-                                 $pins $launch [list $x $y] $tap_lead]
-            set lead [lindex $buffer_best 2]
-        }
-    }
     set tap  [list $buffer [$buffer findITerm A] $nets $tap_cells $pins $launch [list $x $y] $tap_lead]
 
     # Where the unit's tree starts too late, as when the launching registers
@@ -182,16 +173,7 @@ dict for {inst_name root_name} $roots {
         set gate_flavor [regsub {^ICGx[0-9p]+(DC)?} $gate_master ""]
         set gate_cells  [list ICGx2$gate_flavor ICGx4$gate_flavor $gate_master]
         set gate_place [list $x [expr {$y + round(2.0 * $dbu)}]]
-        set gate_best  [place_tap $gate [$gate findITerm CLK] $gate_nets $gate_cells $pins $launch $gate_place $tap_lead]
-        if {abs([lindex $gate_best 2] - $tap_lead) > $tap_window} {
-            set more [nets_at_arrival [strong_nets $free_nets] $gate_nets $gate_best $x $y $tap_lead]
-            if {[llength $more]} {
-                set gate_nets [concat $gate_nets $more]
-                set gate_best [place_tap $gate [$gate findITerm CLK] [concat [lindex $gate_best 0] $more] $gate_cells \
-                                   $pins $launch $gate_place $tap_lead]
-            }
-        }
-        set gate_lead [lindex $gate_best 2]
+        set gate_lead  [lindex [place_tap $gate [$gate findITerm CLK] $gate_nets $gate_cells $pins $launch $gate_place $tap_lead] 2]
         if {abs($gate_lead - $tap_lead) < abs($lead - $tap_lead)} {
             set tap [list $gate [$gate findITerm CLK] $gate_nets $gate_cells $pins $launch $gate_place $tap_lead]
         } else {
@@ -213,7 +195,7 @@ set chosen [dict create]
 foreach round {1 2 3} {
     dict for {inst_name tap} $taps {
         lassign $tap tap_inst input nets cells pins launch
-        set lead [expr {[launch_arrival $launch] - [late_arrival [sta_pin [lindex $pins 0]]]}]
+        set lead [expr {[mean_arrival $launch] - [late_arrival [sta_pin [lindex $pins 0]]]}]
         if {$round > 1 && abs($lead - $tap_lead) <= $tap_window} {
             continue
         }
@@ -236,7 +218,7 @@ foreach entry $::sram_clock_pins {
 dict for {inst_name tap} $taps {
     lassign $tap tap input nets cells pins launch place tap_lead net cell
     puts [format "dfu clock: %-34s on %-24s by %-20s %5.1f ps ahead of its registers" $inst_name $net $cell \
-              [expr {[launch_arrival $launch] - [late_arrival [sta_pin [lindex $pins 0]]]}]]
+              [expr {[mean_arrival $launch] - [late_arrival [sta_pin [lindex $pins 0]]]}]]
 }
 
 # ------------------------------------------------------------------------------

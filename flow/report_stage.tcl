@@ -100,16 +100,24 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
 # SRAM clocks
 # ------------------------------------------------------------------------------
 
-# Lead of each macro clock over the late arrival at the registers of its
-# clock that launch into it, weighted by input as the taps were chosen, at
-# the slow corner of func.
-source [file join [file dirname [info script]] clock_taps.tcl]
+# Lead of each macro clock over the mean late arrival at the registers of its
+# clock that launch into it, at the slow corner of func.
 foreach macro [get_cells -filter "ref_name =~ fake*"] {
     set clock_pin [lindex [get_pins -of_objects $macro -filter "is_clock == 1"] 0]
-    set weights   [launch_weights $macro [clock_names $clock_pin]]
-    set landed    [late_arrival $clock_pin]
+    set clocks    [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+    set inputs    [get_pins -of_objects $macro -filter "direction == input"]
+    set arrivals  {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled] {
+        if {[get_property $start is_register_clock]
+            && ![string match fake* [get_property [get_cells -of_objects $start] ref_name]]
+            && [lmap clock [get_property $start clocks] {get_name $clock}] eq $clocks} {
+            lappend arrivals [get_property $start arrival_max_rise]
+        }
+    }
+    set landed [get_property $clock_pin arrival_max_rise]
     puts [format "dfu %s: %-34s clock %6.1f ps, %5.1f ps ahead of %d launching registers" $stage \
-              [get_full_name $macro] $landed [expr {[launch_arrival $weights] - $landed}] [dict size $weights]]
+              [get_full_name $macro] $landed \
+              [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $landed}] [llength $arrivals]]
 }
 
 # Worst hold slack at each macro's inputs over every scene, and the hold
