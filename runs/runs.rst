@@ -31,6 +31,7 @@ r11     19f0c7e    slack        +25.9     0           +13.6     0 (grt)     n/r 
 r12     ab2d166    slack        -14.6     n/r         +13.6     0 (grt)     n/r    13,917      die back at the frozen outline
 r13     a015925    sign-off     +20.5     0           +14.3     0 (grt)     0      13,917      SLVT clock gates, unit gate clocks delayed
 r15     4b1d719    sign-off     +10.5     0           +14.2     0 (grt)     0      13,989      transfer enables, fill inputs ANDed with fill_valid
+r16     fa3880c    final        +7.5      0           +14.4     n/r         n/r    13,989      SRAM taps on a lead weighted by input (not kept)
 ======  =========  ===========  ========  ==========  ========  ==========  =====  ==========  ======================================
 
 A star marks a run made on a working tree that held, besides that commit,
@@ -58,7 +59,8 @@ the main checkout, and their setup and hold are the sign-off command's slack
 check alone. Run r10 carries the second RTL change after freeze.
 The flow's final report now times the extracted wires through a SPEF, which
 traced the hold difference of r08's report, and the flow and sign-off slacks
-of r13 are compared endpoint by endpoint in timing_correlation.rst. The
+of r15 are compared endpoint by endpoint in timing_correlation.rst (make
+timing-correlation on the release run of r15). The
 timing exceptions of r13 and the endpoints that each covers are recorded in
 exceptions.rst.
 
@@ -70,3 +72,11 @@ record is r14_power_breakdown.rst.
 Run r15 carries the third RTL change after freeze, the enables that follow
 transfers, and was rebuilt from a clean clone by ``make signoff
 SIGNOFF_FLAGS=--record``. Its record is r15_transfer_enables.rst.
+
+Run r16 rebuilt r15's netlist with the SRAM taps chosen on a lead weighted
+by input. It is judged by the flow's final report on extracted wires
+(setup and hold above) and by the project's power, breakdown and view
+checks, without a sign-off run. It took the hold buffers in front of the
+macros from 971 to 359 and raised quarter-load power from 47.9% to 48.4% of
+full load, so it was not kept. Its record, r16_sram_taps.rst, also traces
+the tap leads and the setup path of r15.
