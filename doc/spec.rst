@@ -739,10 +739,18 @@ ICGx2 or ICGx4. Every candidate is timed, and the one nearest a lead of 35
 ps is kept. On run r15 the leads on extracted wires are 16.2 to 36.9 ps.
 Data banks 2 and 3, the queue macro and both staging macros are inside the
 window, and data banks 0 and 1 (22.3 and 21.3 ps) and the tag macros (16.2
-to 28.1 ps) land early. On run r13 the leads were -0.0 to 91.0 ps with 8 of
+to 28.1 ps) land early. The leads at the final report are within 2.4 ps
+of those chosen after the tree, so for these macros the search found no
+net nearer the window. On run r13 the leads were -0.0 to 91.0 ps with 8 of
 11 inside. Hold at the macro inputs is met with hold buffers where the lead
-falls short. The leads stay open in the
-sign-off configuration's pending list.
+falls short. The lead is a mean over every register that launches into the
+macro. Each staging macro's 256 write-data inputs come straight from
+u_decode.out_data registers that are clocked with the macro (0.5 and 0.4 ps
+ahead when each input counts once), so most of its hold buffers stand on
+that bus. Taps chosen on the lead weighted by input (run r16) cut the hold
+buffers in front of the macros from 971 to 359 but raised quarter-load
+power, and were not kept. The leads stay open in the sign-off
+configuration's pending list.
 
 11.3 Hold and threshold mix
 ---------------------------
@@ -754,8 +762,9 @@ limit of 8% of cell area for hold buffers. SLVT cells are at most 25% of all
 cells.
 
 On run r15 the layout holds 7,125 hold buffers, 462 um2 or 7.37% of the
-cell area, of which 971 (58.6 um2) stand in front of the macros (6,943,
-7.43% and 393 on run r13). Hold repair
+cell area, of which 971 (58.6 um2) stand in front of the macros, 822 of
+them on the staging macros' write data (6,943, 7.43% and 393 on run r13).
+Hold repair
 runs after the tree and again after routing on extracted wires with a
 margin of 12 ps.
 
