@@ -125,7 +125,17 @@ Above idle the quarter load draws 41.5% of what full load draws, so no idle
 power gives 40%. A prefetch request costs 3.3 texture issues in energy, and
 40% needs that ratio near 1.7 with idle under a third of today's (record of
 r15, section 3). The worst setup path runs from tex_data[1] to
-u_issue.pref_ready_reg, whose logic release 1.1 did not touch. Five mutants
+u_issue.pref_ready_reg. The issue unit's RTL did not change, but synthesis
+of the changed netlist mapped that cone three cells deeper (13.3 ps), and
+the port reference and the capture clock moved 8.5 ps against it. The taps
+of data banks 0 and 1 and of the tag macros land where the search after
+the tree put them, since it found no tree net nearer the window. The lead
+is a mean over every launching register, which hides that the staging
+macros are clocked with their write-data registers, and 822 of the 971
+hold buffers in front of the macros stand on that bus. Taps chosen on a
+lead weighted by input (run r16) cut them to 359 but raised quarter-load
+power to 48.4% of full load, so release 1.1 stays on r15 (record of r16).
+Five mutants
 survive within the bars, as in release 1.0, and the walk term of the
 pending bits' gate is reached by no testbench run.
 
