@@ -135,6 +135,9 @@ macros are clocked with their write-data registers, and 822 of the 971
 hold buffers in front of the macros stand on that bus. Taps chosen on a
 lead weighted by input (run r16) cut them to 359 but raised quarter-load
 power to 48.4% of full load, so release 1.1 stays on r15 (record of r16).
+Hold at FF is +14.2 ps against r13's +14.3 ps. Both worst endpoints are
+scan inputs (u_ring.res_copy_reg[4] on r15, u_pfq.pending_reg[34] on r13)
+that hold repair after routing brings just above its margin of 12 ps.
 Five mutants
 survive within the bars, as in release 1.0, and the walk term of the
 pending bits' gate is reached by no testbench run.
