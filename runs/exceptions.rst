@@ -1,16 +1,17 @@
 .. ===========================================================================
-.. exceptions.rst : endpoints under the timing exceptions of r13
+.. exceptions.rst : endpoints under the timing exceptions of r15
 .. ===========================================================================
 
 =====================================
-Timing exceptions of dfu on run r13
+Timing exceptions of dfu on run r15
 =====================================
 
 The constraints of dfu hold fifteen exceptions: maximum delays and hold
 false paths on the clock crossings and the raw resets, and five case
 analyses that set the test ports and the BIST mux select. The figures below
-were measured on the routed netlist of r13 (6_final.v with 6_final.spef) by
-``make exceptions``, which reads the constraints once for each mode and
+were measured on the routed netlist of r15 (6_final.v with 6_final.spef) by
+``make exceptions`` in a clean clone of commit 98018b7, whose flow rebuilt
+the r15 layout. The target reads the constraints once for each mode and
 counts the endpoints that every exception bounds or removes.
 
 1 Exceptions
@@ -67,17 +68,17 @@ E1    max            185      185      185
 E2    hold           185      185      185
 E3    max             24       24       24
 E4    hold            24       24       24
-E5    max            988      986      988
+E5    max            993      991      988
 E6    hold             2        2        2
-E7    hold           982      982      976
+E7    hold           987      987      976
 E8    hold             2        2        2
 E9    max            252      251      252
 E10   hold           251      251      251
 E11   case             0        0        0
-E12   case             0    8,287        0
+E12   case             0    8,292        0
 E13   case             9        0        9
-E14   case         8,287        0    8,287
-E15   case             1        0       71
+E14   case         8,292        0    8,292
+E15   case             1        0       76
 ====  =========  =======  =======  =======
 
 The path exceptions cover the totals below.
@@ -85,12 +86,20 @@ The path exceptions cover the totals below.
 ==========================================  =======  =======  =======  ========
 Figure                                         func    shift    mbist  All modes
 ==========================================  =======  =======  =======  ========
-Timed endpoints                              18,410   18,417   18,346    55,173
-Path exceptions, counted per exception        2,895    2,892    2,889     8,676
-Endpoints under any path exception            1,241    1,238    1,241     3,720
+Timed endpoints                              18,415   18,422   18,346    55,183
+Path exceptions, counted per exception        2,905    2,902    2,889     8,696
+Endpoints under any path exception            1,246    1,243    1,241     3,730
 ==========================================  =======  =======  =======  ========
 
-The sign-off command's exceptions check on r13 reports 15 exceptions over 8,678 of 55,173 timed endpoints.
+The sign-off command's exceptions check in the record run of r15 reports 15
+exceptions over 8,698 of 55,183 timed endpoints, two more than the 8,696
+above. The command's timing audit at SS from the release run of release 1.1,
+which rebuilt the same layout and also gives 8,698, was compared with the
+table exception by exception. The counts agree except for E10 in func and
+mbist, where the audit has 252 endpoints and ``make exceptions`` has 251.
+E9 has 252 in those modes, one more than E10 by the gate pin _39617_/A2, but
+the audit gives counts and not endpoints, so the endpoint that the command
+adds to E10 was not identified.
 
 The timer reads the kit's slow Liberty. The kit's clock gates carry a
 condition on the clock arc that the timer takes as a closed gate wherever
@@ -123,8 +132,10 @@ E3,4  u_ring    u_handshake_ring_sync.stage1_reg           3      first stage fo
 3.2 Raw core reset
 ------------------
 
-The table splits E5 to E8 in func. Shift differs only in the gate pins where
-a path ends, and mbist in the clock gate enables that the BIST select holds.
+The table splits E5 to E8 in func. Shift differs only in the two gate pins,
+which it does not time. Mbist loses the enables of 6 SRAM tap gates and 5
+unit clock gates, which the BIST select holds, and has 8 gate pins under E5
+in place of 2.
 
 ========  ===========================================  =====  ==========  ==================================================
 Unit      Registers                                    E5     E6 to E8    Reached through
@@ -139,7 +150,7 @@ u_stage   staged_res_reg, staged_smp_reg (D)           128    128 (E7)    the sa
 u_mshr    entry valid, flag and sent, miss (D)         74     74 (E7)     the same mux
 u_mbist   check, mismatch, fail and control (D)        32     32 (E7)     the same mux
 others    u_issue, u_lookup, u_data, u_decode (D)      28     28 (E7)     the same mux
-all       clock gate enables (ENA)                     86     86 (E7)     the same mux
+all       clock gate enables (ENA)                     91     91 (E7)     the same mux
 (top)     gate pins where case analysis ends a path    2      0           the same mux
 ========  ===========================================  =====  ==========  ==================================================
 
@@ -180,12 +191,12 @@ No.   Endpoints timed only without the constant                     Reason
 ====  ============================================================  =====================================================
 E11   none (the constant selects the reset-pin arm of the           selects paths, not endpoints
       synchronizer muxes)
-E12   SE pins of 8,187 scan flops and 100 clock gates               constant scan enable
+E12   SE pins of 8,187 scan flops and 105 clock gates               constant scan enable
 E13   scan_out[8:0]                                                 scan outputs are 0 in functional mode
 E14   the same SE pins as E12                                       constant scan enable
-E15   one SI pin in u_mshr (func and mbist), and in mbist the       BIST mux select
-      enables of 1 SRAM tap gate and 5 unit clock gates and the
-      64 wmask pins of the queue macro
+E15   the SI pin of u_mbist.expect_reg (func and mbist), and in     BIST mux select
+      mbist the enables of 6 SRAM tap gates and 5 unit clock
+      gates and the 64 wmask pins of the queue macro
 ====  ============================================================  =====================================================
 
 4 Exceptions wider than their reason
@@ -194,9 +205,10 @@ E15   one SI pin in u_mshr (func and mbist), and in mbist the       BIST mux sel
 The comments of E5, E7, E9 and E10 now name the loads behind the scan-mode
 mux, and E6 to E8 split the raw core reset's hold false path by load, so
 each covers what its reason gives. One exception still covers a pin that
-its reason does not name: E15 sets the output of u_mbist.active_reg, which
-is also the scan path into one SI pin of u_mshr, so that pin is untimed in
-func and mbist. It captures only in shift, where E15 is not set.
+its reason does not name. E15 sets the output of u_mbist.active_reg, which
+also drives the SI pin of u_mbist.expect_reg through three buffers on the
+scan path, so that pin is untimed in func and mbist. It captures only in
+shift, where E15 is not set.
 
 5 Release of the ready flops
 ============================
@@ -216,6 +228,7 @@ test=resets. Recovery, the release's setup side, stays bounded by E5.
 6 Runs and omissions
 ====================
 
-``make exceptions`` was run on the routed netlist of r13 in func, shift and
-mbist at SS. The TT and FF corners were not counted, since the path sets do
-not depend on the corner.
+``make exceptions`` was run on the routed netlist of r15 in func, shift and
+mbist at SS. The unit splits of sections 3.2 and 3.3 were summed from its
+endpoint list for each mode. The TT and FF corners were not counted, since
+the path sets do not depend on the corner.
