@@ -61,7 +61,7 @@ The flow's final report now times the extracted wires through a SPEF, which
 traced the hold difference of r08's report, and the flow and sign-off slacks
 of r15 are compared endpoint by endpoint in timing_correlation.rst (make
 timing-correlation on the release run of r15). The
-timing exceptions of r13 and the endpoints that each covers are recorded in
+timing exceptions of r15 and the endpoints that each covers are recorded in
 exceptions.rst.
 
 Run r14 is no layout run and has no row. It rebuilt the layout of r13 with
