@@ -61,7 +61,10 @@ outputs gained a line. The patch was rebased onto the changed unit in
 commit 8e828bc, and the faults check passed 21 of 21 there. The release
 run, ``make signoff SIGNOFF_FLAGS=--release`` alone in a clean clone of
 commit 98018b7, which holds the rebased patch and the renewed record,
-rebuilt the same layout and printed the lines below. It found no item open.
+rebuilt the same layout and printed the lines below, 86 minutes after it
+started. It found no item open. Its project checks were cut short by the end
+of the session that ran them, and were run to the end afterwards on the same
+clone, passing but for the quarter-load ratio.
 
 .. code-block:: text
 

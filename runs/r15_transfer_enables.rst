@@ -169,10 +169,14 @@ clone of commit 98018b7 (the rebased patch and the renewed record), rebuilt
 the same layout and gave SIGNOFF PASS under the release bars, 30 checks,
 with the faults check at 21 of 21, the record at 24 of 24 figures and no
 item open. Its mutant check gave the same verdicts as the record run's.
-Its project checks, which run after the sign-off command, had not ended
-when this record was written.
+It reached its verdict 86 minutes after it started. Its project checks,
+which run after the sign-off command, were cut short when the session that
+ran them ended. They were run again to the end on the same clone (``make -k
+checks check-cases check-floorplan check-floorplan-case``, 13 minutes), and
+passed but for the quarter-load ratio (47.9%), with every bad case failing
+as it must.
 
-Not run on r15: the timing correlation of the flow against sign-off
-(timing_correlation.rst is r13's) and the exception count by exception
-(exceptions.rst is r13's; the sign-off command counts 15 exceptions over
-8,698 of 55,183 endpoints on r15).
+The timing correlation of the flow against sign-off (timing_correlation.rst)
+and the exception count by exception (exceptions.rst) were redone on the
+layout of the release run afterwards. The record of r16 traces the tap
+leads and the setup path of r15.
