@@ -134,7 +134,7 @@ the port reference and the capture clock moved 8.5 ps against it. The taps
 of data banks 0 and 1 and of the tag macros land where the search after
 the tree put them, since it found no tree net nearer the window. The lead
 is a mean over every launching register, which hides that the staging
-macros are clocked with their write-data registers, and 822 of the 971
+macros are clocked with their write-data registers, and 567 of the 971
 hold buffers in front of the macros stand on that bus. Taps chosen on a
 lead weighted by input (run r16) cut them to 359 but raised quarter-load
 power to 48.4% of full load, so release 1.1 stays on r15 (record of r16).

@@ -762,7 +762,7 @@ limit of 8% of cell area for hold buffers. SLVT cells are at most 25% of all
 cells.
 
 On run r15 the layout holds 7,125 hold buffers, 462 um2 or 7.37% of the
-cell area, of which 971 (58.6 um2) stand in front of the macros, 822 of
+cell area, of which 971 (58.6 um2) stand in front of the macros, 567 of
 them on the staging macros' write data (6,943, 7.43% and 393 on run r13).
 Hold repair
 runs after the tree and again after routing on extracted wires with a

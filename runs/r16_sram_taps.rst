@@ -42,10 +42,10 @@ The lead was the mean over every register that launches into the macro.
 Each staging macro takes its 256 write-data bits straight from one
 u_decode.out_data register each, with no logic between, and 310 control
 registers reach its enable through logic. The mean hid that the write-data
-registers are clocked with the macro: at FF they see the clock at about
-160.6 ps and the macro at 162.3 ps. Hold at those inputs is made up by
-buffers, and 405 and 417 of the 971 in front of the macros stand on the
-write data. Counted with each
+registers are clocked with the macro: at FF they see the clock at 156.0 to
+162.3 ps and the macros at 162.3 and 162.5 ps. Hold at those inputs is made
+up by buffers, and 567 of the 971 in front of the macros stand on the write
+data, 255 of them ahead of the point where a bit branches to both macros. Counted with each
 input once, its weight shared among its registers, the staging macros lead
 by 0.5 and 0.4 ps on r15 (the procedure of commit fa3880c, applied to r15's
 routed database). On r13 the sampler staging macro led by 91.0 ps on the
