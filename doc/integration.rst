@@ -15,9 +15,7 @@ and one layout. A copy is addressed on the ring by its position and
 needs no identity input.
 
 Layout figures below come from run r15, the layout that is being signed
-off, and each table or sentence that holds them names its run. Where no
-report of run r15 gives a figure, the figure of run r13 is kept and named
-as such.
+off, and each table or sentence that holds them names its run.
 
 1 Outline
 =========
@@ -35,10 +33,11 @@ SRAM macros                 11, the kit's fakeram views
 ==========================  ==================================================
 
 The chip must not route signals over the block, because M1 to M7 carry the
-block's signals and M8 and M9 its supply mesh. In run r13 every cell and
+block's signals and M8 and M9 its supply mesh. In run r15 every cell and
 macro lies at least 2.16 um and every supply strap at least 2.13 um inside
-the die boundary, which only the signal pins and their wires reach. The fakeram views have no layout, so the
-GDS holds the eleven macros as empty cells of the same names.
+the die boundary, which only the signal pins and their wires reach. The
+fakeram views have no layout, so the GDS holds the eleven macros as empty
+cells of the same names.
 
 2 Pins
 ======
@@ -75,9 +74,9 @@ tex_data         in    8      M6     34.320 to 46.992
 
 The east edge abuts the uniform register file. Its 514 pins are placed on
 M6 beside the two staging macros, which fill the edge from y = 16.704 to
-110.784 um (a figure of run r13, which the abstract does not give), and the
-ureg wires cross the macros on M6 to reach them. The east edge of run r15
-carries the pins below, at least 0.128 um apart.
+110.784 um in the database of run r15 (the abstract does not give them), and
+the ureg wires cross the macros on M6 to reach them. The east edge of run
+r15 carries the pins below, at least 0.128 um apart.
 
 ====================  ====  =====  =====  ======================
 Bus                   Dir   Pins   Layer  Span (um)
@@ -165,30 +164,32 @@ only.
 3.2 Clock arrival
 -----------------
 
-The clock trees of run r13 reach the registers of each clock at the mean
-times below, taken in sta on the routed netlist and its SPEF. The reports
-of run r15 give no mean arrival, so the table keeps the figures of run
-r13. The port budgets of section 5 count from these times. Under the mbist
-case values the timer propagates core_clk to 5,623 registers, against
-7,545 in func, so the mean of core_clk differs between the two modes. The
-departure is the largest distance of a register on an interface port from
-the mean, with the reset and scan ports left out.
+The clock trees of run r15 reach the registers of each clock at the mean
+times below, taken in sta on the routed netlist and its SPEF. Each
+register, the SRAM macros included, is taken at the mean of its early and
+late arrival. The port budgets of section 5 count from these times. Under
+the mbist case values the timer propagates core_clk to 5,623 registers,
+against 7,545 in func, so the mean of core_clk differs between the two
+modes. The departure is the largest distance of a register on an interface
+port from the mean, with the reset and scan ports left out.
 
 ==========  ======  ============  ============  ============  ============
 Clock       Corner  Mean, func    Mean, mbist   Departure,    Departure,
                     (ps)          (ps)          func (ps)     mbist (ps)
 ==========  ======  ============  ============  ============  ============
-core_clk    SS      333           326           38.9          45.7
-core_clk    TT      235           230           25.6          30.1
-core_clk    FF      179           176           20.2          23.4
-ring_clk    SS      147           147           5.3           5.3
-ring_clk    TT      104           104           1.9           1.9
-ring_clk    FF      81            81            5.2           5.2
+core_clk    SS      335           324           42.6          40.5
+core_clk    TT      235           228           29.8          28.7
+core_clk    FF      180           175           23.8          21.2
+ring_clk    SS      157           157           4.8           4.8
+ring_clk    TT      110           110           1.7           1.7
+ring_clk    FF      84            84            3.4           3.4
 ==========  ======  ============  ============  ============  ============
 
-The latest port registers of core_clk belong to the issue unit, whose unit
-gate, like those of the prefetch queue and the data unit, has two BUFx4f
-ahead of its clock pin in run r13.
+In func the port registers of core_clk furthest from the mean are late
+ones, the fill_valid register of the data unit at SS and the request
+registers of the prefetch queue at TT and FF. In run r15 the unit gates of
+both units, like those of the lookup, staging, issue and BIST units, have
+two BUFx4f ahead of their clock pin.
 
 3.3 Modes
 ---------
@@ -322,12 +323,11 @@ Their removal is not timed, because the synchronized reset holds both
 flops' D at their reset value for two core_clk edges after the release
 (design specification, section 2.2), which the testbench asserts. The
 sign-off command checked the structure of these crossings against the list
-in the sign-off configuration on run r13. Gray coding and the
-stability of qualified data were left to the testbench (test=config,
-test=resets and test=bist). The constraints bound the paths between the
-two clocks to one core_clk period (0.909 ns) in the func and mbist modes,
-with clock latency ignored, which keeps qualified data ahead of its
-synchronized request.
+in the sign-off configuration on run r15. Gray coding and the stability of
+qualified data were left to the testbench (test=config, test=resets and
+test=bist). The constraints bound the paths between the two clocks to one
+core_clk period (0.909 ns) in the func and mbist modes, with clock latency
+ignored, which keeps qualified data ahead of its synchronized request.
 
 The block synchronizes nothing at its ports except the release of each
 reset. The chip must therefore:
@@ -432,22 +432,22 @@ No SRAM enable is asserted in idle, so the idle macro power is leakage.
 8.4 Static drop
 ---------------
 
-The sign-off command analysed the static drop of run r13 at 0.70 V on the
+The sign-off command analysed the static drop of run r15 at 0.70 V on the
 full-load activity, with ideal supplies at the 264 feed points of each rail
-under the bumps. It judged the drop at 55.6 mW, made up of 10.0 mW of
+under the bumps. It judged the drop at 55.0 mW, made up of 9.4 mW of
 standard cells, 36.5 mW of macros from their Liberty views, and the
 specification's allowance for a macro enabled in every cycle (1.4 mW per
 data bank, 0.5 mW per other macro, 9.1 mW in all), which the analysis adds
 to the Liberty power of each macro. The result is given below against the
-specification's limit of 2.4% at full load. No drop analysis of run r15
-was read for this guide, so the figures are those of run r13.
+specification's limit of 2.4% at full load. The release run of r15 read the
+same drop.
 
 =====  ==========  ========  ======  =============================  ==============  ===============
 Rail   Drop (mV)   Drop      Limit   Worst point (um)               At 1.25 x full  Left of 3% for
                                                                     load            the chip
 =====  ==========  ========  ======  =============================  ==============  ===============
 VDD    14.0        2.00%     2.4%    queue regfile (6.34, 63.89)    2.50%           0.50%
-VSS    11.1        1.59%     2.4%    tag macro 0 (47.14, 46.27)     1.99%           1.01%
+VSS    11.1        1.58%     2.4%    tag macro 0 (47.14, 46.27)     1.98%           1.02%
 =====  ==========  ========  ======  =============================  ==============  ===============
 
 Drop is linear in current, and the block's drop at 1.25 times full load is
@@ -545,43 +545,58 @@ on the SRAMs' typical-only views and is an estimate.
 11 Spare cells
 ==============
 
-Run r13 contains 288 spare cells for metal-only changes, 36.22 um2 in 36
+Run r15 contains 288 spare cells for metal-only changes, 36.22 um2 in 36
 clusters of INVx4, BUFx4f, NAND2x1, NOR2x1, AOI22x1, OAI22x1, DFFHQNx1 and
 TIELOx1, with every input tied low. Their placement is given in the design
-specification, section 9.6, and make check-spares passed on run r13.
+specification, section 9.6, and make check-spares passed on run r15.
 
 12 Open items
 =============
 
-The items below stand in the sign-off pending list with their figures.
-The sign-off command gave SIGNOFF PASS on the record run r13 and under the
-release bars on the release run, a clean clone of commit bb2bd1f that
-rebuilt the same layout, and make signoff of both failed on the
-quarter-load ratio alone. On run r15 make check-power fails on the same
-ratio alone.
+The items below stand in the sign-off pending list with their figures. On
+run r15 the sign-off command gave SIGNOFF PASS under the release bars on
+the release run, a clean clone of commit 98018b7 that rebuilt the same
+layout. make check-power fails on run r15 on the quarter-load ratio alone.
 
 ==========================================  ===================================  ============  =====
 Item                                        Figure                               Limit         Run
 ==========================================  ===================================  ============  =====
 Quarter-load cell power, share of full      47.9%                                at most 40%   r15
-SRAM clock taps, lead over their registers  -0.0 to 91.0 ps, 8 of 11 macros      30 to 40 ps   r13
+SRAM clock taps, lead over their registers  16.2 to 36.9 ps, 5 of 11 macros      30 to 40 ps   r15
                                             inside
 ==========================================  ===================================  ============  =====
 
 Above idle, the quarter load of run r15 draws 3.49 mW against 8.43 mW at
-full load (41%). In run r13 it carried 1,000 prefetch requests in its window
-against 2,144 (47%), and the requests were not counted again on run r15.
-The power follows the requests, and while the dynamic share is 41% no idle
-power gives 40%. Idle is 11.1% against its limit of 15%.
+full load (41%). In its window it carried 1,000 prefetch requests against
+2,144 at full load (47%). The power follows the requests, and while the
+dynamic share is 41% no idle power gives 40%. Idle is 11.1% against its
+limit of 15%.
 
-The tap and hold-buffer figures that follow are those of run r13. The four
-data banks and the four tag macros are inside the tap window. The queue
-macro lands at 25.9 ps and the staging macros at -0.0 and
-91.0 ps, because no candidate within reach of their pins lands nearer
-35 ps. Hold at the macro inputs is 24.8 to 43.8 ps with 393 hold buffers
-(23.1 um2) in front of the macros, 363 of them before the resource staging
-macro, and all hold buffers take 7.43% of cell area against 8%. Taps chosen
-again on routed parasitics (run r09) gave -13.2 to 39.7 ps with 1,534 hold
-buffers in front of the macros, and were not kept. The hand-off views were
-written from run r15 and its spare cells are placed, so neither item is
-open.
+The tap leads given here are those of the flow's final report of run r15,
+on extracted wires. Data banks 2 and 3, the queue macro and both staging
+macros are inside the window. Data banks 0 and 1 land at 22.3 and 21.3 ps
+and the four tag macros at 16.2 to 28.1 ps. The report after the clock tree
+stage gives every lead within 1.6 ps of these, and the leads read when the
+taps were chosen lie within 2.4 ps, so extraction did not move them. The
+six low taps already landed there when they were chosen, because no
+candidate that the flow tried landed nearer 35 ps.
+
+A lead is taken over every register that launches into the macro, 566 of
+them for each staging macro. The 256 write-data inputs of each staging
+macro come straight from one u_decode.out_data register each, and both
+macros take the same 256 registers. At FF the flow's timer clocks these
+registers at 156.0 to 162.3 ps and the two staging macros at 162.3 and
+162.5 ps, so each macro is clocked with or after these registers and its
+write data get no lead. The leads of 36.9 and 36.8 ps come from the other
+310 registers.
+
+Most hold buffers in front of the macros therefore sit on that bus. The
+flow's final report counts 406 hold buffers in front of the resource
+staging macro and 418 in front of the sampler staging macro. All but one at
+each macro are on the write-data inputs, and 255 of them serve both macros,
+so 567 of the 971 hold buffers in front of the macros sit on the write-data
+bus. Hold at the macro inputs is 23.8 to 37.0 ps, and all 7,125 hold
+buffers take 7.37% of cell area against 8%. Taps chosen again on routed
+parasitics (run r09) gave -13.2 to 39.7 ps with 1,534 hold buffers in front
+of the macros, and were not kept. The hand-off views were written from run
+r15 and its spare cells are placed, so neither item is open.
