@@ -41,10 +41,18 @@ dfu.gds            Layout                            62.8 MB    no
 
 Committed views lie in ``views/``, and every view is built into
 ``build/views/``. Each committed view starts with a banner that names the
-script which wrote it. Two builds from the same database give files that
-are equal byte for byte, so the views hold no date or path. A second build
-from the database of run r13 gave the committed LEF, models and SDC
-unchanged. No second build of run r15 was compared.
+script which wrote it. Two builds from the same database give the same
+abstract, models, SDC, netlist and SPEF byte for byte, so these hold no
+date or path. The GDS carries the date of the flow's merge in its library
+and cell headers, so its checksum in the manifest holds for the build that
+wrote it only.
+
+The release run of r15, a clean clone of commit 98018b7, built the views a
+second time from a database with the same checksum as that of the record
+run, a clean clone of commit 4b1d719. Its LEF, models, SDC, netlist and
+SPEF are equal byte for byte to those of the record run, and the committed
+LEF, models and SDC are equal to both. Its GDS differs from the record
+run's in the dates of the library and cell headers alone.
 
 2 Abstract
 ==========
@@ -95,9 +103,10 @@ delay, minimum period and minimum pulse width. Under the func case analysis
 have the unread inputs ``pref_data[63:39]`` and the constant output
 ``miss_data[51]``. ``ring_rst_n`` has no hold arc. The SS and FF models of
 run r15 carry a hold arc on ``core_rst_n``, although the block's constraints
-take each load of that reset out of hold timing. On run r13, sta with the
+take each load of that reset out of hold timing. On run r15, sta with the
 block's SDC on the shipped netlist and SPEF found no hold path from it at
-SS. The chip must not time the removal of ``core_rst_n`` on that arc.
+SS or at FF. The chip must not time the removal of ``core_rst_n`` on that
+arc.
 
 The model must be used as follows:
 
@@ -133,13 +142,22 @@ core_clk   ``u_pfq.u_queue.u_ram/rclk``
 ring_clk   ``u_ring.smp_hold_reg[36]``
 =========  ======================================
 
-In func, the sign-off run of r15 took ``u_ring.core_bist_fail_reg`` at SS
-and ``u_mshr.g_entry[22].waiters_reg[60]`` at FF for core_clk, and
-``u_ring.smp_base_hi_reg[13]`` at FF for ring_clk. The distance between
-the arrival at these and at the views' pins was not measured on run r15.
-On run r13, in flat timing with the shipped SPEF, the views' registers lay
-within 0.1 ps of the sign-off choice for core_clk and within 0.6 ps for
-ring_clk at SS and FF.
+In func the sign-off run of r15 took the registers below. The table gives
+how far the clock arrival at the views' pin lies from each of them, as the
+larger of the early and late differences, and from the mean arrival that
+the port budgets count from (Sandakan-DFU integration guide, section 3.2).
+Both were measured in flat timing with the shipped netlist and SPEF of run
+r15.
+
+=========  ======  ==========================================  ============  ==========
+Clock      Corner  Sign-off reference                          From          From mean
+                                                               sign-off
+=========  ======  ==========================================  ============  ==========
+core_clk   SS      ``u_ring.core_bist_fail_reg``               1.1 ps        2.9 ps
+core_clk   FF      ``u_mshr.g_entry[22].waiters_reg[60]``      2.3 ps        1.1 ps
+ring_clk   SS      ``u_ring.res_base_lo_reg[9]``               1.0 ps        0.2 ps
+ring_clk   FF      ``u_ring.smp_base_hi_reg[13]``              0.5 ps        0.2 ps
+=========  ======  ==========================================  ============  ==========
 
 The reference pins and the BIST select held in func and mbist are pins
 inside the block, so these SDC files serve timing with the netlist and the
@@ -158,26 +176,27 @@ rules (``rcx_patterns.rules``) and the layer and via resistances of
 ``flow/parasitics.tcl``, as the flow's final report uses them. The rules
 hold a single RC model, so the SPEF of SS, TT and FF are the same file, as
 their equal checksums in the manifest show. Sign-off extracts the same rules
-with the open extractor, and its extraction of run r13 holds 59.8 pF of
-wire capacitance. The total capacitance of the nets that both files hold
-was not compared on run r13. The extraction of run r15 was not read for
-this document. The models follow the shipped SPEF, not sign-off's
-extraction. On run r13 the worst slack of the block in func differed little
-between the two, with sta and the block's constraints on the shipped
-netlist and SPEF against the sign-off command's runs on r13 and on the
-release run, which read the same slacks. The table gives these figures
-together with the sign-off slacks of run r15. Timing on the shipped SPEF
-was not run on r15.
+with the open extractor, and its extraction of run r15 holds 63.0 pF of
+wire capacitance on 45,713 nets. The shipped SPEF of run r15 holds 68.6 pF
+on the same nets, 8.9% more, and the cause was not traced. It also holds
+the 25 unread inputs ``pref_data[63:39]`` with 0.3 fF, which sign-off's
+extraction leaves out.
 
-======  ===========  ==============  ==============  ==============
-Corner  Check        SPEF, r13       Sign-off, r13   Sign-off, r15
-======  ===========  ==============  ==============  ==============
-SS      setup        +34.2 ps        +20.5 ps        +10.5 ps
-SS      hold         +32.8 ps        +31.6 ps        +28.4 ps
-FF      setup        +212.3 ps       +205.5 ps       +199.7 ps
-FF      hold         +14.5 ps        +14.3 ps        +14.2 ps
-======  ===========  ==============  ==============  ==============
+The models follow the shipped SPEF, not sign-off's extraction. The table
+gives the worst slack of the block in func with sta and the block's
+constraints on the shipped netlist and SPEF of run r15, against the
+sign-off command's record and release runs of r15, which read the same
+slacks. The shipped SPEF reads up to 10.2 ps more setup slack and 0.4 ps
+more hold slack than sign-off.
 
+======  ===========  ==============  ==============
+Corner  Check        SPEF, r15       Sign-off, r15
+======  ===========  ==============  ==============
+SS      setup        +17.3 ps        +10.5 ps
+SS      hold         +28.8 ps        +28.4 ps
+FF      setup        +209.9 ps       +199.7 ps
+FF      hold         +14.5 ps        +14.2 ps
+======  ===========  ==============  ==============
 
 The GDS is the flow's merged layout, copied unchanged.
 
@@ -232,10 +251,8 @@ listed differences of run r15 have four causes:
   guide asks the chip for hold margin there.
 
 ``make check-views-case`` removes the setup arc of ``fill_valid`` from a
-copy of the SS model and must fail on that port. On run r15 the comparison
-passes on the slack tables that ``make check-views`` wrote. ``make
-check-views-case`` passed on the views of run r13 and has not been run on
-those of run r15.
+copy of the SS model and must fail on that port. Both targets passed on
+the views of run r15.
 
 The check leaves some things open. The TT model is built but not compared,
 the shift and mbist modes have no model, and the SDC views and the abstract
@@ -254,7 +271,8 @@ before the sign-off run, which proves the committed LEF, models and SDC
 equal to the fresh ones (``[[rebuilt]]`` in ``signoff/dfu.toml``; Liberty
 values may differ by 1% or 0.5 ps). The steps took the times below on run
 r13, each in one thread, on a machine that was running a flow and sign-off
-at the same time.
+at the same time. The log of run r15 gives a time at its start and end
+only, so the step times of r15 are not known.
 
 =====================================================  ==========
 Step                                                   Wall time
