@@ -598,5 +598,8 @@ so 567 of the 971 hold buffers in front of the macros sit on the write-data
 bus. Hold at the macro inputs is 23.8 to 37.0 ps, and all 7,125 hold
 buffers take 7.37% of cell area against 8%. Taps chosen again on routed
 parasitics (run r09) gave -13.2 to 39.7 ps with 1,534 hold buffers in front
-of the macros, and were not kept. The hand-off views were written from run
-r15 and its spare cells are placed, so neither item is open.
+of the macros, and were not kept. Taps chosen on a lead that counts each
+input once (run r16) cut the hold buffers in front of the macros to 359,
+but raised quarter-load power from 47.9% to 48.4% of full load, and were
+not kept either. The hand-off views were written from run r15 and its
+spare cells are placed, so neither item is open.
