@@ -861,3 +861,161 @@ halos, pin sides, macro orientation, chains and routing layers).
 A target that is not yet met stands in signoff/pending with its figure. The
 block is signed off when one run of ``make signoff`` gives SIGNOFF PASS and
 these scripts pass.
+
+13 Release 1.2: format ECO
+==========================
+
+Release 1.2 adds two texel formats to the field decoder's format table
+(interface specification, section 5). Release 1.1 is frozen: its RTL and
+scripts stay as they are, and make still rebuilds its routed database. The
+change is made on that database with the spare gates of section 9.6 and
+with metal alone, so that only metal and via masks change. The RTL,
+reference model and bench changes are patches in eco/, which make applies
+to a copy of the sources under build/eco/src.
+
+13.1 Change
+-----------
+
+The two codes below become known. Each behaves in every field as a listed
+format of the same texel size and block, so the pitch shift is 2 for both.
+
+======  ==============  ==========  ==========  ===========  =====
+Code    Format          Bytes log2  Width log2  Height log2  Shift
+======  ==============  ==========  ==========  ===========  =====
+0x0C    RGB9E5          2           0           0            2
+0x17    ASTC 4x4        4           2           2            2
+======  ==============  ==========  ==========  ===========  =====
+
+13.2 Cone
+---------
+
+Synthesis of the patched RTL, compared with the release 1.1 netlist by the
+equivalence checker (make eco-cone), differs only at the next state of the
+stage 1 format entry register u_decode.res1_format_entry_reg. Its bits and
+the codes at which each one changes are given in the table below. Bits 0,
+3, 5 and 7 do not change.
+
+=====  ================  ===========  ===========================
+Bit    Field             Codes        Change
+=====  ================  ===========  ===========================
+10     known             0x0C, 0x17   0 to 1
+9      bytes log2 [2]    0x17         0 to 1
+8      bytes log2 [1]    0x0C         0 to 1
+6      width log2 [1]    0x17         0 to 1
+4      height log2 [1]   0x17         0 to 1
+2      shift [2]         0x0C, 0x17   1 to 0
+1      shift [1]         0x0C, 0x17   0 to 1
+=====  ================  ===========  ===========================
+
+The cone's inputs are the format byte in_raw[55:48], which comes straight
+from the SDFH registers u_data.in_raw_reg[48] to [55]. Their outputs are
+inverted next to the decoder, so each bit is at hand in both polarities:
+the D net of u_decode.low1_reg[48] to [55] carries the bit, and the QN net
+of the in_raw register its inverse. The cone's 29 gates and the eleven
+register bits lie between x = 130 and 157 um and y = 42 and 83 um.
+
+13.3 Logic
+----------
+
+Code 0x17 needs no gate. The OA331 gate _45165_ computes
+b4 & (~b0 | ~b1 | ~b2) & T11, in which T11 = ~b3 & ~b5 & ~b6 & ~b7 is the
+AND4 _45156_ that also drives its pin C1, so its output is 1 for codes 0x10
+to 0x16. This net feeds bits 6 and 4 directly and is the block-compressed
+term of bits 10, 9, 2 and 1, in each of which 0x17 needs exactly what 0x10
+to 0x16 already get. Pin B3 is moved from ~b2 to T11, which makes the
+middle term true whenever the last is, so the gate gives codes 0x10 to 0x17.
+
+Code 0x0C is decoded by eight spare gates into two active-low halves,
+high_n (b4 to b7 not all 0) and low_n (b3 to b0 not 1100), and one
+active-high match rgb9e5 = NOR(high_n, low_n). Bits 10, 8 and 1 take an
+OAI22 in front of their D pin: OAI22(old_n, 0, high_n, low_n) is
+old | rgb9e5, where old_n is the old D net inverted. Bit 2 is cleared in
+front of the NOR2 _45167_ that drives it: its pin B moves from the OA33
+net _21014_ to _21014_ | rgb9e5, made by an AOI22 wired as a NOR2 and an
+inverter. The map below is committed as eco/spares.tsv, and the ECO script
+reads it. Inputs that a gate does not name stay on the cluster's tie net at
+0, which the functions in the table count on.
+
+==============  ======  =====================  ===========================================
+Spare           Cell    Output net             Function
+==============  ======  =====================  ===========================================
+spare_17_inv    INVx4   eco_b3_n               ~b3
+spare_17_nor    NOR2    eco_p32                b3 & b2
+spare_34_nor    NOR2    eco_p10                ~b1 & ~b0
+spare_19_aoi    AOI22   eco_p76                ~b7 & ~b6 (NOR2 form)
+spare_17_aoi    AOI22   eco_p54                ~b5 & ~b4 (NOR2 form)
+spare_34_nand   NAND2   eco_high_n             ~(p76 & p54)
+spare_17_nand   NAND2   eco_low_n              ~(p32 & p10)
+spare_19_nor    NOR2    eco_rgb9e5             code is 0x0C
+spare_34_inv    INVx4   eco_known_old_n        ~bit 10 of release 1.1
+spare_34_oai    OAI22   eco_known              bit 10 | rgb9e5, to bit 10
+spare_19_inv    INVx4   eco_bytes1_old_n       ~bit 8 of release 1.1
+spare_19_oai    OAI22   eco_bytes1             bit 8 | rgb9e5, to bit 8
+spare_19_nand   NAND2   eco_shift1_old_n       ~bit 1 (both inputs on one net)
+spare_17_oai    OAI22   eco_shift1             bit 1 | rgb9e5, to bit 1
+spare_34_aoi    AOI22   eco_shift2_drop_n      ~(_21014_ | rgb9e5) (NOR2 form)
+spare_20_inv    INVx4   eco_shift2_drop        _21014_ | rgb9e5, to _45167_/B
+==============  ======  =====================  ===========================================
+
+The change uses 16 of the 216 spare gates (the flip-flops aside), no
+buffer and no new cell. It rewires five existing pins: _45165_/B3,
+_45167_/B and the D pins of bits 10, 8 and 1. The spare-cell check holds
+the other spares as before and lists what is left by kind and cluster.
+
+13.4 Spare instances
+--------------------
+
+Four clusters are used. The gates were chosen by kind among the clusters
+nearest the cone, so that each net stays short, and the distances below
+are from each cluster's centre to the nearest cell of the cone, in um
+(Manhattan).
+
+=======  ===============  ========  ====================================
+Cluster  Centre (um)      Distance  Gates used
+=======  ===============  ========  ====================================
+34       160.2, 40.1      7.1       NOR2, NAND2, INV, OAI22, AOI22
+17       142.1, 39.3      13.4      INV, NOR2, NAND2, AOI22, OAI22
+19       166.2, 39.3      13.8      AOI22, NOR2, INV, OAI22, NAND2
+20       166.3, 64.0      25.3      INV
+=======  ===============  ========  ====================================
+
+13.5 Layers
+-----------
+
+Every cell keeps its master, place and orientation, and so do the filler
+and tap cells, so the base layers do not change. The nets that the change
+touches (33 of them: the new nets, the nets whose pins move, and the four
+tie nets whose inputs are freed) are routed again on M2 to M4. The router
+also lands its V1 vias on the M1 pins. The change may therefore use M1 (V1
+landings only, no M1 wire), V1, M2, V2, M3, V3 and M4, and it holds V4 to
+V9, M5 to M9 and Pad. None of the touched nets had wire above M4 in release
+1.1, apart from the two that the map avoids: the QN net of in_raw[51], whose
+inverse is made locally by spare_17_inv, and the D net of bit 2, which
+keeps its wire since bit 2 is changed ahead of its driver.
+
+13.6 Expected timing
+--------------------
+
+A trial of the ECO script on a copy of the release 1.1 database, timed
+with the flow's extraction in every mode, gave the slacks below at the
+changed register inputs in func (mbist is the same). Setup is taken at SS
+and hold at FF, in ps. Each setup slack falls, because the spare gates lie
+7 to 25 um from the cone, and each hold slack rises. The worst, bit 2 at
+96.6 ps, runs through the inverter of cluster 20.
+
+=====  ============  ===========  ===========  ==========
+Bit    Setup 1.1     Setup 1.2    Hold 1.1     Hold 1.2
+=====  ============  ===========  ===========  ==========
+10     360.2         268.4        94.3         98.3
+9      339.3         324.4        85.3         85.5
+8      339.4         240.9        79.0         103.2
+6      396.6         382.2        81.4         89.0
+4      396.8         382.3        81.2         88.8
+2      326.0         96.6         100.7        104.8
+1      365.9         203.7        93.4         99.3
+=====  ============  ===========  ===========  ==========
+
+Should a setup, hold, slew or antenna miss appear on the routed ECO, it is
+to be mended with the remaining spares (the buffers of clusters 34, 17 and
+19 lie beside the change) and with routing alone. No cell may be added,
+removed, moved or resized.
