@@ -297,28 +297,35 @@ The format code gives the bytes of a texel block and the block's width and
 height, each as a base-2 logarithm. A code that is not listed gives 0 for
 all three, with the known bit clear.
 
-==========  ========  ===========  ============  ============
-Code        Format    Bytes log2   Width log2    Height log2
-==========  ========  ===========  ============  ============
-0x01        R8        0            0             0
-0x02        RG8       1            0             0
-0x03        RGBA8     2            0             0
-0x04        R16       1            0             0
-0x05        RG16      2            0             0
-0x06        RGBA16    3            0             0
-0x07        R32       2            0             0
-0x08        RG32      3            0             0
-0x09        RGBA32    4            0             0
-0x0A        R11G11B10 2            0             0
-0x0B        RGB10A2   2            0             0
-0x10        BC1       3            2             2
-0x11        BC4       3            2             2
-0x12        BC2       4            2             2
-0x13        BC3       4            2             2
-0x14        BC5       4            2             2
-0x15        BC7       4            2             2
-0x16        ASTC8x8   4            3             3
-==========  ========  ===========  ============  ============
+==========  ==========  ===========  ============  ============
+Code        Format      Bytes log2   Width log2    Height log2
+==========  ==========  ===========  ============  ============
+0x01        R8          0            0             0
+0x02        RG8         1            0             0
+0x03        RGBA8       2            0             0
+0x04        R16         1            0             0
+0x05        RG16        2            0             0
+0x06        RGBA16      3            0             0
+0x07        R32         2            0             0
+0x08        RG32        3            0             0
+0x09        RGBA32      4            0             0
+0x0A        R11G11B10   2            0             0
+0x0B        RGB10A2     2            0             0
+0x0C        RGB9E5      2            0             0
+0x10        BC1         3            2             2
+0x11        BC4         3            2             2
+0x12        BC2         4            2             2
+0x13        BC3         4            2             2
+0x14        BC5         4            2             2
+0x15        BC7         4            2             2
+0x16        ASTC8x8     4            3             3
+0x17        ASTC4x4     4            2             2
+==========  ==========  ===========  ============  ============
+
+Codes 0x0C (RGB9E5, a 32-bit texel with a shared exponent) and 0x17 (ASTC
+4x4, in 16-byte blocks) are listed from release 1.2 on, and release 1.1
+decodes them as unknown. Codes 0x0D to 0x0F and 0x18 to 0xFF remain
+unknown.
 
 The decoded resource descriptor is 256 bits. In the table, bitlen(x) is the
 number of bits needed to write x in binary (0 for 0), and all arithmetic is
@@ -541,5 +548,6 @@ ureg_*                 core_clk     320 ps       320 ps
 miss_*                 core_clk     450 ps       450 ps
 fill_*                 core_clk     380 ps
 ring_in_*, ring_out_*  ring_clk     2.5 ns       2.5 ns
-scan_*                 either       30% of the period in every mode
+scan_*                 either       30% of the   30% of the
+                                    period       period
 =====================  ===========  ===========  ===========
