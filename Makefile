@@ -13,8 +13,10 @@ include tools/equiv.mk
 include scripts/checks.mk
 include scripts/power_breakdown.mk
 include model/protocol/model.mk
+include eco/function.mk
+include eco/eco.mk
 
-.PHONY: help check-tools bench test early signoff signoff-run
+.PHONY: help check-tools bench test early signoff signoff-run signoff-eco-run eco-checks
 
 help:
 	@echo "make test         CI: lock, design and bench sign-off checks, flow to placement, equivalence, early sign-off, floorplan check"
@@ -25,6 +27,8 @@ help:
 	@echo "make handoff      LEF, Liberty, SDC, netlist, SPEF and GDS of the routed block into views/ and build/views/"
 	@echo "make check-views  model against flat timing at the ports, at SS and FF"
 	@echo "make power-breakdown  cell power of check-power's runs by unit, kind, transfer and clock gate"
+	@echo "make eco          release 1.2: patched sources and netlist, the ECO on release 1.1's layout, its timing and views"
+	@echo "make eco-bench    lock, design and bench sign-off checks of the patched copy"
 
 # ------------------------------------------------------------------------------
 # Tools
@@ -74,8 +78,20 @@ signoff-run: final
 	$(MAKE) --no-print-directory views
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/dfu
 
+# Release 1.2 is signed off on the ECO's layout, beside release 1.1.
+ECO_SIGNOFF_CONFIG = signoff/dfu_eco.toml
+
+signoff-eco-run: final
+	$(MAKE) --no-print-directory eco
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/dfu_eco
+
+eco-checks: eco
+	$(MAKE) --no-print-directory -k check-spares-eco check-spares-eco-case eco-equiv-release-1-1 \
+	    eco-equiv-release-1-1-case eco-bench-release-1-1
+
+# Both releases are signed off side by side.
 signoff: final picture
 	status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k checks check-cases check-floorplan check-floorplan-case || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-run signoff-eco-run || status=1; \
+	$(MAKE) --no-print-directory -k checks check-cases check-floorplan check-floorplan-case eco-checks || status=1; \
 	exit $$status
