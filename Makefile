@@ -19,7 +19,7 @@ include eco/eco.mk
 .PHONY: help check-tools bench test early signoff signoff-run signoff-eco-run eco-checks
 
 help:
-	@echo "make test         CI: lock, design and bench sign-off checks, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make test         CI: lock, design and bench sign-off checks of both releases, flow to placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench        lock, design and bench sign-off checks"
 	@echo "make place        synthesis, floorplan and placement"
 	@echo "make model        protocol models (outside CI)"
@@ -62,7 +62,7 @@ early: place
 CI_CHECK_CASES = check-vt-case check-hold-buffers-case check-gating-case check-spares-case check-xprop-case \
                  check-scan-case check-cell-models-case check-bumps-case
 
-test: bench place check-floorplan check-floorplan-case early equiv equiv-case checks-placed $(CI_CHECK_CASES)
+test: bench eco-bench place check-floorplan check-floorplan-case early equiv equiv-case checks-placed $(CI_CHECK_CASES)
 
 # ------------------------------------------------------------------------------
 # Sign-off
