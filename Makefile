@@ -59,7 +59,7 @@ early: place
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_CHECK_CASES = check-vt-case check-hold-buffers-case check-gating-case check-spares-case check-xprop-case \
+CI_CHECK_CASES = check-vt-case check-hold-buffers-case check-gating-case check-spares-case check-spares-eco-case check-xprop-case \
                  check-scan-case check-cell-models-case check-bumps-case
 
 test: bench eco-bench place check-floorplan check-floorplan-case early equiv equiv-case checks-placed $(CI_CHECK_CASES)

@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_spares.tcl  Count, mix, ties and spread of the spare gates
+# check_spares.tcl  Count, mix, ties, use and spread of the spare gates
 # ==============================================================================
 
 set limit_percent 1.0
@@ -31,6 +31,55 @@ foreach path [concat $::env(CHECK_DEF) $::env(CHECK_LEFS)] {
     }
 }
 
+# ------------------------------------------------------------------------------
+# Used list
+# ------------------------------------------------------------------------------
+
+# A gate line of the list gives the spare, its output net and each wired input
+# as pin=source. The other lines rewire pins of the logic and are not read here.
+set used      [dict create]
+set unread    {}
+set used_list ""
+if {[info exists ::env(CHECK_SPARES_USED)]} {
+    set used_list $::env(CHECK_SPARES_USED)
+    if {![file isfile $used_list] || ![file readable $used_list]} {
+        puts "FAIL  inputs: cannot read $used_list"
+        exit 1
+    }
+    set channel [open $used_list]
+    set number  0
+    while {[gets $channel line] >= 0} {
+        incr number
+        set fields [regexp -all -inline {\S+} $line]
+        if {![string match spare_* [lindex $fields 0]]} {
+            continue
+        }
+        lassign $fields spare output
+        if {[dict exists $used $spare]} {
+            lappend unread "line $number lists $spare again"
+            continue
+        }
+        set inputs [dict create]
+        set broken [expr {[llength $fields] < 2 || [string match *=* $output]}]
+        foreach field [lrange $fields 2 end] {
+            if {![regexp {^([^=]+)=([^=]+)$} $field -> pin source] || [dict exists $inputs $pin]} {
+                set broken 1
+            } else {
+                dict set inputs $pin $source
+            }
+        }
+        if {$broken} {
+            lappend unread "line $number is not written as spare, output net and pin=source inputs"
+            continue
+        }
+        dict set used $spare [dict create output $output inputs $inputs]
+    }
+    close $channel
+    if {[dict size $used] == 0 && [llength $unread] == 0} {
+        lappend unread "no spare gate in $used_list"
+    }
+}
+
 foreach lef $::env(CHECK_LEFS) {
     read_lef $lef
 }
@@ -55,6 +104,17 @@ proc is_logic {master} {
         }
     }
     return 0
+}
+
+proc tie_net {members} {
+    if {![dict exists $members tie]} {
+        return "NULL"
+    }
+    return [[[dict get $members tie] findITerm L] getNet]
+}
+
+proc on_net {net other} {
+    expr {$net ne "NULL" && $other ne "NULL" && [$net getId] == [$other getId]}
 }
 
 # ------------------------------------------------------------------------------
@@ -99,6 +159,151 @@ foreach kind $kinds {
 puts "NOTE  spare mix: [join $mix {, }]"
 
 # ------------------------------------------------------------------------------
+# Used spares
+# ------------------------------------------------------------------------------
+
+# A used spare drives its listed net and takes each listed input off the tie
+# net. An input whose source is a net of the change must be on that net, and
+# the inputs that the list leaves out stay tied as its gate function assumes.
+set misused  $unread
+set new_nets {}
+dict for {spare entry} $used {
+    lappend new_nets [dict get $entry output]
+}
+
+dict for {spare entry} $used {
+    if {![regexp {^spare_([0-9]+)_([a-z]+)$} $spare -> cluster kind]
+        || ![dict exists $clusters $cluster] || ![dict exists [dict get $clusters $cluster] $kind]} {
+        lappend misused "$spare is not in the layout"
+        continue
+    }
+    set members [dict get $clusters $cluster]
+    set inst    [dict get $members $kind]
+    set tie_net [tie_net $members]
+    set inputs  [dict get $entry inputs]
+    set output  [dict get $entry output]
+    set faults  {}
+
+    dict for {pin source} $inputs {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+            lappend faults "no input $pin"
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            lappend faults "$pin open"
+        } elseif {[on_net $net $tie_net]} {
+            lappend faults "$pin on its tie net"
+        } elseif {$source in $new_nets && [$net getName] ne $source} {
+            lappend faults "$pin on [$net getName], not on $source"
+        }
+    }
+
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net eq "NULL"} {
+                lappend faults "$pin open"
+            } elseif {[$net getName] ne $output} {
+                lappend faults "$pin on [$net getName], not on $output"
+            }
+        } elseif {[$iterm isInputSignal] && ![dict exists $inputs $pin]} {
+            if {$net eq "NULL"} {
+                lappend faults "$pin open"
+            } elseif {$kind eq "flop" && $pin eq "CLK"} {
+                if {[on_net $net $tie_net]} {
+                    lappend faults "CLK tied"
+                }
+            } elseif {![on_net $net $tie_net]} {
+                lappend faults "$pin on [$net getName], which the list leaves tied"
+            }
+        }
+    }
+
+    if {[llength $faults]} {
+        lappend misused "$spare: [join $faults {, }]"
+    }
+}
+
+proc ranges {numbers} {
+    set numbers [lsort -integer $numbers]
+    set parts   {}
+    set first   [lindex $numbers 0]
+    set last    $first
+    foreach number [lrange $numbers 1 end] {
+        if {$number != $last + 1} {
+            lappend parts [expr {$first == $last ? $first : "$first-$last"}]
+            set first $number
+        }
+        set last $number
+    }
+    lappend parts [expr {$first == $last ? $first : "$first-$last"}]
+    return [join $parts {, }]
+}
+
+proc gates {count} {
+    return [expr {$count == 1 ? "1 gate" : "$count gates"}]
+}
+
+# Counts and table of the spares used and left
+if {$used_list ne ""} {
+    set gate_kinds [lsearch -all -inline -not -exact $kinds tie]
+    set taken      [dict create]
+    set free       [dict create]
+    set groups     [dict create]
+    foreach kind $gate_kinds {
+        dict set taken $kind 0
+        dict set free  $kind 0
+    }
+    dict for {cluster members} $clusters {
+        set left {}
+        foreach kind $gate_kinds {
+            if {![dict exists $members $kind]} {
+                continue
+            }
+            if {[dict exists $used [[dict get $members $kind] getName]]} {
+                dict incr taken $kind
+            } else {
+                dict incr free $kind
+                lappend left $kind
+            }
+        }
+        dict lappend groups $left $cluster
+    }
+
+    set taken_total 0
+    set free_total  0
+    set taken_text  {}
+    set free_text   {}
+    foreach kind $gate_kinds {
+        incr taken_total [dict get $taken $kind]
+        incr free_total  [dict get $free $kind]
+        lappend taken_text "[dict get $taken $kind] $kind"
+        lappend free_text  "[dict get $free $kind] $kind"
+    }
+    puts "NOTE  spares used: [join $taken_text {, }] ([gates $taken_total])"
+    puts "NOTE  spares left: [join $free_text {, }] ([gates $free_total])"
+
+    # One row for each set of kinds left, fewest kinds first
+    set rows  {}
+    set width [string length clusters]
+    dict for {left members} $groups {
+        set span  [ranges $members]
+        set width [expr {max($width, [string length $span])}]
+        lappend rows [list [llength $left] [lindex [lsort -integer $members] 0] $span \
+                          [expr {[llength $left] ? [join $left {, }] : "none"}]]
+    }
+    set rows [lsort -integer -index 0 [lsort -integer -index 1 $rows]]
+    puts "NOTE  spares left by cluster:"
+    puts [format "NOTE    %-*s  %s" $width clusters "kinds left"]
+    foreach row $rows {
+        puts [format "NOTE    %-*s  %s" $width [lindex $row 2] [lindex $row 3]]
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Area
 # ------------------------------------------------------------------------------
 
@@ -112,7 +317,8 @@ verdict [expr {$share <= $limit_percent}] "spare area" \
 # ------------------------------------------------------------------------------
 
 # Every gate input sits on its cluster's tie net, and the flip-flop's clock on
-# a net that a clock buffer or the clock port drives.
+# a net that a clock buffer or the clock port drives. Spares of the used list
+# are judged apart.
 set incomplete {}
 set loose      {}
 dict for {cluster members} $clusters {
@@ -125,11 +331,11 @@ dict for {cluster members} $clusters {
     if {[llength $missing]} {
         lappend incomplete "cluster $cluster lacks [join $missing {, }]"
     }
-    set tie_net "NULL"
-    if {[dict exists $members tie]} {
-        set tie_net [[[dict get $members tie] findITerm L] getNet]
-    }
+    set tie_net [tie_net $members]
     dict for {kind inst} $members {
+        if {[dict exists $used [$inst getName]]} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
@@ -160,8 +366,16 @@ proc listed {items} {
 
 verdict [expr {[llength $incomplete] == 0}] "spare mix" \
     [expr {[llength $incomplete] ? [listed $incomplete] : "every cluster holds [join $kinds {, }]"}]
-verdict [expr {[llength $loose] == 0}] "spare inputs" \
-    [expr {[llength $loose] ? [listed $loose] : "every input tied low, every flip-flop clocked"}]
+
+if {$used_list ne ""} {
+    verdict [expr {[llength $misused] == 0}] "used spares" \
+        [expr {[llength $misused] ? [listed $misused] : "[dict size $used] spare gates wired as $used_list lists them"}]
+    verdict [expr {[llength $loose] == 0}] "spare inputs" \
+        [expr {[llength $loose] ? [listed $loose] : "every input of the spares left tied low, every flip-flop left clocked"}]
+} else {
+    verdict [expr {[llength $loose] == 0}] "spare inputs" \
+        [expr {[llength $loose] ? [listed $loose] : "every input tied low, every flip-flop clocked"}]
+}
 
 # ------------------------------------------------------------------------------
 # Spread

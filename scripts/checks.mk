@@ -8,7 +8,7 @@ include scripts/power_ratio.mk
 .PHONY: checks checks-placed check-cases \
         check-vt check-hold-buffers check-gating check-spares check-xprop check-scan check-enables \
         check-vt-case check-hold-buffers-case check-gating-case check-spares-case check-xprop-case \
-        check-scan-case check-enables-case check-cell-models-case \
+        check-scan-case check-enables-case check-cell-models-case check-spares-eco check-spares-eco-case \
         bump-sources check-bumps check-bumps-case check-views check-views-case
 
 # The layout checks read the DEF of CHECK_STAGE: the routed design for
@@ -17,6 +17,13 @@ CHECK_STAGE  ?= 6_final
 CHECK_DIR     = build/checks
 CHECK_DEF     = $(FLOW_RESULTS)/$(CHECK_STAGE).def
 CHECK_LEFS    = $(call kit_lef,RVT LVT SLVT)
+
+# The ECO's spare check reads the used list on its routed DEF. Its case reads
+# the list on release 1.1's placed DEF, where every spare is still tied, so
+# that CI can run it.
+ECO_CHECK_DIR         = build/eco/checks
+SPARES_ECO_DEF        = $(ECO_RESULTS)/6_final.def
+SPARES_ECO_CASE_DEF  ?= $(FLOW_RESULTS)/3_place.def
 
 include scripts/exceptions.mk
 
@@ -28,10 +35,10 @@ CELL_MODELS    = $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v a
                  asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
 MACRO_MODELS   = $(wildcard tb/macros/*.v)
 
-# $(call layout_check,SCRIPT,DEF,LOG) runs an OpenROAD check and shows its
-# verdict lines. The exit status is the script's.
+# $(call layout_check,SCRIPT,DEF,LOG[,ENVIRONMENT]) runs an OpenROAD check
+# and shows its verdict lines. The exit status is the script's.
 layout_check = ( mkdir -p $(dir $(3)); status=0; \
-                 CHECK_DEF=$(2) CHECK_LEFS="$(CHECK_LEFS)" openroad -exit -no_init -no_splash scripts/$(1) \
+                 $(4) CHECK_DEF=$(2) CHECK_LEFS="$(CHECK_LEFS)" openroad -exit -no_init -no_splash scripts/$(1) \
                      > $(3) 2>&1 || status=$$?; \
                  grep -E '^(PASS|FAIL|NOTE|[A-Z]+ CHECK)' $(3); \
                  [ $$status -eq 0 ] || echo "log: $(3)"; exit $$status )
@@ -74,6 +81,9 @@ check-gating:
 check-spares:
 	@$(call layout_check,check_spares.tcl,$(CHECK_DEF),$(CHECK_DIR)/spares.log)
 
+check-spares-eco:
+	@$(call layout_check,check_spares.tcl,$(SPARES_ECO_DEF),$(ECO_CHECK_DIR)/spares.log,CHECK_SPARES_USED=$(ECO_MAP))
+
 check-vt-case:
 	@! $(call layout_check,check_vt.tcl,tests/cases/vt_bad/layout.def,$(CHECK_DIR)/cases/vt.log)
 	@grep -q '^FAIL  slvt share:' $(CHECK_DIR)/cases/vt.log
@@ -89,6 +99,10 @@ check-gating-case:
 check-spares-case:
 	@! $(call layout_check,check_spares.tcl,tests/cases/spares_bad/layout.def,$(CHECK_DIR)/cases/spares.log)
 	@$(call expect_failures,$(CHECK_DIR)/cases/spares.log,tests/cases/spares_bad/expected.txt)
+
+check-spares-eco-case:
+	@! $(call layout_check,check_spares.tcl,$(SPARES_ECO_CASE_DEF),$(ECO_CHECK_DIR)/cases/spares.log,CHECK_SPARES_USED=$(ECO_MAP))
+	@grep -q '^FAIL  used spares:' $(ECO_CHECK_DIR)/cases/spares.log
 
 # ------------------------------------------------------------------------------
 # Unknowns after reset
