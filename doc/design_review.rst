@@ -149,3 +149,44 @@ testbench run (W1). The ring starts a walk only once the lookup pipe has
 drained, and pref_ready stays low until it ends, so no lookup meets a walk.
 The term is kept because the lookup unit bounces on a walk by its own
 logic, and removing it left every run passing.
+
+3 Release 1.2 format ECO
+========================
+
+The plan of the format ECO (design specification, section 13) was reviewed
+against the requirements and the plan alone, before the ECO script ran on
+the release database. The review evaluated the map's gates by hand and
+found them correct. The findings and their fixes are given below.
+
+=====  =========  ============================================  ============================================  ==========================
+No.    Severity   Failing case                                  Fix or reason                                 Covered by
+=====  =========  ============================================  ============================================  ==========================
+E1     high       Moving pin B3 of _45165_ makes its output 1   The plan lists the seven loads of _45165_.    eco-equiv-release-1-1
+                  at 0x17. If any of bits 0, 3 or 5 read that   None leads to bits 0, 3, 5 or 7, which        (exactly bits 10, 9, 8,
+                  net, say as _45165_ & b2 & b1, 0x17 would     decode 0x16 from the literals. The plan's     6, 4, 2, 1 differ),
+                  decode as ASTC 8x8 with half the pitch. The   cone came from a fresh synthesis, so the      equivalence with the
+                  plan gave no list of its loads, and bit 9     edited netlist is proved against both         patched RTL in the
+                  depends on terms that are 1 at 0x17 without   netlists.                                     dfu_eco sign-off
+                  saying so.
+E2     medium     The plan named no sign-off or test of the     Section 13.7 names the configuration, its     make signoff (dfu_eco)
+                  ECO's own netlist, only a trial timing and    frozen layers and goals, both equivalence
+                  the cone of a fresh synthesis.                checks, the spare check and the bench with
+                                                                its 256-code sweep on RTL and netlists.
+E3     medium     Slacks were given for the seven changed       The sign-off command times every endpoint in  dfu_eco slack and
+                  bits in func only. The nets that gain loads   every mode at SS, TT and FF with 5% OCV,      electrical checks,
+                  feed other endpoints, the QN net of           with slew, capacitance and fanout. The plan   make eco-timing
+                  in_raw[50] drives a scan input, and the two   names the scan path of in_raw[50], and
+                  NAND2x1 halves drive four loads in three      eco-timing reports all eleven bits in every
+                  clusters.                                     scene.
+E4     low        A V1 via carries an M1 enclosure, so the M1   The plan lists M1 with V1 to V3 and M2 to M4  frozen check of dfu_eco
+                  mask changes, which the plan called V1        as the changed masks.                         (V4 up and M5 up held)
+                  landings only.
+E5     low        The OAI22 in front of a D pin is right only   The plan states that each changed bit is an   dfu_eco equivalence and
+                  if D carries the whole next state. A scan     SDFHx1 whose scan multiplexer is inside the   gate-level simulation
+                  or hold multiplexer ahead of D would corrupt  cell, so D carries the next state alone.
+                  shift or a held entry.
+=====  =========  ============================================  ============================================  ==========================
+
+The review also proposed taking the bit 2 path through cluster 20's own
+gates to save about 12 um of wire. It was not taken, because bit 2 keeps
+96.6 ps of setup slack at SS on the trial.

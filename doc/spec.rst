@@ -907,7 +907,9 @@ Bit    Field             Codes        Change
 1      shift [1]         0x0C, 0x17   0 to 1
 =====  ================  ===========  ===========================
 
-The cone's inputs are the format byte in_raw[55:48], which comes straight
+Each changed bit is an SDFHx1 scan flip-flop whose D pin takes the
+functional next state alone, since the scan multiplexer sits inside the
+cell. The cone's inputs are the format byte in_raw[55:48], which comes straight
 from the SDFH registers u_data.in_raw_reg[48] to [55]. Their outputs are
 inverted next to the decoder, so each bit is at hand in both polarities:
 the D net of u_decode.low1_reg[48] to [55] carries the bit, and the QN net
@@ -924,6 +926,12 @@ to 0x16. This net feeds bits 6 and 4 directly and is the block-compressed
 term of bits 10, 9, 2 and 1, in each of which 0x17 needs exactly what 0x10
 to 0x16 already get. Pin B3 is moved from ~b2 to T11, which makes the
 middle term true whenever the last is, so the gate gives codes 0x10 to 0x17.
+Its output net _21020_ has seven loads: the D pins of bits 6 and 4, pin C
+of the AO221 _45173_ of bit 10, pins A1 and B1 of the AO221 _45172_ of
+bit 9 (whose other inputs, _21019_ and _21013_, are both 1 at 0x17), pin A
+of the NOR2 _45167_ of bit 2 and pin B of the AO21 _45166_ of bit 1. No
+path leads from it to bits 0, 3, 5 and 7, which decode 0x16 from the
+literals through the AND4 _45162_.
 
 Code 0x0C is decoded by eight spare gates into two active-low halves,
 high_n (b4 to b7 not all 0) and low_n (b3 to b0 not 1100), and one
@@ -986,9 +994,10 @@ Every cell keeps its master, place and orientation, and so do the filler
 and tap cells, so the base layers do not change. The nets that the change
 touches (33 of them: the new nets, the nets whose pins move, and the four
 tie nets whose inputs are freed) are routed again on M2 to M4. The router
-also lands its V1 vias on the M1 pins. The change may therefore use M1 (V1
-landings only, no M1 wire), V1, M2, V2, M3, V3 and M4, and it holds V4 to
-V9, M5 to M9 and Pad. None of the touched nets had wire above M4 in release
+lands its V1 vias on the M1 pins, and their M1 enclosures change the M1
+mask, though no M1 wire is drawn. The masks that change are therefore M1,
+V1, M2, V2, M3, V3 and M4, and the change holds V4 to V9, M5 to M9 and
+Pad. None of the touched nets had wire above M4 in release
 1.1, apart from the two that the map avoids: the QN net of in_raw[51], whose
 inverse is made locally by spare_17_inv, and the D net of bit 2, which
 keeps its wire since bit 2 is changed ahead of its driver.
@@ -1015,7 +1024,35 @@ Bit    Setup 1.1     Setup 1.2    Hold 1.1     Hold 1.2
 1      365.9         203.7        93.4         99.3
 =====  ============  ===========  ===========  ==========
 
-Should a setup, hold, slew or antenna miss appear on the routed ECO, it is
-to be mended with the remaining spares (the buffers of clusters 34, 17 and
-19 lie beside the change) and with routing alone. No cell may be added,
-removed, moved or resized.
+The QN net of in_raw[50], which gains the input of spare_17_nor, also
+drives the scan input of u_decode.low1_reg[20], so that shift path is
+routed again and its hold is timed anew. Should a setup, hold, slew or
+antenna miss appear on the routed ECO, it is to be mended with the
+remaining spares (the buffers of clusters 34, 17 and 19 lie beside the
+change) and with routing alone. No cell may be added, removed, moved or
+resized.
+
+13.7 Sign-off
+-------------
+
+Release 1.2 is signed off by its own configuration, signoff/dfu_eco.toml,
+with the locked limits unchanged and every check of release 1.1 on the
+ECO's layout and the patched sources. Its own targets are listed below.
+
+* [frozen]: ports, pins, pin order, outline, clock tree and base layers
+  are those of release 1.1's final layout, as are the shapes on V4 to V9,
+  M5 to M9 and Pad.
+* Goals of 0 on cells added, removed, moved and resized.
+* Equivalence of the ECO's netlist with the patched RTL synthesized, and
+  the RTL check against the patched RTL.
+* ``make eco-equiv-release-1-1``: the ECO's netlist against release 1.1's
+  must differ at exactly the seven bits of section 13.2, as listed in
+  eco/changed_registers.txt.
+* The bench, with its sweep of all 256 format codes in the config run, on
+  the patched RTL, and on the synthesized and final netlists by gate-level
+  simulation.
+* ``make check-spares-eco``: the used spares as eco/spares.tsv lists them,
+  the rest tied as before.
+* Setup, hold, slew, capacitance and fanout in func, shift and mbist at
+  SS, TT and FF with 5% OCV, by the sign-off command, and the slacks of the
+  change before and after by ``make eco-timing``.
