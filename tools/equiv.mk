@@ -1,5 +1,5 @@
 # ==============================================================================
-# equiv.mk  Equivalence of the placed netlist and the RTL
+# equiv.mk  Equivalence of the placed netlist, the RTL and the ECO
 # ==============================================================================
 
 EQUIV_DIR    = build/equiv
@@ -14,7 +14,7 @@ EQUIV_LIBERTY = $(foreach vt,$(EQUIV_VT),$(filter-out %_FAKE.lib,$(wildcard $(AS
 comma        := ,
 equiv_liberty = $(subst ' ','$(comma) ',$(patsubst %,'%',$(EQUIV_LIBERTY)))
 
-.PHONY: equiv equiv-case
+.PHONY: equiv equiv-case eco-cone eco-equiv-release-1-1 eco-equiv-release-1-1-case
 
 # ------------------------------------------------------------------------------
 # Placed netlist against the RTL
@@ -55,3 +55,62 @@ equiv-case: equiv
 	cd -P $(EQUIV_DIR)/case && \
 	    { $(EQUIVALENCE_EXE) --config job.yaml > eqcheck.out 2>&1; test $$? -eq 1 || { tail -20 eqcheck.out; exit 1; }; }
 	grep -h 'Verdict' $(EQUIV_DIR)/case/eqcheck.out
+
+# ------------------------------------------------------------------------------
+# ECO netlists
+# ------------------------------------------------------------------------------
+
+ECO_EQUIV_DIR    = build/eco/equiv
+ECO_EQUIV_REPORT = python3 tools/equiv_report.py
+ECO_CHANGED      = eco/changed_registers.txt
+ECO_CONE         = build/eco/cone.txt
+
+# Both writers put scan_out in the port list and declare it as an output; the
+# copy keeps it as a wire. The routed netlists hold no tap or filler cells.
+define eco_equiv_input
+	sed -e '1,/);/s/\<scan_out, *//' \
+	    -e 's/^\( *\)output \(\[[0-9:]*\] \)\{0,1\}scan_out;$$/\1wire \2scan_out;/' \
+	    $(1) > $(2)
+endef
+
+# Arguments: folder, golden, candidate, search. The exit code is kept for the
+# report reader, which judges it.
+define eco_equiv_run
+	rm -rf $(1)
+	mkdir -p $(1)/inputs
+	$(call eco_equiv_input,$(2),$(1)/inputs/golden.v)
+	$(call eco_equiv_input,$(3),$(1)/inputs/candidate.v)
+	sed -e "s|@LIBERTY@|$(equiv_liberty)|" -e "s|@SEARCH@|$(4)|" tools/equiv_eco.yaml > $(1)/job.yaml
+	cd -P $(1) && { $(EQUIVALENCE_EXE) --config job.yaml > eqcheck.out 2>&1; echo $$? > exit_code; }
+endef
+
+# ------------------------------------------------------------------------------
+# Cone of the patched RTL in release 1.1
+# ------------------------------------------------------------------------------
+
+# The patched RTL's netlist is the golden and release 1.1 the candidate. On
+# this pair the full search stops at the copied clock gates (exit 2), so one
+# sweep under the name pairs lists the points instead.
+eco-cone: eco-synth
+	$(call eco_equiv_run,$(ECO_EQUIV_DIR)/cone,$(ECO_SYNTH_DIR)/dfu.v,$(FLOW_RESULTS)/6_final.v,points)
+	$(ECO_EQUIV_REPORT) cone $(ECO_EQUIV_DIR)/cone --output $(ECO_CONE)
+	cat $(ECO_CONE)
+
+# ------------------------------------------------------------------------------
+# Release 1.2 against release 1.1
+# ------------------------------------------------------------------------------
+
+# The layouts are taken as they stand and never rebuilt here. Only exit 1 with
+# exactly the registers of the list passes.
+eco-equiv-release-1-1:
+	$(call eco_equiv_run,$(ECO_EQUIV_DIR)/release-1-1,$(ECO_RESULTS)/6_final.v,$(FLOW_RESULTS)/6_final.v,all)
+	$(ECO_EQUIV_REPORT) registers $(ECO_EQUIV_DIR)/release-1-1 --expected $(ECO_CHANGED)
+
+# Release 1.1 against itself is equivalent, so the same check must fail, and
+# fail on that verdict.
+eco-equiv-release-1-1-case:
+	$(call eco_equiv_run,$(ECO_EQUIV_DIR)/case,$(FLOW_RESULTS)/6_final.v,$(FLOW_RESULTS)/6_final.v,all)
+	! $(ECO_EQUIV_REPORT) registers $(ECO_EQUIV_DIR)/case --expected $(ECO_CHANGED) > $(ECO_EQUIV_DIR)/case/check.log 2>&1
+	cat $(ECO_EQUIV_DIR)/case/check.log
+	grep -q 'verdict is equivalent (exit 0)' $(ECO_EQUIV_DIR)/case/check.log \
+	    || { echo "eco-equiv-release-1-1-case: the check did not fail on the equivalent pair"; exit 1; }
