@@ -87,7 +87,7 @@ signoff-eco-run: final
 
 eco-checks: eco
 	$(MAKE) --no-print-directory -k check-spares-eco check-spares-eco-case eco-equiv-release-1-1 \
-	    eco-equiv-release-1-1-case eco-bench-release-1-1
+	    eco-equiv-release-1-1-case eco-bench-release-1-1 eco-layout-checks
 
 # Both releases are signed off side by side.
 signoff: final picture

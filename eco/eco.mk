@@ -27,7 +27,7 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
                 -o $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
 
-.PHONY: eco eco-synth eco-layout eco-timing eco-views eco-handoff
+.PHONY: eco eco-synth eco-layout eco-timing eco-views eco-handoff eco-layout-checks
 
 eco: eco-synth eco-layout eco-timing eco-views
 
@@ -100,3 +100,17 @@ eco-views: eco-layout
 eco-handoff: eco-views
 	mkdir -p $(ECO_VIEWS)
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_VIEWS_BUILT) VIEWS_DIR=$(ECO_VIEWS)
+
+# ------------------------------------------------------------------------------
+# Own checks of release 1.2
+# ------------------------------------------------------------------------------
+
+# The project's layout, scan, power, enable and view checks run again on the
+# ECO's layout, with the patched RTL and bench where a check simulates.
+eco-layout-checks: eco
+	$(MAKE) --no-print-directory -k check-vt check-hold-buffers check-gating check-scan check-xprop check-enables \
+	    check-bumps check-power check-views \
+	    CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_DIR=$(ECO_CHECK_DIR) \
+	    RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)" XPROP_NETLIST=$(ECO_SYNTH_DIR)/dfu.v \
+	    POWER_NETLIST=$(ECO_RESULTS)/6_final.v POWER_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_VIEWS_BUILT)
