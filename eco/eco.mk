@@ -64,8 +64,11 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_START) eco/eco.tcl $(ECO_MAP) tools/eco_layer
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 
+# The GDS is streamed from the final DEF, so the two steps run in turn even
+# under make -j.
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_FLOW_MAKE) do-6_report do-gds
+	$(ECO_FLOW_MAKE) do-6_report
+	$(ECO_FLOW_MAKE) do-gds
 
 eco-layout: final
 	@$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.def
