@@ -21,3 +21,25 @@ dfu,setup_slack_ns,0.010477
 dfu,synth_cells,32492
 dfu,timed_endpoints,55183
 dfu,wire_length_um,378389
+dfu_eco,bench_hit_accepts_per_cycle,1
+dfu_eco,bench_hit_stage_cycles,10
+dfu_eco,bench_issue_cycles,4
+dfu_eco,bench_miss_entries,24
+dfu_eco,bench_miss_line_cycles,8.36
+dfu_eco,bench_window_end_ns,4989.5
+dfu_eco,bench_window_start_ns,1353.5
+dfu_eco,cell_area_um2,6310.19
+dfu_eco,core_area_um2,24787.4
+dfu_eco,die_area_um2,26206.2
+dfu_eco,die_aspect,1.6
+dfu_eco,excepted_endpoints,8698
+dfu_eco,exceptions,15
+dfu_eco,hold_slack_ns,0.014191
+dfu_eco,max_delays_ns,15.909
+dfu_eco,miss_round_trip_cycles,200.64
+dfu_eco,period_ns,0.909
+dfu_eco,power_mw,55.0287
+dfu_eco,setup_slack_ns,0.010472
+dfu_eco,synth_cells,32644
+dfu_eco,timed_endpoints,55183
+dfu_eco,wire_length_um,378759
