@@ -286,3 +286,18 @@ Slack table of the flat netlist, each corner           31 to 37 s
 ``make check-views`` in all                            84 s
 ``make check-views-case``                              6.8 s
 =====================================================  ==========
+
+8 Release 1.2
+=============
+
+Release 1.2 is the format ECO of run r17 on the routed database of release
+1.1. ``make eco-handoff`` writes its views from the ECO's database
+(``build/flow/results/asap7/dfu/eco/6_final.odb``) into
+``views/release_1_2/``, with a manifest of its own, by the same scripts as
+above. The abstract and the SDC of each mode are equal byte for byte to
+release 1.1's, since the change moves no pin and no constraint, so the
+chip's floorplan and constraints stay as they are. The timing models, the
+netlist, the SPEF and the GDS are new. The sign-off of release 1.2 proves
+the committed views equal to those that it rebuilds (``[[rebuilt]]`` in
+``signoff/dfu_eco.toml``), and ``make eco-layout-checks`` compares its
+models with flat timing as ``make check-views`` does for release 1.1.

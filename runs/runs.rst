@@ -32,6 +32,7 @@ r12     ab2d166    slack        -14.6     n/r         +13.6     0 (grt)     n/r 
 r13     a015925    sign-off     +20.5     0           +14.3     0 (grt)     0      13,917      SLVT clock gates, unit gate clocks delayed
 r15     4b1d719    sign-off     +10.5     0           +14.2     0 (grt)     0      13,989      transfer enables, fill inputs ANDed with fill_valid
 r16     fa3880c    final        +7.5      0           +14.4     n/r         n/r    13,989      SRAM taps on a lead weighted by input (not kept)
+r17     4f5e0ed    sign-off     +10.5     0           +14.2     0 (grt)     0      13,989      release 1.2: format ECO by spares and metal
 ======  =========  ===========  ========  ==========  ========  ==========  =====  ==========  ======================================
 
 A star marks a run made on a working tree that held, besides that commit,
@@ -80,3 +81,11 @@ checks, without a sign-off run. It took the hold buffers in front of the
 macros from 971 to 359 and raised quarter-load power from 47.9% to 48.4% of
 full load, so it was not kept. Its record, r16_sram_taps.rst, also traces
 the tap leads and the setup path of r15.
+
+Run r17 is release 1.2, the format ECO on the routed database of r15 as
+make rebuilds it. Its record is r17_format_eco.rst, and the bench of its
+patched copy is in r17_formats_bench.rst. Release 1.1 was rebuilt by
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 02a0807, and
+the ECO's sign-off ran on the same clone at 4f5e0ed. Its area is release
+1.1's, since no cell was added, and its slacks are the sign-off command's
+for dfu_eco.
