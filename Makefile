@@ -60,7 +60,7 @@ early: place
 # ------------------------------------------------------------------------------
 
 CI_CHECK_CASES = check-vt-case check-hold-buffers-case check-gating-case check-spares-case check-spares-eco-case check-xprop-case \
-                 check-scan-case check-cell-models-case check-bumps-case
+                 check-scan-case check-cell-models-case check-bumps-case eco-timing-case
 
 test: bench eco-bench place check-floorplan check-floorplan-case early equiv equiv-case checks-placed $(CI_CHECK_CASES)
 
@@ -87,7 +87,7 @@ signoff-eco-run: final
 
 eco-checks: eco
 	$(MAKE) --no-print-directory -k check-spares-eco check-spares-eco-case eco-equiv-release-1-1 \
-	    eco-equiv-release-1-1-case eco-bench-release-1-1 eco-layout-checks
+	    eco-equiv-release-1-1-case eco-bench-release-1-1 eco-timing-case eco-layout-checks
 
 # Both releases are signed off side by side.
 signoff: final picture

@@ -27,7 +27,7 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
                 -o $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
 
-.PHONY: eco eco-synth eco-layout eco-timing eco-views eco-handoff eco-layout-checks
+.PHONY: eco eco-synth eco-layout eco-timing eco-timing-case eco-views eco-handoff eco-layout-checks
 
 eco: eco-synth eco-layout eco-timing eco-views
 
@@ -89,6 +89,14 @@ eco-timing: eco-layout
 	$(ECO_FLOW_MAKE) run RUN_SCRIPT=eco/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_release_1_2 \
 	    ECO_TIMING_ODB=$(ECO_RESULTS)/6_final.odb ECO_MAP=$(ECO_MAP) ECO_TIMING_OUTPUT=$(ECO_TIMING)/release_1_2.tsv
 	python3 eco/eco_timing.py $(ECO_TIMING)/release_1_1.tsv $(ECO_TIMING)/release_1_2.tsv
+
+# A table with a negative slack must fail the comparison.
+ECO_TIMING_CASE = tests/cases/eco_timing_negative
+
+eco-timing-case:
+	mkdir -p $(ECO_TIMING)
+	! python3 eco/eco_timing.py $(ECO_TIMING_CASE)/before.tsv $(ECO_TIMING_CASE)/after.tsv > $(ECO_TIMING)/case.log
+	$(call expect_failures,$(ECO_TIMING)/case.log,$(ECO_TIMING_CASE)/expected.txt)
 
 # ------------------------------------------------------------------------------
 # Hand-off views of release 1.2

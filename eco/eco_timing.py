@@ -30,7 +30,7 @@ def main():
     before = read_table(args.before)
     after = read_table(args.after)
 
-    # Each rewired pin must be timed after the change, and nothing may fail.
+    # Each pin must be timed after the change, and nothing may fail.
     misses = []
     print(f"{'scene':<12} {'pin':<48} {'setup before':>12} {'after':>8} {'hold before':>12} {'after':>8}")
     for key in sorted(after):
@@ -40,8 +40,7 @@ def main():
         print(f"{scene:<12} {pin:<48} {old_setup:>12} {setup:>8} {old_hold:>12} {hold:>8}")
         for check, value in (("setup", setup), ("hold", hold)):
             if value == "none":
-                if pin != "design" and check == "setup":
-                    misses.append(f"{scene} {pin}: no {check} path")
+                misses.append(f"{scene} {pin}: no {check} path")
             elif float(value) < 0.0:
                 misses.append(f"{scene} {pin}: {check} slack {value} ps")
 
