@@ -14,14 +14,101 @@ decoded descriptors in one cycle. It is one flat ASAP7 layout of
 204.768 x 127.980 um with eleven SRAM macros, closed at 1.1 GHz (0.909 ns)
 at SS, 0.63 V, 100 C, and the GPU places it 96 times.
 
-Release 1.1, run r15, is described in section 1. Release 1.0 is run r13, rebuilt by ``make signoff SIGNOFF_FLAGS=--record``
+Release 1.2, run r17, is described in section 1 and release 1.1, run r15,
+in section 2. Release 1.0 is run r13, rebuilt by ``make signoff SIGNOFF_FLAGS=--record``
 from a clean clone of commit a015925. Later commits change documents, the
 sign-off record and pictures of r13 and the equivalence bad case only. The
 release run, ``make signoff SIGNOFF_FLAGS=--release``, ran alone in a clean
 clone of commit bb2bd1f, which holds the renewed record, and rebuilt the
 same layout.
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 adds texel formats 0x0C (RGB9E5) and 0x17 (ASTC 4x4) to the
+field decoder's format table (interface specification, section 5). It is a
+metal-only change of release 1.1's routed database: 16 spare gates in four
+clusters are wired in and five pins of existing cells rewired, and no cell
+is added, removed, moved or resized (design specification, section 13).
+The masks that change are M1, V1, M2, V2, M3, V3 and M4. The base layers,
+V4 to V9, M5 to M9 and Pad are those of release 1.1. Ports, pins, outline,
+timing budgets and the abstract are unchanged. The plan was reviewed before
+the ECO ran (design review, section 3), and the record of the run is
+runs/r17_format_eco.rst.
+
+Release 1.1 stays frozen. Its RTL and scripts are as they were, and make
+rebuilds its routed database, on which eco/eco.tcl makes the change. The
+RTL, model and bench changes are patches in eco/, applied to a copy in
+build/eco/src. ``make eco`` builds release 1.2 from a clean checkout, and
+``make signoff`` signs off both releases.
+
+1.1 Sign-off
+------------
+
+The record run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
+of commit 02a0807, with the ECO's sign-off at commit 4f5e0ed on the same
+clone, gave the results below. The release run is
+``signoff run signoff/dfu_eco.toml --release``, alone on that clone at
+commit c927d1a.
+
+==============================================  ==================================  =========
+Check                                           Result                              Run
+==============================================  ==================================  =========
+Sign-off command, release 1.1                   SIGNOFF PASS, 29 checks             r17
+Sign-off command, release 1.2 (dfu_eco)         SIGNOFF PASS, 30 checks             r17
+Release bars, release 1.2                       SIGNOFF PASS, 31 checks             release
+Frozen layers and cells                         18 of 18, 0 cells changed           r17
+Release 1.2 against release 1.1 (eqcheck)       exactly the 7 planned registers     r17
+Setup at SS, func and mbist                     +10.472 ps                          r17
+Hold at SS, TT and FF, all modes                +28.4, +20.0 and +14.2 ps           r17
+Static drop at full load                        2.00% (at most 2.4%)                r17
+Router markers and DRC markers                  0 and 0                             r17
+Hand-off views rebuilt equal to the committed   7 of 7                              r17
+Project checks                                  all but the quarter-load ratio      r17
+==============================================  ==================================  =========
+
+The release run took 71 minutes, alone on the machine, and ended with the
+lines below. The lock check is not applicable on a clone outside the
+project's own folder, as in the release run of release 1.1, and it passed
+on the project's own checkout (``signoff run signoff/dfu_eco.toml --only
+lock``). The antenna check is not applicable, since the
+kit has no antenna rules.
+
+.. code-block:: text
+
+   PASS  frozen       18 of 18 items passed, 143 s
+   PASS  faults       21 of 21 items passed, 586 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS dfu_eco: 31 passed; not applicable: lock, antenna, levels
+
+1.2 Figures
+-----------
+
+Release 1.2 keeps release 1.1's placed instances (44,057), cell area
+(6,310.19 um2) and slacks within 0.3 ps. Wire grows by 370 um on M2 to M4,
+and full-load power by 0.006 mW of 55.02 mW. Cell power at full load is
+9.487 mW against 9.480 mW, and the quarter-load and idle ratios stay at
+47.9% and 11.1%. The spares left are 236 gates, all 36 buffers and all 36
+flip-flops among them.
+
+1.3 Views
+---------
+
+``make eco-handoff`` wrote the views of release 1.2 into views/release_1_2
+with their manifest. The abstract and the three SDC files are equal to
+release 1.1's, and the timing models differ in their tables. The chip can
+keep release 1.1's abstract and constraints and takes the new models,
+netlist, SPEF and GDS.
+
+1.4 Open items
+--------------
+
+The open items of release 1.1 (section 2.4) stand on release 1.2 with the
+same figures: the quarter-load power ratio (47.9% against at most 40%),
+the SRAM clock taps (5 of 11 inside 30 to 40 ps), five surviving mutants
+within the bars and the walk term W1 reached by no run.
+
+2 Release 1.1
 =============
 
 Release 1.1 is run r15, made by ``make signoff SIGNOFF_FLAGS=--record``
@@ -32,7 +119,7 @@ transfer. Ports, interface, outline, latencies and rates are those of
 release 1.0. The change was reviewed before its RTL (design review, section
 2), and its record is runs/r15_transfer_enables.rst.
 
-1.1 Sign-off
+2.1 Sign-off
 ------------
 
 The record run and the release run gave the results below.
@@ -74,7 +161,7 @@ clone, passing but for the quarter-load ratio.
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF PASS dfu: 30 passed; not applicable: lock, frozen, antenna, levels
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The figures of release 1.1 that differ from release 1.0 are given below.
@@ -99,7 +186,7 @@ SRAM clock taps inside 30 to 40 ps              8 of 11             5 of 11
 Hold buffers in front of the macros             393                 971
 ==============================================  ==================  ==================
 
-1.3 Views
+2.3 Views
 ---------
 
 ``make handoff`` wrote the views of release 1.1 from the routed database of
@@ -110,7 +197,7 @@ every port but those listed in tests/views/differences.txt, among them a
 hold difference of 5.5 ps on the unsafe side at tex_data[7], for which the
 integration guide asks for margin.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The items below are open on release 1.1. The first two stand in the
@@ -141,12 +228,31 @@ power to 48.4% of full load, so release 1.1 stays on r15 (record of r16).
 Hold at FF is +14.2 ps against r13's +14.3 ps. Both worst endpoints are
 scan inputs (u_ring.res_copy_reg[4] on r15, u_pfq.pending_reg[34] on r13)
 that hold repair after routing brings just above its margin of 12 ps.
-Five mutants
-survive within the bars, as in release 1.0, and the walk term of the
-pending bits' gate is reached by no testbench run.
+The walk term of the pending bits' gate is reached by no testbench run
+(design review, W1).
+
+Five drawn mutants survive in every run (12, 20, 29, 90 and 94), within
+the sign-off command's bars, and on the RTL of release 1.0 a sixth, 99,
+survived in some runs. It holds the waiter mask of miss entry 10 clocked
+whenever the miss tracker's unit clock runs, which changes no output. The
+sign-off command replaces such a mutant when its proof finishes within its
+time bound: the release run of release 1.0 and the record run of r15 proved
+it (mutant 100 on r15), while a run of the mutant check alone beside a
+layout flow and a second clean run of release 1.0 left it undecided.
+Mutants caught are 90% of the general draw and 85% to 90% of the control
+draw over those runs. Four of the five change only what the macro pins see
+(an enable held during BIST, a GATE_FORCE bit, the replay order written to
+staging, and a BIST failure that only a faulty macro shows). Checks on the
+macro pins caught them, but they were bound into the macro models, which
+the sign-off command's design check forbids, so they were taken back.
+Survivor 90 cannot show at any port, because the issue unit never accepts
+an issue for another slot while a request is parked. A test for 99 would
+have to judge the clock pulses of the waiter masks against their loads. It
+is listed and not written, since the testbench stays at its release 1.0
+content.
 
 
-2 Sign-off of release 1.0
+3 Sign-off of release 1.0
 =========================
 
 The sign-off command gave SIGNOFF PASS on run r13 (29 checks passed, lock,
@@ -190,7 +296,7 @@ control draw, with mutant 99 proved equivalent and replaced. ``make
 signoff`` took 82 minutes of wall time and exited with status 2, from the
 quarter-load ratio alone.
 
-3 Figures of release 1.0
+4 Figures of release 1.0
 ========================
 
 The main figures of the block are given below. Cell power is the project's
@@ -222,7 +328,7 @@ Miss round trip, cycles a line x entries        200.64                          
 Hits, accepts a cycle                           1.000                               r13
 ==============================================  ==================================  =====
 
-4 Views of release 1.0
+5 Views of release 1.0
 ======================
 
 The views of release 1.0 were written by ``make handoff`` from the routed
@@ -290,7 +396,7 @@ holds the time that it was written.
 How the views are used in the chip is given in the integration guide, and
 their content in the hand-off views document.
 
-5 Known limitations
+6 Known limitations
 ===================
 
 The limitations below hold for run r13 and follow from the kit or from what
@@ -324,7 +430,7 @@ was run.
   test for 99 would need. It is listed and not written, since the testbench
   stays at its release 1.0 content.
 
-6 Open items of release 1.0
+7 Open items of release 1.0
 ===========================
 
 The items below are open. The first two stand in the sign-off pending list.

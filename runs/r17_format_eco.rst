@@ -182,8 +182,13 @@ record run rebuilt the committed views equal (rebuilt, 7 of 7).
 =============
 
 ``signoff run signoff/dfu_eco.toml --release`` ran alone on the same clone
-at commit c927d1a, which holds the renewed record. Its result is given in
-the release notes, section 1.
+at commit c927d1a, which holds the renewed record, for 71 minutes. It gave
+SIGNOFF PASS under the release bars, with 31 checks passed, the record's 24
+figures within their bounds and lock, antenna and levels not applicable.
+``make eco-handoff`` on the same clone then wrote the views' manifest at
+that commit. Every committed view was equal to it. Of the views that are
+not committed, only the GDS's checksum differs from the trial build's, at
+the same size, and the cause was not traced.
 
 8 Not run or open
 =================
