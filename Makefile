@@ -4,7 +4,29 @@
 
 .DEFAULT_GOAL := help
 
+# ------------------------------------------------------------------------------
+# Release
+# ------------------------------------------------------------------------------
+
+# FLOORPLAN = compact selects release 2.0 in every target below, with its own
+# sign-off configuration, bump feed points, checks, views and pictures.
+FLOORPLAN ?= frozen
+
+ifeq ($(FLOORPLAN),compact)
+SIGNOFF_CONFIG = signoff/dfu_compact.toml
+SIGNOFF_OUT    = build/signoff/dfu_compact
+CHECK_DIR      = build/compact/checks
+BUMP_SOURCES   = signoff/bumps_compact.toml
+BUMP_FIRST     = 25,10
+EQUIV_DIR      = build/compact/equiv
+HANDOFF_DIR    = build/compact/views
+VIEWS_DIR      = views/release_2_0
+PICTURE_PNG    = doc/layout_2_0.png
+PLACEMENT_PNG  = doc/placement_2_0.png
+else
 SIGNOFF_CONFIG = signoff/dfu.toml
+SIGNOFF_OUT    = build/signoff/dfu
+endif
 
 include flow/flow.mk
 include flow/backend.mk
@@ -29,6 +51,8 @@ help:
 	@echo "make power-breakdown  cell power of check-power's runs by unit, kind, transfer and clock gate"
 	@echo "make eco          release 1.2: patched sources and netlist, the ECO on release 1.1's layout, its timing and views"
 	@echo "make eco-bench    lock, design and bench sign-off checks of the patched copy"
+	@echo "make compact-T    target T for release 2.0, the patched sources in the compact floorplan (FLOORPLAN=compact)"
+	@echo "make compact-checks  the project's own checks on release 2.0's layout"
 
 # ------------------------------------------------------------------------------
 # Tools
@@ -53,7 +77,7 @@ bench:
 # ------------------------------------------------------------------------------
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)-early
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -62,7 +86,26 @@ early: place
 CI_CHECK_CASES = check-vt-case check-hold-buffers-case check-gating-case check-spares-case check-spares-eco-case check-xprop-case \
                  check-scan-case check-cell-models-case check-bumps-case eco-timing-case
 
-test: bench eco-bench place check-floorplan check-floorplan-case early equiv equiv-case checks-placed $(CI_CHECK_CASES)
+test: bench eco-bench place check-floorplan check-floorplan-case early equiv equiv-case checks-placed $(CI_CHECK_CASES) \
+      compact-place compact-check-floorplan compact-early
+
+# ------------------------------------------------------------------------------
+# Release 2.0
+# ------------------------------------------------------------------------------
+
+# compact-TARGET makes TARGET for release 2.0 from the patched sources. The
+# patched copy is staged in a folder of its own, so that it can be made beside
+# the ECO's.
+compact-%:
+	@$(MAKE) --no-print-directory eco-sources ECO_STAGING=build/compact/staging
+	@$(MAKE) --no-print-directory $* FLOORPLAN=compact
+
+COMPACT_CHECKS = check-vt check-hold-buffers check-gating check-spares check-scan check-xprop check-enables \
+                 check-bumps check-power check-views check-floorplan
+
+compact-checks:
+	@$(MAKE) --no-print-directory eco-sources ECO_STAGING=build/compact/staging
+	@$(MAKE) --no-print-directory -k $(COMPACT_CHECKS) FLOORPLAN=compact
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -76,7 +119,7 @@ SIGNOFF_FLAGS ?=
 
 signoff-run: final
 	$(MAKE) --no-print-directory views
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/dfu
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # Release 1.2 is signed off on the ECO's layout, beside release 1.1.
 ECO_SIGNOFF_CONFIG = signoff/dfu_eco.toml
@@ -89,9 +132,13 @@ eco-checks: eco
 	$(MAKE) --no-print-directory -k check-spares-eco check-spares-eco-case eco-equiv-release-1-1 \
 	    eco-equiv-release-1-1-case eco-bench-release-1-1 eco-timing-case eco-layout-checks
 
-# Both releases are signed off side by side.
-signoff: final picture
+# The layouts of releases 1.1 and 2.0 are built side by side, and the three
+# releases are signed off side by side. The patched copy is made once ahead.
+signoff:
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory -j 2 picture compact-picture
 	status=0; \
-	$(MAKE) --no-print-directory -j 2 -k signoff-run signoff-eco-run || status=1; \
-	$(MAKE) --no-print-directory -k checks check-cases check-floorplan check-floorplan-case eco-checks || status=1; \
+	$(MAKE) --no-print-directory -j 3 -k signoff-run signoff-eco-run compact-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k checks check-cases check-floorplan check-floorplan-case eco-checks \
+	    check-gds-xor check-gds-xor-case compact-checks || status=1; \
 	exit $$status

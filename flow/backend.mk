@@ -36,9 +36,9 @@ final: route
 # Picture
 # ------------------------------------------------------------------------------
 
-PICTURE_PNG       = doc/layout.png
+PICTURE_PNG      ?= doc/layout.png
 PICTURE_WIDTH     = 600
-PLACEMENT_PNG     = doc/placement.png
+PLACEMENT_PNG    ?= doc/placement.png
 PLACEMENT_WIDTH   = 1200
 
 # A Python with the klayout module draws the placement picture.
@@ -57,6 +57,25 @@ picture: final
 	QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || \
 	    { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# The congestion picture routes the placed DEF of CONGESTION_STAGE globally
+# once more, in the viewer, whose heat map shows each gcell's use.
+CONGESTION_STAGE ?= 4_cts
+CONGESTION_PNG   ?= $(FLOW_DIR)/congestion_$(CONGESTION_STAGE).png
+
+.PHONY: congestion
+
+congestion:
+	rm -f $(CONGESTION_PNG)
+	PICTURE_LEFS="$(call kit_lef,RVT LVT SLVT)" \
+	PICTURE_DEF=$(FLOW_RESULTS)/$(CONGESTION_STAGE).def \
+	PICTURE_REPORT=$(FLOW_DIR)/congestion_$(CONGESTION_STAGE).rpt \
+	PICTURE_PNG=$(CONGESTION_PNG) \
+	PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash flow/congestion.tcl > $(FLOW_DIR)/congestion.log 2>&1 || \
+	    { tail -20 $(FLOW_DIR)/congestion.log; exit 1; }
+	test -s $(CONGESTION_PNG)
 
 # ------------------------------------------------------------------------------
 # Flow timing against sign-off timing

@@ -36,6 +36,11 @@ export GDS_ALLOW_EMPTY     = fake.*
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# The outline was fixed at RTL freeze from the synthesized area of that time,
+# 56% utilization at 1.6:1. The core holds 458 rows of 3,712 sites.
+export DFU_CORE_ROWS       = 458
+export DFU_CORE_SITES      = 3712
+
 export PRE_FLOORPLAN_TCL   = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl

@@ -35,11 +35,10 @@ foreach inst [$block getInsts] {
 # Outline
 # ------------------------------------------------------------------------------
 
-# The outline was fixed at RTL freeze from the synthesized area of that time,
-# 56% utilization at 1.6:1, so later synthesis changes the utilization and not
-# the die. The core holds 458 rows of 3,712 sites.
-set core_height [expr {458 * $row_height}]
-set core_width  [expr {3712 * $site_width}]
+# The outline is fixed in rows and sites by the flow settings, so that later
+# synthesis changes the utilization and not the die.
+set core_height [expr {$::env(DFU_CORE_ROWS) * $row_height}]
+set core_width  [expr {$::env(DFU_CORE_SITES) * $site_width}]
 set die_height  [expr {$core_height + 2.0 * $margin}]
 set die_width   [expr {$core_width + 2.0 * $margin}]
 

@@ -10,7 +10,20 @@ include flow/sram.mk
 # The including Makefile keeps its own default goal.
 flow_default_goal := $(.DEFAULT_GOAL)
 
+# FLOORPLAN = compact builds release 2.0, the patched sources of release 1.2
+# in the compact outline, in a build folder of its own. The default is the
+# frozen floorplan of release 1.1.
+FLOORPLAN    ?= frozen
+ifeq ($(FLOORPLAN),compact)
+FLOW_DIR      = build/compact
+FLOW_CONFIG   = flow/config_compact.mk
+DESIGN_FILE   = eco/design.json
+else
 FLOW_DIR      = build/flow
+FLOW_CONFIG   = flow/config.mk
+DESIGN_FILE   = design.json
+endif
+
 FLOW_RESULTS  = $(FLOW_DIR)/results/asap7/dfu/base
 FLOW_REPORTS  = $(FLOW_DIR)/reports/asap7/dfu/base
 SYNTH_DIR     = $(FLOW_DIR)/synth
@@ -18,7 +31,7 @@ SYNTH_STAMP   = $(SYNTH_DIR)/synthesis.done
 SYNTH_NETLIST = $(FLOW_DIR)/netlist/dfu.v
 FLOW_CORES    = 4
 
-RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SDC_FILES     = $(wildcard constraints/*.sdc)
 
 # ------------------------------------------------------------------------------
@@ -55,7 +68,7 @@ SYNTHESIS_ENV  = SYNTHESIS_TOP=dfu \
 # canonical RTLIL is never made; -o keeps make from rebuilding every stage
 # for it.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=flow/config.mk \
+            DESIGN_CONFIG=$(FLOW_CONFIG) \
             WORK_HOME=$(FLOW_DIR) \
             RESULTS_DIR=$(FLOW_RESULTS) \
             REPORTS_DIR=$(FLOW_REPORTS) \
@@ -117,7 +130,7 @@ check_floorplan = CHECK_DEF=$(1) CHECK_RECORD=$(2) CHECK_CONFIG=$(3) \
                   openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 check-floorplan: place
-	$(call check_floorplan,$(FLOW_RESULTS)/3_place.def,$(FLOW_REPORTS)/floorplan_area.txt,flow/config.mk)
+	$(call check_floorplan,$(FLOW_RESULTS)/3_place.def,$(FLOW_REPORTS)/floorplan_area.txt,$(FLOW_CONFIG))
 
 # The bad case must fail on every item that it lists.
 check-floorplan-case:

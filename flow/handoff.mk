@@ -10,8 +10,8 @@
 # default the one that this checkout builds.
 HANDOFF_RESULTS ?= $(FLOW_RESULTS)
 HANDOFF_ODB      = $(HANDOFF_RESULTS)/6_final.odb
-HANDOFF_DIR      = build/views
-VIEWS_DIR        = views
+HANDOFF_DIR     ?= build/views
+VIEWS_DIR       ?= views
 
 VIEW_CORNERS     = SS TT FF
 VIEW_MODES       = func shift mbist

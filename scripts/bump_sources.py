@@ -8,7 +8,6 @@ import re
 import sys
 
 BUMP_PITCH = 50.0
-FIRST_VDD  = (25.0, 25.0)
 PAD_SIZE   = 20.0
 LAYER      = "M9"
 
@@ -71,14 +70,14 @@ def read_def(path):
 # Feed points
 # ------------------------------------------------------------------------------
 
-def feed_points(die_box, straps):
+def feed_points(die_box, straps, first_vdd):
     points = {"VDD": [], "VSS": []}
     column = 0
-    while FIRST_VDD[0] + column * BUMP_PITCH < die_box[2]:
+    while first_vdd[0] + column * BUMP_PITCH < die_box[2]:
         row = 0
-        while FIRST_VDD[1] + row * BUMP_PITCH < die_box[3]:
-            bump_x = FIRST_VDD[0] + column * BUMP_PITCH
-            bump_y = FIRST_VDD[1] + row * BUMP_PITCH
+        while first_vdd[1] + row * BUMP_PITCH < die_box[3]:
+            bump_x = first_vdd[0] + column * BUMP_PITCH
+            bump_y = first_vdd[1] + row * BUMP_PITCH
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             for x, y_low, y_high, width in straps[net]:
                 if x - width / 2 < bump_x - PAD_SIZE / 2 or x + width / 2 > bump_x + PAD_SIZE / 2:
@@ -117,10 +116,19 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="compare with the output file instead of writing it")
     parser.add_argument("--source-name", default="the M9 straps of the layout")
+    parser.add_argument("--first-bump", default="25,25",
+                        help="centre of the first VDD bump from the die corner, in um")
     arguments = parser.parse_args()
 
+    try:
+        first_vdd = tuple(float(value) for value in arguments.first_bump.split(","))
+    except ValueError:
+        first_vdd = ()
+    if len(first_vdd) != 2:
+        fail(f"--first-bump takes x,y in um, not {arguments.first_bump}")
+
     die_box, straps = read_def(arguments.def_path)
-    points = feed_points(die_box, straps)
+    points = feed_points(die_box, straps, first_vdd)
     text = render(points, arguments.source_name)
     counts = ", ".join(f"{len(points[net])} {net}" for net in ("VDD", "VSS"))
 

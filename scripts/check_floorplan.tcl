@@ -48,14 +48,27 @@ set core  [$block getCoreArea]
 # Flow settings and floorplan record
 # ------------------------------------------------------------------------------
 
-set settings [dict create]
-set config [open $::env(CHECK_CONFIG)]
-foreach line [split [read $config] \n] {
-    if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value]} {
-        dict set settings $key $value
+# A settings file that includes another reads it first, so that its own
+# lines override.
+proc read_settings {path} {
+    global settings
+    if {![file readable $path]} {
+        puts "FAIL  inputs: cannot read $path"
+        exit 1
     }
+    set config [open $path]
+    foreach line [split [read $config] \n] {
+        if {[regexp {^\s*include\s+(\S+)\s*$} $line -> included]} {
+            read_settings $included
+        } elseif {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value]} {
+            dict set settings $key $value
+        }
+    }
+    close $config
 }
-close $config
+
+set settings [dict create]
+read_settings $::env(CHECK_CONFIG)
 
 set record [dict create]
 set file [open $::env(CHECK_RECORD)]
@@ -89,12 +102,15 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     }
 }
+# The frozen floorplan starts at 56%, and a floorplan of its own names its
+# planned utilization in the settings.
+set planned [expr {[dict exists $settings DFU_UTILIZATION] ? [dict get $settings DFU_UTILIZATION] : 0.56}]
 if {[dict exists $record synthesized_cell_area_um2]} {
     set synthesized [dict get $record synthesized_cell_area_um2]
     set start [expr {($synthesized + $macro_area) / $core_area}]
-    verdict [expr {abs($start - 0.56) <= 0.005}] utilization \
-        [format "synthesized cells %.0f um2 and macros %.0f um2 fill %.1f%% of the core (56%%); placed %.1f%%" \
-             $synthesized $macro_area [expr {100 * $start}] [expr {100 * $placed_area / $core_area}]]
+    verdict [expr {abs($start - $planned) <= 0.005}] utilization \
+        [format "synthesized cells %.0f um2 and macros %.0f um2 fill %.1f%% of the core (%.1f%%); placed %.1f%%" \
+             $synthesized $macro_area [expr {100 * $start}] [expr {100 * $planned}] [expr {100 * $placed_area / $core_area}]]
 } else {
     verdict 0 utilization "the record has no synthesized_cell_area_um2"
 }

@@ -14,7 +14,7 @@ include scripts/power_ratio.mk
 # The layout checks read the DEF of CHECK_STAGE: the routed design for
 # sign-off, the placed one in CI.
 CHECK_STAGE  ?= 6_final
-CHECK_DIR     = build/checks
+CHECK_DIR    ?= build/checks
 CHECK_DEF     = $(FLOW_RESULTS)/$(CHECK_STAGE).def
 CHECK_LEFS    = $(call kit_lef,RVT LVT SLVT)
 
@@ -171,7 +171,7 @@ check-scan-case:
 # Memory enables
 # ------------------------------------------------------------------------------
 
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 ENABLE_RUNS = idle quarter quarter_issues workload
 
 # $(call enable_run,TEST,EXTRA TOPS,EXTRA SOURCES,LOG) runs one bench test
@@ -196,13 +196,14 @@ check-enables-case:
 
 # The sign-off configuration feeds each supply at the straps under its bumps,
 # so the committed points must follow the grid of the layout.
-BUMP_SOURCES = signoff/bumps.toml
+BUMP_SOURCES ?= signoff/bumps.toml
+BUMP_FIRST   ?= 25,25
 
 bump-sources:
-	python3 scripts/bump_sources.py --def $(CHECK_DEF) --output $(BUMP_SOURCES)
+	python3 scripts/bump_sources.py --def $(CHECK_DEF) --output $(BUMP_SOURCES) --first-bump $(BUMP_FIRST)
 
 check-bumps:
-	@python3 scripts/bump_sources.py --def $(CHECK_DEF) --output $(BUMP_SOURCES) --check
+	@python3 scripts/bump_sources.py --def $(CHECK_DEF) --output $(BUMP_SOURCES) --first-bump $(BUMP_FIRST) --check
 
 check-bumps-case: CHECK_STAGE = 3_place
 check-bumps-case:
