@@ -2,7 +2,7 @@
 # equiv.mk  Equivalence of the placed netlist, the RTL and the ECO
 # ==============================================================================
 
-EQUIV_DIR    = build/equiv
+EQUIV_DIR    ?= build/equiv
 EQUIV_INPUTS = $(EQUIV_DIR)/inputs
 EQUIV_CASE   = tests/cases/equiv_bad
 
