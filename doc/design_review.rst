@@ -190,3 +190,55 @@ E5     low        The OAI22 in front of a D pin is right only   The plan states 
 The review also proposed taking the bit 2 path through cluster 20's own
 gates to save about 12 um of wire. It was not taken, because bit 2 keeps
 96.6 ps of setup slack at SS on the trial.
+
+4 Release 2.0 compact floorplan
+===============================
+
+The compact floorplan of release 2.0 (design specification, section 14) was
+reviewed against the requirements and the plan alone, before its first
+layout run. The review recomputed the outline, region, pin, track, bump and
+halo budgets and found them correct where not listed below. The findings
+and their fixes are given below.
+
+=====  =========  ============================================  ============================================  ==========================
+No.    Severity   Failing case                                  Fix or reason                                 Covered by
+=====  =========  ============================================  ============================================  ==========================
+C1     high       The compact die fails the frozen outline and  The derivative asks for a smaller outline,    make compact-check-
+                  the 56% starting utilization. No legal die    and the locked outline goals are maxima that  floorplan
+                  under 23,585 um2 starts below 62.9%, and the  the compact die meets. Section 14 states
+                  floorplan check holds 56%.                    that 56% is the frozen outline's start. The
+                                                                check reads the planned 65.8% from the
+                                                                release's settings.
+C2     high       Nothing checks that the quarter-load ratio    make compact-power-compare reads the power    compact-power-compare and
+                  rises by at most half a point. A compact      checks of both layouts and fails on a rise    its case
+                  layout at 49.5% would stay pending            over 0.5 points, with a bad case.
+                  unnoticed.
+C3     medium     Miss tracking's registers need about 1,400    Section 14.2 places it along the west         first trial: placement
+                  um2, and the 17.8 um above the column holds   channel's north half and the west end of the  picture, setup paths
+                  about 600 um2. The plan gave it that strip    strip under the banks, and section 14.3
+                  alone.                                        budgets west and south together.
+C4     medium     The plan said only the west side changes.     Section 14.3 and 14.5 give the strip's        first trial: global route
+                  The strip under the banks loses 23% of its    density and tracks and name it as the first   and congestion picture
+                  height and tracks and would run at 68.9%      overflow spot, checked on the congestion
+                  alone.                                        map.
+C5     medium     Trials judged at global route miss hold-      The first trial runs to the final database,   first trial: own checks
+                  buffer area (7.37% of 8%), static drop        and section 14.9 lists the acceptance         and grid analysis
+                  (2.00% of 2.4%), SLVT share and the quarter-  criteria, each measured before an outline is
+                  load ratio.                                   kept.
+C6     medium     The tags move to the west edge, 50 um from    Section 14.7 states it, and the static drop   first trial: grid analysis
+                  their nearest VDD bump, so their VDD drop     is measured on the first trial before its
+                  can rise while the average falls.             outline is accepted.
+C7     medium     519 fill pins over 2,078 M5 tracks leave no   pins.tcl confined the fill pins to the bank   pin placement of the first
+                  slack for straps, and section 9.2's table     span in release 1.2 too, which routed clean.  trial
+                  puts the north pins over 205 um.              Section 14.4 says so and gives a wider span
+                                                                as the fall-back.
+C8     low        The east edge was said to be as dense as in   Both releases confine the ureg pins to the    none needed (text)
+                  release 1.2, while the tables give 0.25 and   staging span. Section 14.4 now gives spacing
+                  0.18 um.                                      over each span.
+C9     low        Five hold buffers an input hold only if the   Section 14.6 states that the reserve beyond   check-hold-buffers on the
+                  1.08 um halo takes buffers, and it is kept    the halo holds five BUFx2 an input at 70%     trial
+                  empty.                                        fill, 4.3 at 60%, as the script sizes it.
+C10    low        Three rows of 20 um pads need 120 um, and     Kept. Release 1.2's top row overhangs by 7    check-bumps, grid analysis
+                  the top row overhangs the 118.8 um die by     um, and feed points are taken only under M9
+                  1.2 um.                                       straps on the die (section 14.7).
+=====  =========  ============================================  ============================================  ==========================

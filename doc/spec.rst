@@ -1056,3 +1056,259 @@ ECO's layout and the patched sources. Its own targets are listed below.
 * Setup, hold, slew, capacitance and fanout in func, shift and mbist at
   SS, TT and FF with 5% OCV, by the sign-off command, and the slacks of the
   change before and after by ``make eco-timing``.
+
+14 Release 2.0: compact floorplan
+=================================
+
+Release 2.0 is the function of release 1.2, formats 0x0C and 0x17 included,
+laid out afresh in a smaller 1.6:1 outline with new base layers and a new
+abstract. It is built from the patched copy of the sources that make writes
+for release 1.2 (section 13), with no change of RTL, model or bench, and is
+chosen by ``FLOORPLAN=compact`` in every make target (``make compact-final``
+and the like). Releases 1.1 and 1.2 keep the frozen floorplan of section 9.
+The die must be at most 23,585 um2, 10% below release 1.2's 26,206 um2,
+with every other target as before. The 56% starting utilization of the
+requirements belongs to the frozen outline. Release 2.0 takes the smaller
+outline that the derivative asks for, so it starts at the utilization
+derived in section 14.3, and the floorplan check reads that figure from the
+release's settings (flow/config_compact.mk). The locked outline goals (die
+at most 26,207 um2, aspect 1.59 to 1.61) hold for it as well.
+
+14.1 Where the frozen floorplan has room
+----------------------------------------
+
+Release 1.2 fills 56.4% of its core with synthesized cells and macros, but
+the macros take 9,211 um2 of the 24,787 um2 core. On the routed layout of
+run r15 the standard cells (6,310 um2, without fill and taps) fill only
+40.5% of the 15,577 um2 that the macros leave. Their spread over the regions
+of the frozen floorplan is given below, measured on the final DEF of r15.
+
+===========================================  ==========  ==========  =======
+Region                                       Free um2    Cells um2   Density
+===========================================  ==========  ==========  =======
+West of the banks (queue, tags, miss)        5,480       2,124       38.8%
+Under the banks                              3,956       2,096       53.0%
+Channels between the bank pairs              2,650       1,074       40.5%
+Ureg channel beside the staging macros       1,796       716         39.9%
+Above and below the staging stack            1,550       301         19.4%
+===========================================  ==========  ==========  =======
+
+The north-west region is 48.2 um wide and holds miss tracking at under 40%,
+and the strips above and below the staging stack are nearly empty. The width
+of the die is set by four banks, their two pair channels, the ureg channel
+and the staging stack, 152 um that the compact floorplan keeps, so the room
+to take is the west region and, by the fixed aspect, the height under the
+banks.
+
+14.2 Arrangement
+----------------
+
+The compact floorplan keeps the data banks, the staging stack and the
+channels of section 9.2 as they are. It rearranges the west side
+(flow/macros_compact.tcl), and the fixed aspect takes the strip under the
+banks down with the width.
+
+* The four data banks stand at the north edge in the same two mirrored
+  pairs, each pair facing a channel of 16.2 um, under the fill_data pins.
+* The staging macros are stacked at the east edge, pins facing west, with
+  the ureg channel of 19.17 um (a tapped row, two halos and the staging hold
+  reserve) between them and bank 3.
+* The queue regfile and the four tag macros form one column flush with the
+  west edge, pins facing east, the tags above the queue and the column
+  centred on the core's middle. The column is 74.72 um tall. The channel in
+  front of it, 20.37 um wide between the column's hold reserve and the halo
+  behind bank 0, holds the address arithmetic, the bounds check and the tag
+  compare, as the 27.7 um shared channel did.
+* Miss tracking sits under the miss pins at the north end of the west
+  side, in the 17.8 um above the column (the tag rows round up to the M4
+  track, so the column stands 1.0 um above centre) and the north half of
+  the west channel. Its registers alone take 1,355 um2 (r15), more than the
+  600 um2 above the column, so it also reaches along the channel and into
+  the west end of the strip under the banks. The west and south regions are
+  therefore budgeted together in section 14.3. The field decoder, the ring
+  node and the BIST sit under the banks as before.
+
+The data flow is unchanged: requests enter at the west edge, pass the queue
+and the compare in the west channel, read the banks from the pair channels,
+are decoded under the banks and written into staging from the ureg channel,
+and texture issues leave the staging macros east to the ureg pins.
+
+14.3 Outline
+------------
+
+The width is fixed by the macros and channels along the x axis, and the west
+channel takes what the outline leaves. The items are given below for the
+chosen first outline.
+
+===============================================  ==========
+Item along x                                     um
+===============================================  ==========
+Queue column (regfile width)                     8.36
+Halo and hold reserve in front of the column     3.73
+West channel                                     20.37
+Halo behind bank 0                               1.08
+Bank block, four banks and two pair channels     99.76
+Ureg channel                                     19.17
+Staging stack                                    33.25
+Core width, on sites (3,440 sites)               185.76
+===============================================  ==========
+
+At 1.6:1 the core is then 424 rows (114.48 um) tall, which leaves 30.48 um
+under the banks. The logic that sat west of and under the banks in release
+1.1 (4,220 um2) needs room at a density that routes, and the table below
+gives the outline at four heights.
+
+=========  ================  ==========  ============  ===========  ==========  =========
+Core rows  Die (um)          Die um2     Below 1.2     West         West+south  Overall
+                                                       channel      density     density
+=========  ================  ==========  ============  ===========  ==========  =========
+432        193.54 x 120.96   23,410      10.7%         23.82 um     59.5%       49.1%
+424        190.08 x 118.80   22,582      13.8%         20.37 um     66.0%       52.3%
+416        186.62 x 116.64   21,768      16.9%         16.91 um     73.7%       56.0%
+408        183.17 x 114.48   20,969      20.0%         13.46 um     83.4%       60.1%
+=========  ================  ==========  ============  ===========  ==========  =========
+
+The 424-row outline, 190.08 x 118.80 um (22,582 um2), is 13.8% below
+release 1.2 and is the first trial. Its core is 21,266 um2, and with the
+synthesized cells of release 1.1 (4,778 um2) and the macros it starts at
+65.8% utilization, against 56.4% in release 1.2. The global placement target
+density stays at 0.60, so the placer moves part of the west and south logic
+into the pair channels and the ureg channel, which run at about 40%. Taken
+alone, the strip under the banks would run at 68.9% (2,096 um2 in 3,041
+um2, against 53.0% in release 1.2), and its horizontal tracks fall with its
+height from 39.66 to 30.48 um (M4 from 826 to 635 tracks, M6 from 620 to
+476). The decoder's 256-bit output runs east through it to staging, well
+within those tracks, but this strip is where overflow is expected first.
+The 432-row outline is the fall-back if the first trial fails a criterion
+of section 14.9, and the
+416-row outline is tried only if the first shows no overflow, no setup path
+that the outline lengthens and room in the congestion map. At 408 rows the
+west channel is narrower than a tapped row (14.04 um), so this arrangement
+ends above it.
+
+14.4 Pins
+---------
+
+Pins stay on the edges of section 9.2 and are placed by the same script
+(flow/pins.tcl), which finds the macro spans by query and confines the fill
+pins to the span of the banks, the miss pins to the span west of them and
+the ureg pins to the span of the staging stack. Section 9.2's table gives
+the spacing over the whole edge, and the table below the spacing over the
+span that each group actually takes on the compact outline.
+
+======  ===================================  ======  ================  =============  ========
+Edge    Interfaces                           Pins    Span (um)         Spacing (um)   Layer
+======  ===================================  ======  ================  =============  ========
+West    prefetch request, texture issue      76      118.8, whole      1.56           M6
+East    uniform register write               514     94.1, staging     0.18           M6
+North   fill return                          519     99.8, banks       0.19           M5
+North   miss request                         54      33.5, west        0.62           M5
+South   ring, test, clocks and resets        122     190.1, whole      1.56           M5
+======  ===================================  ======  ================  =============  ========
+
+The ureg and fill spans are those of release 1.2, where the same script
+placed the same pins on them and the layout routed without a marker, so
+both groups keep their release 1.2 density. The 514 ureg pins take one M6
+track in three of the 1,470 that cross the staging stack, of which the M6
+straps take about one in twelve. The 519 fill pins take one M5 track in
+four of the 2,078 over the bank span, which leaves no slack for the M5
+straps, as in release 1.2. Should the pin placer fail to find slots there,
+the fill span is widened east over the ureg channel, which is free on M5.
+
+14.5 Channels for the two wide buses
+------------------------------------
+
+The 512-bit fill bus enters over the banks and reaches the banks' write
+pins in the two pair channels and the decoder under the banks. The banks
+obstruct M1 to M4, so over them the bus has M5 and M7 north to south, 348
+and 261 tracks over each bank less the straps, for about 87 fill pins
+directly above each bank and the rest above the pair channels. In the pair channels and under the banks all of M2 to M7
+are free. The 512-bit ureg bus leaves the ureg channel east on M6 over the
+staging stack, as in release 1.2. Over the banks and the staging stack the
+capacity for both buses is that of release 1.2, because those macros and
+spans do not change. Under the banks it is not, since the strip loses 23%
+of its height and its horizontal tracks (section 14.3), and the fill
+slice reaches the decoder there. The highest congestion is expected in that
+strip and at the west channel's mouths.
+
+14.6 Halos and hold repair
+--------------------------
+
+Halos and hold reserves follow section 9.3 and are derived by the same
+procedure from each macro's inputs. The halo is kept free of every
+standard cell, and the hold reserve beyond it is a soft blockage that only
+global placement sees. The reserve is sized for five BUFx2 an input at 70%
+fill, which is 4.3 an input at 60%. The SRAM clock taps are chosen by the rule of release
+1.1 (the mean lead over every launching register, section 11.2). The hold
+buffers in front of the staging macros (567 of 971 in front of macros on
+r15) stand on the 256 write-data inputs whose registers are clocked with
+the macro, and their count follows from that clock lead and not from
+distance. The compact floorplan keeps the staging macros, the ureg channel
+and the tap rule, so about the same number is expected there, and the
+record measures it. The reserve in front of the staging pins (2.97 um)
+holds them. Run r16 showed that a tap weighted by input removes most of
+them but raises the quarter-load ratio by 0.5 points, so it is not taken.
+
+14.7 Power grid and bumps
+-------------------------
+
+The grid of section 9.5 is kept, with its straps referred to the die
+corner. Bumps stand on the 50 um array of the chip. On the compact die the
+array is placed with its first VDD bump at (25, 10) um from the die's
+lower-left corner, in place of (25, 25) um, so that three rows of bumps
+(at 10, 60 and 110 um) fall on the 118.8 um height. With four columns (25
+to 175 um) the die keeps 12 bumps, six of each net, as release 1.2 has.
+The mesh offsets stay at 21.25 and 23.75 um modulo 5 um, which puts four
+straps of a bump's own net under every pad, since the bump offset is a
+multiple of the strap pitch. The feed points are generated into
+signoff/bumps_compact.toml. The integration notes give the offset at which
+the block must be placed on the chip's bump array.
+
+The top row's pads (100 to 120 um) overhang the 118.8 um die by 1.2 um, as
+release 1.2's top row overhangs its die by 7 um, and the feed points are
+taken only where an M9 strap lies under the pad.
+
+The full-load current is that of release 1.2, fed by the same number of
+bumps over a grid 14% smaller. The farthest point from a bump of its own
+net falls from 80.6 to 61.8 um for VDD and from 79.1 to 65.0 um for VSS.
+The tag macros, which section 9.5 names as the grid's densest load, move
+from the die's interior to the west edge, between a VSS bump at (25, 60) um
+and VDD bumps 50 um above and below it, so their VDD drop can rise although
+the average falls. The static drop (2.00% in release 1.2, limit 2.4%) is
+therefore measured on the first trial before its outline is accepted.
+
+14.8 Spare cells and scan
+-------------------------
+
+The spare cells of section 9.6 are placed by the same script on the new
+outline, on an 8 by 5 grid free of macros and in front of each macro's
+pins, so release 2.0 gets clusters of its own, with a new map for any later
+ECO. Scan chains are stitched by location as before (section 8), nine
+chains, balanced within 10%.
+
+14.9 Trials and sign-off
+------------------------
+
+The first trial outline is taken to the final database, since the flow
+takes about 15 minutes, and is accepted only if it passes each criterion
+below. A smaller trial is judged at global route first and then in the
+same way.
+
+* Global route with no overflow, and a congestion map without a hot spot
+  in the strip under the banks or at the mouths of the west channel.
+* Setup and hold closed on the final report in every mode.
+* Hold-buffer area under 8% of cell area (7.37% on r15, so about 540
+  BUFx2 of headroom), and SLVT at most 25% of cells.
+* Static drop at full load within 2.4% by the sign-off command's grid
+  analysis.
+* Quarter-load ratio within half a point of release 1.2's, by the power
+  check on both layouts.
+
+A trial that fails one of them is followed by the fall-back outline, and a
+few outlines at most are tried, each chosen from what the last one showed. Release 2.0 is signed off by
+its own configuration, signoff/dfu_compact.toml, with the locked limits
+unchanged, every check of release 1.1 on the compact layout and the patched
+sources, and goals of at most 23,585 um2 of die and an aspect of 1.59 to
+1.61. The quarter-load ratio of release 2.0 is compared with release 1.2's
+by ``make compact-power-compare``, which fails on a rise of more than half
+a point.
