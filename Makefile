@@ -84,7 +84,7 @@ early: place
 # ------------------------------------------------------------------------------
 
 CI_CHECK_CASES = check-vt-case check-hold-buffers-case check-gating-case check-spares-case check-spares-eco-case check-xprop-case \
-                 check-scan-case check-cell-models-case check-bumps-case eco-timing-case
+                 check-scan-case check-cell-models-case check-bumps-case eco-timing-case compact-power-compare-case
 
 test: bench eco-bench place check-floorplan check-floorplan-case early equiv equiv-case checks-placed $(CI_CHECK_CASES) \
       compact-place compact-check-floorplan compact-early
@@ -106,6 +106,20 @@ COMPACT_CHECKS = check-vt check-hold-buffers check-gating check-spares check-sca
 compact-checks:
 	@$(MAKE) --no-print-directory eco-sources ECO_STAGING=build/compact/staging
 	@$(MAKE) --no-print-directory -k $(COMPACT_CHECKS) FLOORPLAN=compact
+
+# The quarter-load ratio of release 2.0 may rise by at most half a point over
+# release 1.2's, both from the power check on their own layouts.
+POWER_COMPARE_CASE = tests/cases/power_compare_rise
+
+compact-power-compare:
+	python3 scripts/power_compare.py --names release_1_2,release_2_0 \
+	    --before build/eco/checks/power/ratio.txt --after build/compact/checks/power/ratio.txt
+
+compact-power-compare-case:
+	mkdir -p build/compact/checks/cases
+	! python3 scripts/power_compare.py --before $(POWER_COMPARE_CASE)/before.txt --after $(POWER_COMPARE_CASE)/after.txt \
+	    > build/compact/checks/cases/power_compare.log
+	$(call expect_failures,build/compact/checks/cases/power_compare.log,$(POWER_COMPARE_CASE)/expected.txt)
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -140,5 +154,5 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -j 3 -k signoff-run signoff-eco-run compact-signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k checks check-cases check-floorplan check-floorplan-case eco-checks \
-	    check-gds-xor check-gds-xor-case compact-checks || status=1; \
+	    check-gds-xor check-gds-xor-case compact-checks compact-power-compare compact-power-compare-case || status=1; \
 	exit $$status
