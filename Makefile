@@ -33,6 +33,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/gds_xor.mk
 include scripts/power_breakdown.mk
 include model/protocol/model.mk
 include eco/function.mk
