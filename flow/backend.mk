@@ -58,23 +58,20 @@ picture: final
 	    openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || \
 	    { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
-# The congestion picture routes the placed DEF of CONGESTION_STAGE globally
-# once more, in the viewer, whose heat map shows each gcell's use.
-CONGESTION_STAGE ?= 4_cts
+# The congestion picture counts the nets of the global route's guides in each
+# gcell against the tracks of every layer, with its report beside it.
+CONGESTION_STAGE ?= 5_1_grt
 CONGESTION_PNG   ?= $(FLOW_DIR)/congestion_$(CONGESTION_STAGE).png
 
 .PHONY: congestion
 
 congestion:
 	rm -f $(CONGESTION_PNG)
-	PICTURE_LEFS="$(call kit_lef,RVT LVT SLVT)" \
-	PICTURE_DEF=$(FLOW_RESULTS)/$(CONGESTION_STAGE).def \
-	PICTURE_REPORT=$(FLOW_DIR)/congestion_$(CONGESTION_STAGE).rpt \
-	PICTURE_PNG=$(CONGESTION_PNG) \
-	PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	QT_QPA_PLATFORM=offscreen \
-	    openroad -gui -no_init -no_splash flow/congestion.tcl > $(FLOW_DIR)/congestion.log 2>&1 || \
-	    { tail -20 $(FLOW_DIR)/congestion.log; exit 1; }
+	python3 flow/congestion.py --guide $(FLOW_RESULTS)/route.guide \
+	    --def $(FLOW_RESULTS)/$(CONGESTION_STAGE).def \
+	    --lef $(call kit_lef,RVT LVT SLVT) \
+	    --png $(CONGESTION_PNG) --width $(PICTURE_WIDTH) \
+	    --report $(CONGESTION_PNG:.png=.txt)
 	test -s $(CONGESTION_PNG)
 
 # ------------------------------------------------------------------------------
