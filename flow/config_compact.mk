@@ -18,8 +18,18 @@ export DFU_UTILIZATION     = 0.658
 export MACRO_PLACEMENT_TCL = flow/macros_compact.tcl
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Up to four buffers may stand ahead of an SRAM tap's gate copy, so that a
+# strong net near the root can land in the tap window (design specification,
+# section 14.6).
+export DFU_TAP_DELAY_STAGES = 4
+
+# ------------------------------------------------------------------------------
 # Stage inputs
 # ------------------------------------------------------------------------------
 
 $(RESULTS_DIR)/2_1_floorplan.odb:         flow/config_compact.mk
 $(RESULTS_DIR)/2_2_floorplan_macro.odb:   flow/macros_compact.tcl
+$(RESULTS_DIR)/4_1_cts.odb:               flow/config_compact.mk

@@ -68,6 +68,7 @@ set tap_lead   35.0
 set tap_window 5.0
 set tap_reach  50.0
 set tap_cells  {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set tap_delay_stages [expr {[info exists ::env(DFU_TAP_DELAY_STAGES)] ? $::env(DFU_TAP_DELAY_STAGES) : 0}]
 
 source [file join [file dirname [info script]] clock_taps.tcl]
 
@@ -115,6 +116,7 @@ foreach entry $::sram_clock_pins {
 
 set index 0
 set taps  [dict create]
+set kept_delays {}
 dict for {inst_name root_name} $roots {
     set inst  [$block findInst $inst_name]
     set root  [$block findNet $root_name]
@@ -174,9 +176,49 @@ dict for {inst_name root_name} $roots {
         set gate_cells  [list ICGx2$gate_flavor ICGx4$gate_flavor $gate_master]
         set gate_place [list $x [expr {$y + round(2.0 * $dbu)}]]
         set gate_lead  [lindex [place_tap $gate [$gate findITerm CLK] $gate_nets $gate_cells $pins $launch $gate_place $tap_lead] 2]
+        set gate_tap   [list $gate [$gate findITerm CLK] $gate_nets $gate_cells $pins $launch $gate_place $tap_lead]
+
+        # Where the tree builder drives its middle levels with small buffers,
+        # the strong nets are the leaves, which land late, and the nets near
+        # the root, which land far too early. Buffers ahead of the copy's
+        # clock pin then bring an early net into the window, one stage at a
+        # time. The frozen floorplan takes no stage.
+        set delays {}
+        for {set stage 1} {$stage <= $tap_delay_stages && abs($gate_lead - $tap_lead) > $tap_window} {incr stage} {
+            set delay     [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tap_cells 0]] "sram_clock_delay_${index}_$stage"]
+            set delay_net [odb::dbNet_create $block "sram_clock_delay_net_${index}_$stage"]
+            $delay_net setSigType CLOCK
+            set stage_input [lindex $gate_tap 1]
+            set stage_net   [$stage_input getNet]
+            $stage_input disconnect
+            $stage_input connect $delay_net
+            [$delay findITerm Y] connect $delay_net
+            [$delay findITerm A] connect $stage_net
+            $delay setPlacementStatus PLACED
+            set delay_place [list $x [expr {$y - round(2.0 * $stage * $dbu)}]]
+            set delay_cell  [list [lindex $tap_cells 0]]
+            set delay_lead  [lindex [place_tap $delay [$delay findITerm A] $gate_nets $delay_cell $pins $launch $delay_place $tap_lead] 2]
+            set gate_tap    [list $delay [$delay findITerm A] $gate_nets $delay_cell $pins $launch $delay_place $tap_lead]
+            set gate_lead   $delay_lead
+            lappend delays $delay
+        }
+
         if {abs($gate_lead - $tap_lead) < abs($lead - $tap_lead)} {
-            set tap [list $gate [$gate findITerm CLK] $gate_nets $gate_cells $pins $launch $gate_place $tap_lead]
+            set tap $gate_tap
+            lappend kept_delays {*}$delays
         } else {
+            foreach delay [lreverse $delays] {
+                set delay_net [[$delay findITerm Y] getNet]
+                set stage_net [[$delay findITerm A] getNet]
+                foreach iterm [$delay_net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm disconnect
+                        $iterm connect $stage_net
+                    }
+                }
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $delay_net
+            }
             odb::dbInst_destroy $gate
             odb::dbNet_destroy $gate_net
             place_tap $buffer [$buffer findITerm A] [list $buffer_net] [list $buffer_cell] $pins $launch [list $x $y] $tap_lead
@@ -202,6 +244,9 @@ foreach round {1 2 3} {
         lassign [place_tap {*}$tap] net cell
         dict set chosen $inst_name [list [$net getName] $cell]
     }
+}
+foreach delay $kept_delays {
+    $delay setDoNotTouch 1
 }
 dict for {inst_name tap} $taps {
     [lindex $tap 0] setDoNotTouch 1
