@@ -17,10 +17,11 @@ SIGNOFF_CONFIG = signoff/dfu_compact.toml
 SIGNOFF_OUT    = build/signoff/dfu_compact
 CHECK_DIR      = build/compact/checks
 BUMP_SOURCES   = signoff/bumps_compact.toml
-BUMP_FIRST     = 25,10
+BUMP_FIRST     = $(shell sed -n "s/^export DFU_FIRST_BUMP *= *//p" flow/config_compact.mk)
 EQUIV_DIR      = build/compact/equiv
 HANDOFF_DIR    = build/compact/views
 VIEWS_DIR      = views/release_2_0
+VIEWS_LISTED   = tests/views/differences_compact.txt
 PICTURE_PNG    = doc/layout_2_0.png
 PLACEMENT_PNG  = doc/placement_2_0.png
 else

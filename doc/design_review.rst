@@ -242,3 +242,39 @@ C10    low        Three rows of 20 um pads need 120 um, and     Kept. Release 1.
                   the top row overhangs the 118.8 um die by     um, and feed points are taken only under M9
                   1.2 um.                                       straps on the die (section 14.7).
 =====  =========  ============================================  ============================================  ==========================
+
+5 Release 2.0 arrangement after the first trials
+================================================
+
+The first two trials of release 2.0 failed the static drop at the tag
+macros, and the tags and the queue were moved apart, each halfway between a
+VDD and a VSS bump, with SRAM tap delay stages added to the tree (design
+specification, sections 14.2, 14.6 and 14.7). The second trial's
+arrangement, with the tags backed against bank 0, was reviewed against the
+requirements and the plan alone while that trial ran. The third trial's
+shift of the tag column under an M7 strap pair, made after the second
+trial's drop was read, was not reviewed again. The findings are given
+below.
+
+=====  =========  ============================================  ============================================  ==========================
+No.    Severity   Failing case                                  Fix or reason                                 Covered by
+=====  =========  ============================================  ============================================  ==========================
+D1     medium     The tag column, 46.2 um tall at y 11.9 to     Kept and measured. The second and third       r18 trials 2 and 3
+                  58.1, stands in the mouth between the west    trials route globally with no overflow and
+                  region and the strip under the banks and      with no marker after detailed route, and
+                  leaves 9.7 um of rows below it, where M4      setup holds.
+                  falls from 635 to 202 tracks.
+D2     medium     The first trial failed two criteria, and the  Section 14.9 now takes a trial that removes   section 14.9, r18 record
+                  plan neither defined a second trial nor       the cause where the cause is the arrangement
+                  updated the drop paragraph, which still       or the tree, and section 14.7 gives the
+                  spoke of the first.                           measured drops.
+D3     low        Section 14.7 still placed the tags at the     Rewritten with the trials' measured drops     section 14.7
+                  west edge.                                    and what sets them.
+D4     low        The west channel column and the 408-row       The table gives the west region, and the      section 14.3
+                  limit still assumed the single column.        408-row limit rests on its 83.4% density.
+D5     low        The west and south densities ignore halos     Stated under the table.                       section 14.3
+                  and reserves (about 237 um2), 2.5 points.
+D6     low        Tap leads are ranked without the 5% derate,   Stated in section 14.6. The sign-off leads    check-power, final report
+                  which costs a tap through four stages about   and the idle ratio of the power check         leads
+                  6 ps, and the stages run in idle.             measure both.
+=====  =========  ============================================  ============================================  ==========================

@@ -1113,20 +1113,34 @@ banks down with the width.
 * The staging macros are stacked at the east edge, pins facing west, with
   the ureg channel of 19.17 um (a tapped row, two halos and the staging hold
   reserve) between them and bank 3.
-* The queue regfile and the four tag macros form one column flush with the
-  west edge, pins facing east, the tags above the queue and the column
-  centred on the core's middle. The column is 74.72 um tall. The channel in
-  front of it, 20.37 um wide between the column's hold reserve and the halo
-  behind bank 0, holds the address arithmetic, the bounds check and the tag
-  compare, as the 27.7 um shared channel did.
-* Miss tracking sits under the miss pins at the north end of the west
-  side, in the 17.8 um above the column (the tag rows round up to the M4
-  track, so the column stands 1.0 um above centre) and the north half of
-  the west channel. Its registers alone take 1,355 um2 (r15), more than the
-  600 um2 above the column, so it also reaches along the channel and into
-  the west end of the strip under the banks. The west and south regions are
-  therefore budgeted together in section 14.3. The field decoder, the ring
-  node and the BIST sit under the banks as before.
+* The four tag macros stand in one column west of bank 0, pins facing
+  west, and the queue regfile at the west edge, pins facing east. Each
+  group is centred halfway between a VDD and a VSS bump of the bump column
+  nearest the west edge (section 14.7), the tags at 35 um and the queue at
+  85 um from the die's south edge. The tag column is centred under a pair of
+  M7 straps (x 23.57 to 29.08 um, under the pair at 25.76 and 26.94 um),
+  which leaves 6.1 um of unused rows between it and bank 0. The two groups
+  stand at different heights, so they share no channel, and the 18.95 um in
+  front of the tags holds the address arithmetic, the bounds check and the
+  tag compare. The column's lower half stands in the mouth between the west
+  region and the strip under the banks, where it leaves 9.7 um of rows
+  below it.
+* Miss tracking sits under the miss pins at the north end of the west side,
+  around and in front of the queue. Its registers alone take 1,355 um2
+  (r15), so it also reaches into the west end of the strip under the banks.
+  The west and south regions are therefore budgeted together in section
+  14.3. The field decoder, the ring node and the BIST sit under the banks
+  as before.
+
+The first trial stacked the queue and the tags in one column at the west
+edge, centred on the core's middle. That column straddled a VSS bump and
+lay 50 um from the nearest VDD bumps, and its five macros (2.5 mW for IR)
+dropped VDD by 3.41%. The second trial backed the tags against bank 0 at
+the bump midpoints and dropped VDD by 4.36% at a tag, because no M7 strap
+crossed the tags there, so their current reached M7 only through M6 straps
+up to 11 um long. The queue alone at the west edge, under an M7 pair,
+dropped 12.3 mV (1.76%). The arrangement above is the third trial. The
+trials are recorded in runs/r18_compact_floorplan.rst.
 
 The data flow is unchanged: requests enter at the west edge, pass the queue
 and the compare in the west channel, read the banks from the pair channels,
@@ -1143,29 +1157,30 @@ chosen first outline.
 ===============================================  ==========
 Item along x                                     um
 ===============================================  ==========
-Queue column (regfile width)                     8.36
-Halo and hold reserve in front of the column     3.73
-West channel                                     20.37
-Halo behind bank 0                               1.08
+West region, queue or tags with their channels   33.53
 Bank block, four banks and two pair channels     99.76
 Ureg channel                                     19.17
 Staging stack                                    33.25
 Core width, on sites (3,440 sites)               185.76
 ===============================================  ==========
 
-At 1.6:1 the core is then 424 rows (114.48 um) tall, which leaves 30.48 um
+The west region holds the queue (8.36 um) and its halo and reserve (3.73
+um) with 21.4 um of rows beside it, and at another height the tags (5.51
+um, with their halo and reserve of 2.43 um) with the 18.95 um channel in
+front of them and 6.1 um of rows behind them. At 1.6:1 the core is then 424
+rows (114.48 um) tall, which leaves 30.48 um
 under the banks. The logic that sat west of and under the banks in release
 1.1 (4,220 um2) needs room at a density that routes, and the table below
 gives the outline at four heights.
 
 =========  ================  ==========  ============  ===========  ==========  =========
 Core rows  Die (um)          Die um2     Below 1.2     West         West+south  Overall
-                                                       channel      density     density
+                                                       region       density     density
 =========  ================  ==========  ============  ===========  ==========  =========
-432        193.54 x 120.96   23,410      10.7%         23.82 um     59.5%       49.1%
-424        190.08 x 118.80   22,582      13.8%         20.37 um     66.0%       52.3%
-416        186.62 x 116.64   21,768      16.9%         16.91 um     73.7%       56.0%
-408        183.17 x 114.48   20,969      20.0%         13.46 um     83.4%       60.1%
+432        193.54 x 120.96   23,410      10.7%         38.72 um     59.5%       49.1%
+424        190.08 x 118.80   22,582      13.8%         33.53 um     66.0%       52.3%
+416        186.62 x 116.64   21,768      16.9%         28.35 um     73.7%       56.0%
+408        183.17 x 114.48   20,969      20.0%         23.17 um     83.4%       60.1%
 =========  ================  ==========  ============  ===========  ==========  =========
 
 The 424-row outline, 190.08 x 118.80 um (22,582 um2), is 13.8% below
@@ -1182,9 +1197,11 @@ within those tracks, but this strip is where overflow is expected first.
 The 432-row outline is the fall-back if the first trial fails a criterion
 of section 14.9, and the
 416-row outline is tried only if the first shows no overflow, no setup path
-that the outline lengthens and room in the congestion map. At 408 rows the
-west channel is narrower than a tapped row (14.04 um), so this arrangement
-ends above it.
+that the outline lengthens and room in the congestion map. The densities
+count the macros but not their halos and reserves (about 237 um2 in the
+west and south), which take them about 2.5 points higher. At 408 rows the
+west and south logic would run at 83.4%, beyond what routes, so this
+arrangement ends above it.
 
 14.4 Pins
 ---------
@@ -1239,7 +1256,20 @@ procedure from each macro's inputs. The halo is kept free of every
 standard cell, and the hold reserve beyond it is a soft blockage that only
 global placement sees. The reserve is sized for five BUFx2 an input at 70%
 fill, which is 4.3 an input at 60%. The SRAM clock taps are chosen by the rule of release
-1.1 (the mean lead over every launching register, section 11.2). The hold
+1.1 (the mean lead over every launching register, section 11.2), with one
+addition. On the first trial the tree builder drove the middle levels of
+the core clock tree with BUFx2 to BUFx4, so the strong nets that the rule
+takes were the leaves, which land late, and the nets near the root, which
+land about 80 ps early. Eight taps then landed 4 to 17 ps after their
+registers, and the hold buffers rose to 8.02% of cell area (1,438 in front
+of the macros). Up to four BUFx4f stages may therefore stand ahead of a
+tap's gate copy (DFU_TAP_DELAY_STAGES, none in the frozen flow), so that an
+early strong net lands in the window. The search ranks leads without the 5%
+derate, under which a tap through four stages on a net 80 ps early can lose
+about 6 ps of lead at sign-off, against about 1.5 ps for a tap on a leaf.
+The final report and the sign-off command give the leads that result, and
+the stages run in idle, ahead of the unit gate's copy, so the power check
+counts them in the idle ratio. The hold
 buffers in front of the staging macros (567 of 971 in front of macros on
 r15) stand on the 256 write-data inputs whose registers are clocked with
 the macro, and their count follows from that clock lead and not from
@@ -1271,11 +1301,15 @@ taken only where an M9 strap lies under the pad.
 The full-load current is that of release 1.2, fed by the same number of
 bumps over a grid 14% smaller. The farthest point from a bump of its own
 net falls from 80.6 to 61.8 um for VDD and from 79.1 to 65.0 um for VSS.
-The tag macros, which section 9.5 names as the grid's densest load, move
-from the die's interior to the west edge, between a VSS bump at (25, 60) um
-and VDD bumps 50 um above and below it, so their VDD drop can rise although
-the average falls. The static drop (2.00% in release 1.2, limit 2.4%) is
-therefore measured on the first trial before its outline is accepted.
+The tag macros and the queue are the grid's densest loads (section 9.5).
+Release 1.2's worst drop, 14 mV (2.00%), is at the queue, and its tags
+dropped 12 to 13 mV, each under a pair of M7 straps. The trials showed that
+two things set the drop at these macros: an M7 pair above the macro, and
+macros kept apart, since the five of them in one column at the west edge
+dropped 3.41%. The tags and the queue therefore stand apart, each halfway
+between a VDD and a VSS bump and under an M7 pair (section 14.2). The static
+drop is measured by the sign-off command on each trial before its outline
+is accepted.
 
 14.8 Spare cells and scan
 -------------------------
@@ -1289,10 +1323,9 @@ chains, balanced within 10%.
 14.9 Trials and sign-off
 ------------------------
 
-The first trial outline is taken to the final database, since the flow
-takes about 15 minutes, and is accepted only if it passes each criterion
-below. A smaller trial is judged at global route first and then in the
-same way.
+Each trial is taken to the final database, since the flow takes about 15
+minutes, and is accepted only if it passes each criterion below. A smaller
+trial is judged at global route first and then in the same way.
 
 * Global route with no overflow, and a congestion map without a hot spot
   in the strip under the banks or at the mouths of the west channel.
@@ -1304,8 +1337,11 @@ same way.
 * Quarter-load ratio within half a point of release 1.2's, by the power
   check on both layouts.
 
-A trial that fails one of them is followed by the fall-back outline, and a
-few outlines at most are tried, each chosen from what the last one showed. Release 2.0 is signed off by
+A trial that fails one of them is followed by a trial that removes the
+cause, where the cause lies in the arrangement or the tree and not in the
+outline, and otherwise by the fall-back outline. A few trials at most are
+made, each chosen from what the last one showed. The trials of release 2.0
+and their figures are recorded in runs/r18_compact_floorplan.rst. Release 2.0 is signed off by
 its own configuration, signoff/dfu_compact.toml, with the locked limits
 unchanged, every check of release 1.1 on the compact layout and the patched
 sources, and goals of at most 23,585 um2 of die and an aspect of 1.59 to

@@ -14,8 +14,10 @@ export DFU_CORE_ROWS       = 424
 export DFU_CORE_SITES      = 3440
 export DFU_UTILIZATION     = 0.658
 
-# The queue and the tags stand in one column at the west edge.
+# The tags and the queue stand halfway between bump rows, so the chip's bump
+# array sets their height. Its first VDD bump lies at this point of the die.
 export MACRO_PLACEMENT_TCL = flow/macros_compact.tcl
+export DFU_FIRST_BUMP      = 25,10
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -26,10 +28,25 @@ export MACRO_PLACEMENT_TCL = flow/macros_compact.tcl
 # section 14.6).
 export DFU_TAP_DELAY_STAGES = 4
 
+# Hold repair after the tree keeps to the ends that miss the margin, by a
+# hook of the router (runs r18, trial 3: about 1,500 buffers a pass padded
+# ends that met it).
+export HOLD_REPAIR_HOOK    = tools/hold_repair.tcl
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# The tag and queue macros get M7 pairs of their own (design specification,
+# section 14.7).
+export DFU_DENSE_SRAM_M7   = 1
+
 # ------------------------------------------------------------------------------
 # Stage inputs
 # ------------------------------------------------------------------------------
 
 $(RESULTS_DIR)/2_1_floorplan.odb:         flow/config_compact.mk
 $(RESULTS_DIR)/2_2_floorplan_macro.odb:   flow/macros_compact.tcl
-$(RESULTS_DIR)/4_1_cts.odb:               flow/config_compact.mk
+$(RESULTS_DIR)/4_1_cts.odb:               flow/config_compact.mk tools/hold_repair.tcl
+$(RESULTS_DIR)/5_1_grt.odb:               tools/hold_repair.tcl
+$(RESULTS_DIR)/5_2_route.odb:             tools/hold_repair.tcl

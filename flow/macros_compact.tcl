@@ -126,26 +126,47 @@ set bank_block  [expr {4.0 * $bank_width + 2.0 * $pair_channel + $macro_gap}]
 set bank_left   [on_site [expr {$staging_left - $ureg_channel - $bank_block}]]
 set bank_bottom [on_track [expr {$core_top - $bank_height}]]
 
-# The queue and the four tags form one column flush with the west edge, pins
-# facing east, with the tags above the queue. The channel in front of the
-# column holds the address arithmetic and the compare, and the logic that the
-# frozen floorplan gave to the north-west corner lies between the column, the
-# banks and the south edge.
-set column_height [expr {$queue_height + 4.0 * ($tag_height + $macro_gap)}]
-set queue_bottom  [on_track [expr {$core_middle - $column_height / 2.0}]]
-set tag_bottom    [expr {ceil(($queue_bottom + $queue_height + $macro_gap) / 0.048 - 1e-6) * 0.048}]
-set column_front  [expr {$core_left + $queue_width + $halo + [hold_reserve $queue]}]
-set west_channel  [expr {$bank_left - $halo - $column_front}]
+# The tag macros and the queue each draw about 0.5 mW from a few square
+# micrometres, and the grid feeds them from the bumps above it. Stacked in one
+# column at the west edge, fed from one side, they dropped VDD by 3.4% (first
+# trial). Each group is therefore centred halfway between a VDD and a VSS
+# bump of the bump column nearest the west edge: the tags west of bank 0,
+# pins facing west, and the queue at the west edge, pins facing east. The
+# two groups stand at different heights, so they share no channel, and the
+# address arithmetic and the compare lie between them in front of the tags.
+#
+# Inside the grid each tag draws its current from the M7 straps above it (a
+# VSS and a VDD strap, centres 1.184 um apart, repeating every 21.6 um from
+# 2.0 um past the core edge, as flow/pdn.tcl lays them). Backed against bank
+# 0 the tags stood between two pairs and dropped VDD by 4.4% (second trial),
+# so the column is centred under the last pair that it can reach short of
+# bank 0.
+lassign [split $::env(DFU_FIRST_BUMP) ,] bump_x bump_y
+set bump_pitch    50.0
+set tag_stack     [expr {4.0 * $tag_height + 3.0 * $macro_gap}]
+set strap_pitch   21.6
+set pair_centre   [expr {$core_left + 2.0 + 0.592}]
+while {$pair_centre + $strap_pitch + $tag_width / 2.0 <= $bank_left - $macro_gap} {
+    set pair_centre [expr {$pair_centre + $strap_pitch}]
+}
+set tag_left      [on_site [expr {$pair_centre - $tag_width / 2.0}]]
+set tag_bottom    [on_track [expr {$bump_y + 0.5 * $bump_pitch - $tag_stack / 2.0}]]
+set queue_bottom  [on_track [expr {$bump_y + 1.5 * $bump_pitch - $queue_height / 2.0}]]
+set west_channel  [expr {$tag_left - $halo - [hold_reserve [lindex $tags 0]] - $core_left}]
 
 # ------------------------------------------------------------------------------
 # Fit
 # ------------------------------------------------------------------------------
 
 set under_bank [expr {$bank_bottom - $core_bottom}]
-puts [format "dfu macros: bank block %.2f um at x %.2f, ureg channel %.2f um, west channel %.2f um, column %.2f um tall, %.2f um under the banks" \
-          $bank_block $bank_left $ureg_channel $west_channel $column_height $under_bank]
+puts [format "dfu macros: bank block %.2f um at x %.2f, ureg channel %.2f um, west channel %.2f um, tags from y %.2f, queue from y %.2f, %.2f um under the banks" \
+          $bank_block $bank_left $ureg_channel $west_channel $tag_bottom $queue_bottom $under_bank]
 if {$west_channel < $tapped_row} {
-    error "macros_compact.tcl: the channel in front of the west column is [format %.1f $west_channel] um, under $tapped_row um"
+    error "macros_compact.tcl: the channel in front of the tags is [format %.1f $west_channel] um, under $tapped_row um"
+}
+if {$tag_bottom < $core_bottom || $queue_bottom < $tag_bottom + $tag_stack + 2.0 * $halo
+    || $queue_bottom + $queue_height > $core_top} {
+    error "macros_compact.tcl: the tags and the queue do not fit between the bump rows"
 }
 if {$under_bank < 20.0} {
     error "macros_compact.tcl: only [format %.1f $under_bank] um remain under the data banks"
@@ -174,7 +195,7 @@ keep_out $queue east $halo
 # The tag height is no multiple of the track pitch, so each row above rounds up.
 set y $tag_bottom
 foreach inst $tags {
-    place_sram $inst $core_left $y MY
-    keep_out $inst east $halo
+    place_sram $inst $tag_left $y R0
+    keep_out $inst west $halo
     set y [expr {ceil(($y + $tag_height + $macro_gap) / 0.048 - 1e-6) * 0.048}]
 }

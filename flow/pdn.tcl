@@ -66,5 +66,15 @@ add_pdn_stripe -grid dense_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08
 add_pdn_connect -grid dense_sram -layers {M4 M5}
 add_pdn_connect -grid dense_sram -layers {M5 M6}
 
+# The compact floorplan's tags stood under one M7 pair of the core grid and
+# still dropped 2.48%, 7 mV more than the cells around them, so there these
+# macros get M7 pairs of their own at a quarter of the core pitch. The frozen
+# floorplan keeps the core's M7.
+if {[info exists ::env(DFU_DENSE_SRAM_M7)] && $::env(DFU_DENSE_SRAM_M7)} {
+    add_pdn_stripe -grid dense_sram -layer M7 -width 0.544 -spacing 0.64 -pitch 5.4 -offset 0.3
+    add_pdn_connect -grid dense_sram -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid dense_sram -layers {M7 M8}
+}
+
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -8,6 +8,12 @@ source [file join [file dirname [info script]] modes.tcl]
 # chains of BUFx2. The platform's list bars them with the other small cells,
 # and the global route stage would bar them again from DONT_USE_CELLS, so the
 # list is applied here and the variable is cleared.
+# A hook of the router may add options to every hold repair.
+set ::hold_repair_args {}
+if {[info exists ::env(HOLD_REPAIR_HOOK)] && $::env(HOLD_REPAIR_HOOK) ne ""} {
+    source $::env(HOLD_REPAIR_HOOK)
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set ::env(DONT_USE_CELLS) ""

@@ -17,7 +17,7 @@ source [file join [file dirname [info script]] modes.tcl]
 global_route -start_incremental
 repair_test_controls
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$::hold_repair_args -verbose
 detailed_placement
 global_route -end_incremental
 

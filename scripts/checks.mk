@@ -220,7 +220,7 @@ check-bumps-case:
 # that bind setup and hold. Each slack table takes one timer session.
 VIEWS_CHECK_DIR     = $(CHECK_DIR)/views
 VIEWS_CHECK_CORNERS = SS FF
-VIEWS_LISTED        = tests/views/differences.txt
+VIEWS_LISTED       ?= tests/views/differences.txt
 VIEWS_CASE          = tests/cases/views_arc_removed
 
 # $(call views_slack,VIEW,CORNER,OUTPUT,ENVIRONMENT)
