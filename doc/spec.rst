@@ -1269,15 +1269,24 @@ derate, under which a tap through four stages on a net 80 ps early can lose
 about 6 ps of lead at sign-off, against about 1.5 ps for a tap on a leaf.
 The final report and the sign-off command give the leads that result, and
 the stages run in idle, ahead of the unit gate's copy, so the power check
-counts them in the idle ratio. The hold
-buffers in front of the staging macros (567 of 971 in front of macros on
-r15) stand on the 256 write-data inputs whose registers are clocked with
-the macro, and their count follows from that clock lead and not from
-distance. The compact floorplan keeps the staging macros, the ureg channel
-and the tap rule, so about the same number is expected there, and the
-record measures it. The reserve in front of the staging pins (2.97 um)
-holds them. Run r16 showed that a tap weighted by input removes most of
-them but raises the quarter-load ratio by 0.5 points, so it is not taken.
+counts them in the idle ratio.
+
+The plan expected about the release 1.2 number of hold buffers in front of
+the staging macros, since their count follows from the clock lead of the
+write-data registers and not from distance. The trials showed a larger
+cause. The router's hold repair also pads ends that already meet the hold
+margin, and each pass after the tree found a handful of ends inside the
+margin, all with positive slack, and added about 1,500 buffers for them
+(1,540 at global route and 1,613 after detailed route on the third trial,
+for 5 and 9 ends). Release 1.2 shows the same two passes (1,613 buffers
+after detailed route). Release 2.0 keeps every hold repair to the ends that
+miss the margin, by a hook of the router (HOLD_REPAIR_HOOK), and the
+margins stay at 10 ps after the tree and 12 ps after routing. On the fourth
+trial the hold buffers fell from 7,930 (8.32% of cell area) to 2,914
+(3.65%), 6 of them in front of the macros, with hold at the macro inputs
+13.9 to 37.2 ps and the worst hold 12.1 ps at FF. The reserve in front of
+the staging pins (2.97 um) is kept. Release 1.1 is frozen and keeps its
+padded buffers.
 
 14.7 Power grid and bumps
 -------------------------
@@ -1309,7 +1318,11 @@ macros kept apart, since the five of them in one column at the west edge
 dropped 3.41%. The tags and the queue therefore stand apart, each halfway
 between a VDD and a VSS bump and under an M7 pair (section 14.2). The static
 drop is measured by the sign-off command on each trial before its outline
-is accepted.
+is accepted. The third trial's tags, under one M7 pair of the core grid,
+still dropped 2.48%, 7 mV more than the cells around them, so the tag and
+queue macros get M7 pairs of their own at 5.4 um pitch in their macro grid
+(DFU_DENSE_SRAM_M7, off in the frozen flow), joined to M6 below and M8
+above.
 
 14.8 Spare cells and scan
 -------------------------

@@ -37,9 +37,9 @@ export HOLD_REPAIR_HOOK    = tools/hold_repair.tcl
 # Power grid
 # ------------------------------------------------------------------------------
 
-# The tag and queue macros get M7 pairs of their own (design specification,
-# section 14.7).
-export DFU_DENSE_SRAM_M7   = 1
+# The tag and queue macros get M6 straps and M7 pairs of their own (design
+# specification, section 14.7).
+export DFU_DENSE_SRAM_UPPER = 1
 
 # ------------------------------------------------------------------------------
 # Stage inputs

@@ -66,11 +66,13 @@ add_pdn_stripe -grid dense_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08
 add_pdn_connect -grid dense_sram -layers {M4 M5}
 add_pdn_connect -grid dense_sram -layers {M5 M6}
 
-# The compact floorplan's tags stood under one M7 pair of the core grid and
-# still dropped 2.48%, 7 mV more than the cells around them, so there these
-# macros get M7 pairs of their own at a quarter of the core pitch. The frozen
-# floorplan keeps the core's M7.
-if {[info exists ::env(DFU_DENSE_SRAM_M7)] && $::env(DFU_DENSE_SRAM_M7)} {
+# On the compact floorplan a tag could find a single VDD strap of the core's
+# M6 across its pins, and the one that did dropped 7 mV more than the cells
+# around it, so there these macros get M6 straps at half the core pitch and
+# M7 pairs at a quarter of it, of their own. The frozen floorplan keeps the
+# core's M6 and M7.
+if {[info exists ::env(DFU_DENSE_SRAM_UPPER)] && $::env(DFU_DENSE_SRAM_UPPER)} {
+    add_pdn_stripe -grid dense_sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
     add_pdn_stripe -grid dense_sram -layer M7 -width 0.544 -spacing 0.64 -pitch 5.4 -offset 0.3
     add_pdn_connect -grid dense_sram -layers {M6 M7} -cut_pitch 0.078
     add_pdn_connect -grid dense_sram -layers {M7 M8}
