@@ -1319,10 +1319,13 @@ dropped 3.41%. The tags and the queue therefore stand apart, each halfway
 between a VDD and a VSS bump and under an M7 pair (section 14.2). The static
 drop is measured by the sign-off command on each trial before its outline
 is accepted. The third trial's tags, under one M7 pair of the core grid,
-still dropped 2.48%, 7 mV more than the cells around them, so the tag and
-queue macros get M7 pairs of their own at 5.4 um pitch in their macro grid
-(DFU_DENSE_SRAM_M7, off in the frozen flow), joined to M6 below and M8
-above.
+still dropped 2.48%, 7 mV more than the cells around them. M7 pairs of
+their own (fourth trial) left the worst tag at 2.50%, and the grid's
+currents showed why: its pins met one VDD strap of the core's 5.4 um M6,
+with five M5 to M6 connections against ten at the tags beside it. The tag
+and queue macros therefore get M6 straps at 2.7 um and M7 pairs at 5.4 um
+in their macro grid (DFU_DENSE_SRAM_UPPER, off in the frozen flow), joined
+to M5 below and M8 above.
 
 14.8 Spare cells and scan
 -------------------------
