@@ -150,9 +150,13 @@ eco-checks: eco
 
 # The layouts of releases 1.1 and 2.0 are built side by side, and the three
 # releases are signed off side by side. The patched copy is made once ahead.
+# Each layout's flow runs serially, since the flow's own makefile fails under
+# -j.
 signoff:
 	$(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory -j 2 picture compact-picture
+	$(MAKE) --no-print-directory -j 1 picture & frozen=$$!; \
+	$(MAKE) --no-print-directory -j 1 compact-picture; compact=$$?; \
+	wait $$frozen && [ $$compact -eq 0 ]
 	status=0; \
 	$(MAKE) --no-print-directory -j 3 -k signoff-run signoff-eco-run compact-signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k checks check-cases check-floorplan check-floorplan-case eco-checks \
