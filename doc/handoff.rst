@@ -301,3 +301,36 @@ netlist, the SPEF and the GDS are new. The sign-off of release 1.2 proves
 the committed views equal to those that it rebuilds (``[[rebuilt]]`` in
 ``signoff/dfu_eco.toml``), and ``make eco-layout-checks`` compares its
 models with flat timing as ``make check-views`` does for release 1.1.
+
+9 Release 2.0
+=============
+
+Release 2.0 is the function of release 1.2 laid out afresh in the compact
+outline of run r18 (design specification, section 14). ``make
+compact-handoff`` writes its views from ``build/compact/results/asap7/dfu/base/6_final.odb``
+into ``views/release_2_0/`` with a manifest of its own, by the same scripts
+as above. Every view is new, and the table below says how each differs from
+release 1.2's.
+
+=============  ==============================================================
+View           Change against release 1.2
+=============  ==============================================================
+LEF abstract   Size 190.08 x 118.80 um in place of 204.768 x 127.98 um, and
+               new pin positions on the same edges. The 1,285 signal pins
+               keep their names, directions, layers and shapes. The supply
+               pins are the M8 and M9 straps of the new outline.
+Liberty        New tables at SS, TT and FF. The arcs and pins are the same.
+SDC            Same clocks, budgets and exceptions. The port budgets name
+               the register nearest the mean clock arrival of release 2.0's
+               tree as their reference pin.
+Netlist        New instances from the new synthesis of the patched RTL.
+SPEF           New extraction.
+GDS            New layout.
+=============  ==============================================================
+
+The sign-off of release 2.0 proves the committed abstract, models and
+constraints equal to those that it rebuilds (``[[rebuilt]]`` in
+``signoff/dfu_compact.toml``). The models against flat timing are listed in
+tests/views/differences_compact.txt. At tex_data[5] the models read 7.6 ps
+(SS) and 6.0 ps (FF) more hold slack than flat timing, so the chip should
+keep 8 ps of hold margin at that port.

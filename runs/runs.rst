@@ -33,6 +33,13 @@ r13     a015925    sign-off     +20.5     0           +14.3     0 (grt)     0   
 r15     4b1d719    sign-off     +10.5     0           +14.2     0 (grt)     0      13,989      transfer enables, fill inputs ANDed with fill_valid
 r16     fa3880c    final        +7.5      0           +14.4     n/r         n/r    13,989      SRAM taps on a lead weighted by input (not kept)
 r17     4f5e0ed    sign-off     +10.5     0           +14.2     0 (grt)     0      13,989      release 1.2: format ECO by spares and metal
+r18.1   d219eb1*   final        +21.7     0           +13.7     0 (grt)     0      13,981      release 2.0, 424 rows, one west column
+r18.1b  0455602*   final        +26.7     0           +15.0     0 (grt)     0      13,981      SRAM tap delay stages (drop 3.41%)
+r18.1c  0455602*   final        +23.0     0           +13.8     4 (grt)     0      13,981      416 rows, same column (not taken)
+r18.2   0455602*   final        +30.7     0           +14.3     0 (grt)     0      13,981      tags by bank 0, queue at the edge (drop 4.36%)
+r18.3   3cb3353*   final        +30.3     0           +14.8     0 (grt)     0      13,981      tags under an M7 pair (drop 2.48%)
+r18.4   3cb3353    final        +30.2     0           +12.1     1 (grt)     0      13,981      hold repair only where missed (drop 2.50%)
+r18.5   eeef067    final        +22.3     0           +12.1     0 (grt)     0      13,981      M6 straps over the tags (kept)
 ======  =========  ===========  ========  ==========  ========  ==========  =====  ==========  ======================================
 
 A star marks a run made on a working tree that held, besides that commit,
@@ -89,3 +96,10 @@ patched copy is in r17_formats_bench.rst. Release 1.1 was rebuilt by
 the ECO's sign-off ran on the same clone at 4f5e0ed. Its area is release
 1.1's, since no cell was added, and its slacks are the sign-off command's
 for dfu_eco.
+
+Run r18 is release 2.0, the function of release 1.2 in the compact outline
+of the design specification, section 14. Rows r18.1 to r18.5 are its
+trials at 424 rows (r18.1c at 416), each taken to the final database, with
+slacks from the flow's final report on extracted wires. A star marks a
+trial made on a working tree that held the next commit's flow change
+before it was committed. Its record is r18_compact_floorplan.rst.
