@@ -603,3 +603,42 @@ input once (run r16) cut the hold buffers in front of the macros to 359,
 but raised quarter-load power from 47.9% to 48.4% of full load, and were
 not kept either. The hand-off views were written from run r15 and its
 spare cells are placed, so neither item is open.
+
+13 Release 2.0
+==============
+
+Release 2.0 (run r18) is the function of release 1.2 in a compact outline
+(design specification, section 14). Interface, clocks, modes, resets, port
+budgets, crossings, the ring, scan and BIST are as in the sections above.
+The chip sees the changes below.
+
+=====================  ==============================================================
+Item                   Release 2.0
+=====================  ==============================================================
+Die                    190.080 x 118.800 um (22,582 um2), core margin 2.160 um
+Pins                   Same names, edges, layers and shapes; new positions in
+                       views/release_2_0/dfu.lef
+Bump array             First VDD bump at (25, 10) um from the lower-left corner
+Views                  All new, in views/release_2_0 with their manifest
+Hold margin            8 ps at tex_data[5], where the model is optimistic
+=====================  ==============================================================
+
+The bumps over the block fall at the centres below (um from the block's
+lower-left corner). The pads of the top row reach 1.2 um past the north
+edge, and only the part over the block feeds it. The chip must place its
+bump array so that these positions fall on bumps of the stated net, and
+the drop of release 2.0 holds for this alignment only.
+
+=====  ====================================================================
+Net    Bump centres (um)
+=====  ====================================================================
+VDD    (25, 10), (125, 10), (75, 60), (175, 60), (25, 110), (125, 110)
+VSS    (75, 10), (175, 10), (25, 60), (125, 60), (75, 110), (175, 110)
+=====  ====================================================================
+
+The grid keeps the straps of section 8.2 referred to the die corner, with
+VSS at 21.25 um and VDD at 23.75 um modulo 5 um on M8 and M9, and adds M6
+straps and M7 pairs over the tag and queue macros inside the block. The
+chip's M8 and M9 grid must lie on the block's straps as before.
+
+@@INTEGRATION_FIGURES@@

@@ -10,19 +10,71 @@ Sandakan-DFU is the bindless descriptor fetch unit of a GPU shader core. The
 block ``dfu`` prefetches the resource and sampler descriptors of the 64 wave
 slots of one core, caches them in a 16 KB four-way descriptor cache, decodes
 each once and stages it by wave slot, and a texture instruction reads both
-decoded descriptors in one cycle. It is one flat ASAP7 layout of
-204.768 x 127.980 um with eleven SRAM macros, closed at 1.1 GHz (0.909 ns)
-at SS, 0.63 V, 100 C, and the GPU places it 96 times.
+decoded descriptors in one cycle. It is one flat ASAP7 layout with eleven
+SRAM macros, closed at 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, and the GPU
+places it 96 times. Release 2.0 measures 190.080 x 118.800 um, and releases
+1.0 to 1.2 measure 204.768 x 127.980 um.
 
-Release 1.2, run r17, is described in section 1 and release 1.1, run r15,
-in section 2. Release 1.0 is run r13, rebuilt by ``make signoff SIGNOFF_FLAGS=--record``
+Release 2.0, run r18, is described in section 1, release 1.2, run r17, in
+section 2 and release 1.1, run r15, in section 3. Release 1.0 is run r13, rebuilt by ``make signoff SIGNOFF_FLAGS=--record``
 from a clean clone of commit a015925. Later commits change documents, the
 sign-off record and pictures of r13 and the equivalence bad case only. The
 release run, ``make signoff SIGNOFF_FLAGS=--release``, ran alone in a clean
 clone of commit bb2bd1f, which holds the renewed record, and rebuilt the
 same layout.
 
-1 Release 1.2
+1 Release 2.0
+=============
+
+Release 2.0 is the function of release 1.2, texel formats 0x0C and 0x17
+included, laid out afresh in a compact outline of 190.080 x 118.800 um
+(22,582 um2), 13.8% below release 1.2's 26,206 um2 at the same 1.6:1 aspect
+(design specification, section 14). It is built from the patched copy of
+the sources that make writes for release 1.2, with no change of RTL, model
+or bench, and is chosen by ``FLOORPLAN=compact`` (``make compact-final``,
+``make compact-handoff``). Its base layers, abstract and grid are new. The
+floorplan plan was reviewed before the first layout run (design review,
+section 4) and its arrangement again after the first trials (section 5).
+The five trials and their causes and fixes are recorded in
+runs/r18_compact_floorplan.rst.
+
+Releases 1.1 and 1.2 stay as they were. The record run rebuilt release
+1.1's final DEF byte for byte (sha256 dcf2520c, as the release run of
+release 1.2), so the ECO's spare map still names its instances.
+
+1.1 Sign-off
+------------
+
+@@SIGNOFF@@
+
+1.2 Figures
+-----------
+
+The table gives release 2.0 beside release 1.2. Flow figures are from the
+flow's final report and logs, sign-off figures from the sign-off command's
+record run, and power from ``make check-power`` on each layout.
+
+@@FIGURES@@
+
+1.3 Views
+---------
+
+``make compact-handoff`` wrote the views of release 2.0 into
+views/release_2_0 with their manifest. The abstract is 190.08 x 118.80 um,
+its 1,285 signal pins keep their names, directions, layers and shapes on
+the same edges at new positions, and its supply pins are the M8 and M9
+straps of the new outline. The timing models have new tables, and the SDC
+files keep the clocks, budgets and exceptions and name new reference pins
+for the port budgets. The chip takes a new abstract and places the block
+on its bump array with the first VDD bump at (25, 10) um from the block's
+lower-left corner, in place of (25, 25) um (integration guide, section 13).
+
+1.4 Open items
+--------------
+
+@@OPEN@@
+
+2 Release 1.2
 =============
 
 Release 1.2 adds texel formats 0x0C (RGB9E5) and 0x17 (ASTC 4x4) to the
@@ -42,7 +94,7 @@ RTL, model and bench changes are patches in eco/, applied to a copy in
 build/eco/src. ``make eco`` builds release 1.2 from a clean checkout, and
 ``make signoff`` signs off both releases.
 
-1.1 Sign-off
+2.1 Sign-off
 ------------
 
 The record run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
@@ -81,7 +133,7 @@ kit has no antenna rules.
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF PASS dfu_eco: 31 passed; not applicable: lock, antenna, levels
 
-1.2 Figures
+2.2 Figures
 -----------
 
 Release 1.2 keeps release 1.1's placed instances (44,057), cell area
@@ -91,7 +143,7 @@ and full-load power by 0.006 mW of 55.02 mW. Cell power at full load is
 47.9% and 11.1%. The spares left are 236 gates, all 36 buffers and all 36
 flip-flops among them.
 
-1.3 Views
+2.3 Views
 ---------
 
 ``make eco-handoff`` wrote the views of release 1.2 into views/release_1_2
@@ -100,15 +152,15 @@ release 1.1's, and the timing models differ in their tables. The chip can
 keep release 1.1's abstract and constraints and takes the new models,
 netlist, SPEF and GDS.
 
-1.4 Open items
+2.4 Open items
 --------------
 
-The open items of release 1.1 (section 2.4) stand on release 1.2 with the
+The open items of release 1.1 (section 3.4) stand on release 1.2 with the
 same figures: the quarter-load power ratio (47.9% against at most 40%),
 the SRAM clock taps (5 of 11 inside 30 to 40 ps), five surviving mutants
 within the bars and the walk term W1 reached by no run.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 is run r15, made by ``make signoff SIGNOFF_FLAGS=--record``
@@ -119,7 +171,7 @@ transfer. Ports, interface, outline, latencies and rates are those of
 release 1.0. The change was reviewed before its RTL (design review, section
 2), and its record is runs/r15_transfer_enables.rst.
 
-2.1 Sign-off
+3.1 Sign-off
 ------------
 
 The record run and the release run gave the results below.
@@ -161,7 +213,7 @@ clone, passing but for the quarter-load ratio.
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF PASS dfu: 30 passed; not applicable: lock, frozen, antenna, levels
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The figures of release 1.1 that differ from release 1.0 are given below.
@@ -186,7 +238,7 @@ SRAM clock taps inside 30 to 40 ps              8 of 11             5 of 11
 Hold buffers in front of the macros             393                 971
 ==============================================  ==================  ==================
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make handoff`` wrote the views of release 1.1 from the routed database of
@@ -197,7 +249,7 @@ every port but those listed in tests/views/differences.txt, among them a
 hold difference of 5.5 ps on the unsafe side at tex_data[7], for which the
 integration guide asks for margin.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items below are open on release 1.1. The first two stand in the
@@ -252,7 +304,7 @@ is listed and not written, since the testbench stays at its release 1.0
 content.
 
 
-3 Sign-off of release 1.0
+4 Sign-off of release 1.0
 =========================
 
 The sign-off command gave SIGNOFF PASS on run r13 (29 checks passed, lock,
@@ -296,7 +348,7 @@ control draw, with mutant 99 proved equivalent and replaced. ``make
 signoff`` took 82 minutes of wall time and exited with status 2, from the
 quarter-load ratio alone.
 
-4 Figures of release 1.0
+5 Figures of release 1.0
 ========================
 
 The main figures of the block are given below. Cell power is the project's
@@ -328,7 +380,7 @@ Miss round trip, cycles a line x entries        200.64                          
 Hits, accepts a cycle                           1.000                               r13
 ==============================================  ==================================  =====
 
-5 Views of release 1.0
+6 Views of release 1.0
 ======================
 
 The views of release 1.0 were written by ``make handoff`` from the routed
@@ -396,7 +448,7 @@ holds the time that it was written.
 How the views are used in the chip is given in the integration guide, and
 their content in the hand-off views document.
 
-6 Known limitations
+7 Known limitations
 ===================
 
 The limitations below hold for run r13 and follow from the kit or from what
@@ -430,7 +482,7 @@ was run.
   test for 99 would need. It is listed and not written, since the testbench
   stays at its release 1.0 content.
 
-7 Open items of release 1.0
+8 Open items of release 1.0
 ===========================
 
 The items below are open. The first two stand in the sign-off pending list.
