@@ -259,10 +259,10 @@ below.
 =====  =========  ============================================  ============================================  ==========================
 No.    Severity   Failing case                                  Fix or reason                                 Covered by
 =====  =========  ============================================  ============================================  ==========================
-D1     medium     The tag column, 46.2 um tall at y 11.9 to     Kept and measured. The second and third       r18 trials 2 and 3
-                  58.1, stands in the mouth between the west    trials route globally with no overflow and
-                  region and the strip under the banks and      with no marker after detailed route, and
-                  leaves 9.7 um of rows below it, where M4      setup holds.
+D1     medium     The tag column, 46.2 um tall at y 11.9 to     Kept and measured. The second, third and      r18 trials 2, 3 and 5
+                  58.1, stands in the mouth between the west    fifth trials route globally with no
+                  region and the strip under the banks and      overflow and with no marker after detailed
+                  leaves 9.7 um of rows below it, where M4      route, and setup holds.
                   falls from 635 to 202 tracks.
 D2     medium     The first trial failed two criteria, and the  Section 14.9 now takes a trial that removes   section 14.9, r18 record
                   plan neither defined a second trial nor       the cause where the cause is the arrangement
