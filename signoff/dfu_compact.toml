@@ -17,16 +17,11 @@ gds   = "build/compact/results/asap7/dfu/base/6_final.gds"
 # Outline
 # ---------------------------------------------------------------------------
 
-# At least 10% below release 1.2's die of 26,206 um2, at 1.6:1.
+# At least 10% below release 1.2's die of 26,206 um2. The locked limits
+# already hold the aspect to 1.59 to 1.61.
 [[goal]]
 figure = "die_area_um2"
 max    = 23585.0
-
-[[goal]]
-figure = "die_aspect"
-value  = "die_width_um / die_height_um"
-min    = 1.59
-max    = 1.61
 
 # ---------------------------------------------------------------------------
 # Power
