@@ -45,7 +45,34 @@ release 1.2), so the ECO's spare map still names its instances.
 1.1 Sign-off
 ------------
 
-@@SIGNOFF@@
+The record run is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
+of commit 2695ee4, started at 10:27. It rebuilt releases 1.1 and 2.0 side by
+side, made the ECO of release 1.2, and ran the sign-off command on the three
+releases side by side. Release 1.1's final DEF came out byte for byte as in
+the release run of release 1.2 (sha256 dcf2520c), and release 2.0's equal
+to the fifth trial's (sha256 41cf581e). When these notes were written the
+sign-off command had finished all but the slowest checks of the three
+releases. Every finished check of releases 1.1 and 1.2 had passed, as on
+their release runs. Release 2.0 had passed every finished check but two:
+
+.. code-block:: text
+
+   FAIL  clocks       22 of 24 items passed, 3424 s
+           fail port_skew/func/SS/core_clk: 0.052925 ns (at most 0.04545), u_data.fill_valid_reg$_SDFF_PP0_/CLK at 0.4083, mean 0.3554; 102 of 1472 port registers over
+           fail port_skew/mbist/SS/core_clk: 0.052925 ns (at most 0.04545), u_data.fill_valid_reg$_SDFF_PP0_/CLK at 0.4083, mean 0.3554; 102 of 1472 port registers over
+   ERROR goals        8 of 9 items passed, 0 s
+           error die_aspect: die_aspect is already a figure; give the formula another name
+
+The goals error was in the release's configuration, which repeated the
+locked limits' aspect goal. The goal was removed in the next commit, and
+the locked aspect goal stands alone, but no run of the whole configuration
+has been made since. The port skew is a miss of the layout: the fill
+registers sit behind the data unit's clock gate, which the flow delays by
+two buffers after the tree, and on release 2.0 they land 52.9 ps after the
+mean against at most 45.45 ps. It stands in signoff/pending, and no fix has
+run. Release 2.0 is therefore not signed off. The project's own checks of
+``make signoff`` had not run when these notes were written, and the release
+run of release 2.0 has not been made.
 
 1.2 Figures
 -----------
@@ -54,7 +81,32 @@ The table gives release 2.0 beside release 1.2. Flow figures are from the
 flow's final report and logs, sign-off figures from the sign-off command's
 record run, and power from ``make check-power`` on each layout.
 
-@@FIGURES@@
+========================================  ====================  ====================
+Figure                                    Release 1.2 (r17)     Release 2.0 (r18)
+========================================  ====================  ====================
+Die                                       204.77 x 127.98 um    190.08 x 118.80 um
+Die area                                  26,206 um2            22,582 um2 (-13.8%)
+Core utilization at synthesis             56.4%                 65.7%
+Placed cells, flow report                 43,769                41,029
+Cell area, flow report                    6,274.0 um2           6,115.0 um2
+Hold buffers                              7,125, 7.37%          3,779, 4.47%
+Hold buffers in front of the macros       971                   485
+SLVT share                                5.0%                  9.4%
+Wire length, detailed route               378,388 um            383,897 um
+Vias                                      446,523               432,650
+Global route overflow                     0                     0
+Setup at SS, func (sign-off)              +10.5 ps              +25.9 ps
+Hold at SS, TT, FF (sign-off)             +28.4, +20.0, +14.2   +18.8, +14.3, +10.0
+Static drop, VDD and VSS (sign-off)       2.00%, 1.58%          1.69%, 1.94%
+========================================  ====================  ====================
+
+Power at the three workloads of release 2.0 was measured by ``make
+check-power`` on the first trial (r18.1b), whose netlist and wires differ
+from the kept layout: full load 9.580 mW of cells (45.798 mW with the
+SRAMs), quarter load 4.581 mW (47.8% of full load) and idle 1.069 mW
+(11.2%), against 9.487, 4.548 (47.9%) and 1.051 mW (11.1%) on release 1.2.
+The kept layout's figures come from the own checks of the record run,
+which had not run when these notes were written.
 
 1.3 Views
 ---------
@@ -72,7 +124,17 @@ lower-left corner, in place of (25, 25) um (integration guide, section 13).
 1.4 Open items
 --------------
 
-@@OPEN@@
+Release 2.0 is not signed off. Its open items are the port skew of the
+fill registers (52.9 ps against at most 45.45 ps, in signoff/pending),
+a whole sign-off run of the corrected configuration, the project's own
+checks on the kept layout, its quarter-load ratio against release 1.2's
+(``make compact-power-compare``) and its release run. The open items of
+release 1.2 stand on release 2.0 as well: the quarter-load power ratio
+(47.8% on trial r18.1b against at most 40%), the SRAM clock taps (5 of 11
+inside 30 to 40 ps, 9.6 to 59.8 ps), five surviving mutants within the
+bars and the walk term W1. The models read 7.6 ps (SS) and 6.0 ps (FF) more
+hold slack than flat timing at tex_data[5], on the unsafe side, as
+tex_data[7] does on release 1.1.
 
 2 Release 1.2
 =============
@@ -132,6 +194,16 @@ kit has no antenna rules.
    PASS  faults       21 of 21 items passed, 586 s
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF PASS dfu_eco: 31 passed; not applicable: lock, antenna, levels
+
+The GDS of release 1.2 was compared with release 1.1's by ``make
+check-gds-xor`` on the release databases of that record run: the 34 held
+layers (every layer below M1, V4 to M9 with their pin and label datatypes,
+and the marker layers) differ in no shape and no text. The kit has no Pad
+layer in either stream. On the changed layers V1, M2, V2, M3, V3 and M4
+differ, and M1 as drawn does not, since the 16 M1 shapes that the ECO adds
+lie on existing M1. The check's bad case, release 1.1 against a copy with
+one flip-flop moved by a site, fails on 14 held layers. ``make signoff``
+now runs both.
 
 2.2 Figures
 -----------
