@@ -641,4 +641,9 @@ VSS at 21.25 um and VDD at 23.75 um modulo 5 um on M8 and M9, and adds M6
 straps and M7 pairs over the tag and queue macros inside the block. The
 chip's M8 and M9 grid must lie on the block's straps as before.
 
-@@INTEGRATION_FIGURES@@
+On the layout of run r18 the sign-off command's grid analysis gave a static
+drop of 1.69% on VDD and 1.94% on VSS at full-load power (limit 2.4%), and
+hold slack of +18.8, +14.3 and +10.0 ps at SS, TT and FF. Release 2.0 is not
+signed off: its fill registers reach 52.9 ps from the mean clock arrival
+against the port skew limit of 45.45 ps (release notes, section 1), so the
+port budgets of section 5 hold for release 2.0 only once that is mended.
