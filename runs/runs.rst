@@ -15,7 +15,7 @@ overflow. Area is the synthesized area of standard cells and macros. A
 record of each run follows the table.
 
 ======  =========  ===========  ========  ==========  ========  ==========  =====  ==========  ======================================
-Run     Commit     Stage        WNS (ps)  TNS (ps)    Hold (ps) Overflow    DRC    Area (um2)  Purpose
+Run     Commit     Stage        WNS (ps)  TNS (ps)    Hold(ps)  Overflow    DRC    Area (um2)  Purpose
 ======  =========  ===========  ========  ==========  ========  ==========  =====  ==========  ======================================
 r01     3ace6ed*   placement    +17.0     0           +0.84     0.099 (gp)  n/a    13,006      first placement, MISS_ENTRIES 16
 r02     3ace6ed*   placement    -126.7    -23,296     +1.60     0.099 (gp)  n/a    13,638      MISS_ENTRIES 24
