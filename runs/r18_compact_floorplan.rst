@@ -105,3 +105,70 @@ current file. Tag 2's pins met one VDD strap of the core's 5.4 um M6, so
 half of its connections carried all of its current. Trial 5 gives the tag
 and queue macros M6 straps at 2.7 um in their macro grid, and its drop
 passed.
+
+3 Hold buffers and taps
+=======================
+
+The plan expected about release 1.2's number of hold buffers in front of
+the staging macros (567 of 971 in front of the macros). With hold repair
+kept to the ends that miss the margin, the kept trial has 3,779 hold
+buffers in all (4.47% of cell area, against 7.37% on release 1.2), 485 of
+them in front of the macros: 237 at the sampler staging macro, none at the
+resource staging macro, 245 at the data banks and 3 at the queue. Hold at
+the macro inputs is 14.7 to 35.1 ps. The SRAM taps land 9.6 to 59.8 ps
+ahead of their launching registers, five of eleven inside 30 to 40 ps, as
+on release 1.2.
+
+4 Record run
+============
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of commit
+2695ee4 from 10:27. A first start at commit 1fced9e stopped after 28 s,
+because the two layouts were built by one ``make -j 2`` and the flow's
+own makefile does not run under -j; commit 2695ee4 builds them by two
+serial makes side by side. Release 1.1's final DEF came out as in the
+release run of release 1.2 (sha256 dcf2520c), and release 2.0's equal to
+trial 5's (sha256 41cf581e).
+
+The sign-off command's timing and grid figures of the run are given below
+beside release 1.2's record run.
+
+==========================================  ====================  ====================
+Figure                                      Release 1.2 (r17)     Release 2.0 (r18)
+==========================================  ====================  ====================
+Setup at SS, func and mbist                 +10.5 ps              +25.9 ps, +33.2 ps
+Setup at SS, shift                          +6.17 ns              +6.24 ns
+Hold at SS, TT and FF                       +28.4, +20.0, +14.2   +18.8, +14.3, +10.0
+Static drop, VDD and VSS                    2.00%, 1.58%          1.69%, 1.94%
+==========================================  ====================  ====================
+
+Release 2.0 failed two checks of the sign-off command:
+
+.. code-block:: text
+
+   FAIL  clocks       22 of 24 items passed, 3424 s
+           fail port_skew/func/SS/core_clk: 0.052925 ns (at most 0.04545), u_data.fill_valid_reg$_SDFF_PP0_/CLK at 0.4083, mean 0.3554; 102 of 1472 port registers over
+   ERROR goals        8 of 9 items passed, 0 s
+           error die_aspect: die_aspect is already a figure; give the formula another name
+
+The goals error came from the release's configuration, which repeated the
+locked aspect goal under the same name; the next commit removes it. The
+port skew is a miss of the layout. None of the trials ran the sign-off
+command's clock check, so it was first seen here. The fill registers
+stand behind the data unit's gate, which the flow delays by two buffers
+after the tree when the gate's enable misses setup, as it does on release
+1.2. Why release 2.0's data unit lands 53 ps after the mean was not traced,
+and no fix has run.
+
+5 Not run or not checked
+========================
+
+When this record was written the record run had not finished: the slowest
+checks of the sign-off command (faults, mutants and the record) and all of
+the project's own checks of ``make signoff`` (power, enables, scan, views,
+spares, the GDS XOR of release 1.2 and the power comparison of release 2.0
+with release 1.2) were still to run on it, so the record rows of
+runs/signoff.csv are not renewed. The own checks of the kept layout were
+run before it only in part: the floorplan check and the views check passed
+on trial 5, and the power, gating, scan, enable and spare checks passed on
+trial 1b, whose layout differs. Release 2.0's release run has not been made.
