@@ -51,9 +51,9 @@ side, made the ECO of release 1.2, and ran the sign-off command on the three
 releases side by side. Release 1.1's final DEF came out byte for byte as in
 the release run of release 1.2 (sha256 dcf2520c), and release 2.0's equal
 to the fifth trial's (sha256 41cf581e). When these notes were written the
-sign-off command had finished all but the slowest checks of the three
-releases. Every finished check of releases 1.1 and 1.2 had passed, as on
-their release runs. Release 2.0 had passed every finished check but two:
+sign-off command had given SIGNOFF PASS on release 1.1 (29 checks) and on
+release 1.2 (30 checks), as on their release runs, and SIGNOFF FAIL on
+release 2.0, which passed 27 checks and failed two:
 
 .. code-block:: text
 
@@ -71,8 +71,8 @@ registers sit behind the data unit's clock gate, which the flow delays by
 two buffers after the tree, and on release 2.0 they land 52.9 ps after the
 mean against at most 45.45 ps. It stands in signoff/pending, and no fix has
 run. Release 2.0 is therefore not signed off. The project's own checks of
-``make signoff`` had not run when these notes were written, and the release
-run of release 2.0 has not been made.
+``make signoff`` were stopped unfinished, and the release run of release
+2.0 has not been made.
 
 1.2 Figures
 -----------

@@ -160,15 +160,28 @@ after the tree when the gate's enable misses setup, as it does on release
 1.2. Why release 2.0's data unit lands 53 ps after the mean was not traced,
 and no fix has run.
 
+The sign-off command's verdicts of the run were the lines below, after
+about 95 minutes.
+
+.. code-block:: text
+
+   SIGNOFF FAIL dfu_compact (not signed off): 27 passed; failed: clocks, goals; not applicable: lock, frozen, antenna, levels, record
+   SIGNOFF PASS dfu: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   SIGNOFF PASS dfu_eco: 30 passed; not applicable: lock, antenna, levels, record
+
+Release 2.0's run measured 6,144.19 um2 of cells, 55.28 mW at full load
+with the SRAM allowance and 383,898 um of wire, and its bench figures equal
+release 1.2's. The run wrote these into its clone's runs/signoff.csv, but
+they are not committed, since the run failed.
+
 5 Not run or not checked
 ========================
 
-When this record was written the record run had not finished: the slowest
-checks of the sign-off command (faults, mutants and the record) and all of
-the project's own checks of ``make signoff`` (power, enables, scan, views,
-spares, the GDS XOR of release 1.2 and the power comparison of release 2.0
-with release 1.2) were still to run on it, so the record rows of
-runs/signoff.csv are not renewed. The own checks of the kept layout were
+When this record was written the project's own checks of ``make signoff``
+(power, enables, scan, views, spares, the GDS XOR of release 1.2 and the
+power comparison of release 2.0 with release 1.2) were still running on the
+record run's clone, and they were stopped with the session, so their
+results on the kept layout are not known. The own checks of the kept layout were
 run before it only in part: the floorplan check and the views check passed
 on trial 5, and the power, gating, scan, enable and spare checks passed on
 trial 1b, whose layout differs. Release 2.0's release run has not been made.
