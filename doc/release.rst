@@ -106,7 +106,7 @@ from the kept layout: full load 9.580 mW of cells (45.798 mW with the
 SRAMs), quarter load 4.581 mW (47.8% of full load) and idle 1.069 mW
 (11.2%), against 9.487, 4.548 (47.9%) and 1.051 mW (11.1%) on release 1.2.
 The kept layout's figures come from the own checks of the record run,
-which had not run when these notes were written.
+which were stopped unfinished.
 
 1.3 Views
 ---------
