@@ -28,6 +28,13 @@ export DFU_FIRST_BUMP      = 25,10
 # section 14.6).
 export DFU_TAP_DELAY_STAGES = 4
 
+# A unit gate's delay stages may hold its port registers at most this many
+# picoseconds after the mean clock arrival at the slow corner, as the
+# placement estimate gives it after the tree. Sign-off's window is 5% of the
+# period (45.45 ps); the estimate read 2.3 ps above extraction at the data
+# unit's fill registers on run r18, and 40 ps leaves the rest for routing.
+export DFU_PORT_SKEW_LIMIT = 40
+
 # Hold repair after the tree keeps to the ends that miss the margin, by a
 # hook of the router (runs r18, trial 3: about 1,500 buffers a pass padded
 # ends that met it).
@@ -47,6 +54,6 @@ export DFU_DENSE_SRAM_UPPER = 1
 
 $(RESULTS_DIR)/2_1_floorplan.odb:         flow/config_compact.mk
 $(RESULTS_DIR)/2_2_floorplan_macro.odb:   flow/macros_compact.tcl
-$(RESULTS_DIR)/4_1_cts.odb:               flow/config_compact.mk tools/hold_repair.tcl
+$(RESULTS_DIR)/4_1_cts.odb:               flow/config_compact.mk flow/port_skew.tcl tools/hold_repair.tcl
 $(RESULTS_DIR)/5_1_grt.odb:               tools/hold_repair.tcl
 $(RESULTS_DIR)/5_2_route.odb:             tools/hold_repair.tcl

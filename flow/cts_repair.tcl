@@ -33,16 +33,20 @@ puts "dfu clock: $slvt_gates clock gates taken in SLVT"
 source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
 set delayed_gates 0
+set delay_stages  {}
 foreach gate [get_cells {u_clkrst.gen_core_gate*.u_gate.u_cell u_clkrst.u_ring_gate.u_cell}] {
     set enable [get_pins -of_objects $gate -filter "name == ENA"]
     set slack  [get_property $enable slack_max]
     if {$slack < 0.0} {
+        set stages {}
         foreach stage {a b} {
             set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R \
                             -load_pins [get_pins -of_objects $gate -filter "name == CLK"] \
                             -buffer_name unit_clock_delay_${stage}_$delayed_gates -net_name unit_clock_delay_net_${stage}_$delayed_gates]
             set_dont_touch $buffer
+            lappend stages [sta::sta_to_db_inst $buffer]
         }
+        dict set delay_stages [get_full_name $gate] $stages
         puts [format "dfu clock: %s enable at %.1f ps, clock delayed by two buffers" [get_full_name $gate] $slack]
         incr delayed_gates
     }
@@ -229,6 +233,37 @@ dict for {inst_name root_name} $roots {
     incr index
 }
 
+# The delay moves every register of the unit later, and the SRAM taps load
+# the tree nets that they join, which moves the units under those nets later
+# too. The registers on port paths must stay near the mean arrival of all
+# registers (design specification, section 14.6). Where DFU_PORT_SKEW_LIMIT
+# is set, once the taps stand, a delayed gate whose port registers land
+# further than that after the mean at the slow corner loses its stages, the
+# one next to the gate first, until they are within it; the taps are then
+# placed again below. Repair after the tree takes up the gate's enable.
+if {[info exists ::env(DFU_PORT_SKEW_LIMIT)] && [dict size $delay_stages]} {
+    source [file join [file dirname [info script]] port_skew.tcl]
+    estimate_parasitics -placement
+    dict for {gate_name stages} $delay_stages {
+        set gate [$block findInst $gate_name]
+        while {1} {
+            lassign [port_register_offset $gate slow] offset register
+            if {$offset <= $::env(DFU_PORT_SKEW_LIMIT) || ![llength $stages]} {
+                break
+            }
+            set stage [lindex $stages end]
+            set stages [lrange $stages 0 end-1]
+            puts [format "dfu clock: %s port register %s at %.1f ps after the mean, %s taken out" \
+                      $gate_name $register $offset [$stage getName]]
+            remove_delay_stage $stage
+            estimate_parasitics -placement
+        }
+        dict set delay_stages $gate_name $stages
+        puts [format "dfu clock: %s keeps %d delay stages, port registers at most %.1f ps after the mean" \
+                  $gate_name [llength $stages] $offset]
+    }
+}
+
 # Taps that share a tree move each other's registers, so each tap is placed
 # once more with all the others standing, and again while it lands outside
 # the window.
@@ -260,6 +295,14 @@ foreach entry $::sram_clock_pins {
     }
 }
 
+if {[info exists ::env(DFU_PORT_SKEW_LIMIT)]} {
+    estimate_parasitics -placement
+    dict for {gate_name stages} $delay_stages {
+        lassign [port_register_offset [$block findInst $gate_name] slow] offset register
+        puts [format "dfu clock: %s port registers at most %.1f ps after the mean with the taps placed (%s)" \
+                  $gate_name $offset $register]
+    }
+}
 dict for {inst_name tap} $taps {
     lassign $tap tap input nets cells pins launch place tap_lead net cell
     puts [format "dfu clock: %-34s on %-24s by %-20s %5.1f ps ahead of its registers" $inst_name $net $cell \
