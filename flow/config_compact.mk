@@ -30,10 +30,11 @@ export DFU_TAP_DELAY_STAGES = 4
 
 # A unit gate's delay stages may hold its port registers at most this many
 # picoseconds after the mean clock arrival at the slow corner, as the
-# placement estimate gives it after the tree. Sign-off's window is 5% of the
-# period (45.45 ps); the estimate read 2.3 ps above extraction at the data
-# unit's fill registers on run r18, and 40 ps leaves the rest for routing.
-export DFU_PORT_SKEW_LIMIT = 40
+# placement estimate gives it once the SRAM taps stand. Sign-off's window is
+# 5% of the period (45.45 ps). On run r18 extraction read one port register
+# of the prefetch queue 11.8 ps further from the mean than that estimate
+# (u_pfq.request_slot_reg[2], 35.1 against 46.9 ps), so the limit leaves 15 ps.
+export DFU_PORT_SKEW_LIMIT = 30
 
 # Hold repair after the tree keeps to the ends that miss the margin, by a
 # hook of the router (runs r18, trial 3: about 1,500 buffers a pass padded

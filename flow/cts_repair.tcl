@@ -53,6 +53,39 @@ foreach gate [get_cells {u_clkrst.gen_core_gate*.u_gate.u_cell u_clkrst.u_ring_g
 }
 puts "dfu clock: $delayed_gates unit gates delayed"
 
+# A tap's load on the tree net that clocks a unit gate, or the gate's delay
+# stages, moves every register of the unit. On the fifth trial of release 2.0
+# two tap stages hung 47 um of wire on the net ahead of the data unit's gate,
+# which moved its port registers 24 ps later. Where DFU_PORT_SKEW_LIMIT is set,
+# the taps keep off those nets while any other net is within reach.
+set ::unit_clock_cells {}
+foreach gate [get_cells {u_clkrst.gen_core_gate*.u_gate.u_cell u_clkrst.u_ring_gate.u_cell}] {
+    dict set ::unit_clock_cells [get_full_name $gate] 1
+}
+dict for {gate_name stages} $delay_stages {
+    foreach stage $stages {
+        dict set ::unit_clock_cells [$stage getName] 1
+    }
+}
+proc clear_of_units {nets} {
+    if {![info exists ::env(DFU_PORT_SKEW_LIMIT)]} {
+        return $nets
+    }
+    set clear {}
+    foreach net $nets {
+        set loads_unit 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [dict exists $::unit_clock_cells [string map {\\ {}} [[$iterm getInst] getName]]]} {
+                set loads_unit 1
+            }
+        }
+        if {!$loads_unit} {
+            lappend clear $net
+        }
+    }
+    return [expr {[llength $clear] ? $clear : $nets}]
+}
+
 # ------------------------------------------------------------------------------
 # SRAM clock taps
 # ------------------------------------------------------------------------------
@@ -148,7 +181,7 @@ dict for {inst_name root_name} $roots {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tap_cells 0]] "sram_clock_tap_$index"]
     [$buffer findITerm Y] connect $tap_net
     $buffer setPlacementStatus PLACED
-    set nets [within_reach [strong_nets [tree_nets $root]] $x $y $tap_reach]
+    set nets [clear_of_units [within_reach [strong_nets [tree_nets $root]] $x $y $tap_reach]]
     set buffer_best [place_tap $buffer [$buffer findITerm A] $nets $tap_cells $pins $launch [list $x $y] $tap_lead]
     set lead [lindex $buffer_best 2]
     set tap  [list $buffer [$buffer findITerm A] $nets $tap_cells $pins $launch [list $x $y] $tap_lead]
@@ -174,7 +207,7 @@ dict for {inst_name root_name} $roots {
         $gate setPlacementStatus PLACED
 
         set free_nets  [tree_nets [source_net [[$unit_gate findITerm CLK] getNet]]]
-        set gate_nets  [within_reach [strong_nets $free_nets] $x $y [expr {2 * $tap_reach}]]
+        set gate_nets  [clear_of_units [within_reach [strong_nets $free_nets] $x $y [expr {2 * $tap_reach}]]]
         set gate_master [[$unit_gate getMaster] getName]
         set gate_flavor [regsub {^ICGx[0-9p]+(DC)?} $gate_master ""]
         set gate_cells  [list ICGx2$gate_flavor ICGx4$gate_flavor $gate_master]

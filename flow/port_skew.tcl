@@ -58,7 +58,8 @@ proc clocked_from {net} {
                 }
             }
         } else {
-            lappend found [$inst getName]
+            # The database escapes the brackets that the timer's names keep.
+            lappend found [string map {\\ {}} [$inst getName]]
         }
     }
     return $found
@@ -85,13 +86,19 @@ proc port_register_offset {gate scene} {
             dict set arrivals [get_full_name [$pin instance]] [expr {$time - $mean}]
         }
     }
+    set timed 0
     foreach name [clocked_from [[$gate findITerm GCLK] getNet]] {
-        if {![dict exists $ports $name] || ![dict exists $arrivals $name]} continue
+        if {![dict exists $arrivals $name]} continue
+        incr timed
+        if {![dict exists $ports $name]} continue
         set offset [dict get $arrivals $name]
         if {$offset > $worst} {
             set worst  $offset
             set latest $name
         }
+    }
+    if {!$timed} {
+        error "port_skew.tcl: no register under [$gate getName] has a clock arrival"
     }
     if {$latest eq ""} {
         return [list 0.0 none]
