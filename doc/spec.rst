@@ -1271,6 +1271,26 @@ The final report and the sign-off command give the leads that result, and
 the stages run in idle, ahead of the unit gate's copy, so the power check
 counts them in the idle ratio.
 
+The tap stages load the tree nets that they join, and on the fifth trial
+two of them, for tags 1 and 3, hung 47 um of wire on the net that clocks
+the data unit's gate, ahead of its two delay buffers (section 7). The
+gate's port registers then landed 55 ps after the mean clock arrival at
+the placement estimate (52.9 ps at sign-off, against 5% of the period,
+45.45 ps), where they had been 31 ps before the taps stood, and the lookup
+unit's LRU registers stood at 50.5 ps (run r18, sixth trial). Release 2.0 therefore sets
+DFU_PORT_SKEW_LIMIT (none in the frozen flow), which does two things.
+The taps keep off the tree nets that clock a unit gate or its delay
+buffers while any other net is within reach. Once the taps stand, a
+delayed unit gate whose port registers land further than the limit after
+the mean at the slow corner loses its delay buffers, the one next to the
+gate first, until they are within it, and the taps are then placed again
+with the gate's new arrival. The port registers are those that capture a
+timed path from an input port or launch one toward an output port, as the
+constraints give them. Repair after the tree then takes up the gate's
+enable. The limit is 30 ps, since extraction read one port register of
+the prefetch queue 11.8 ps further from the mean than the placement
+estimate on the seventh trial, at a limit of 40 ps.
+
 The plan expected about the release 1.2 number of hold buffers in front of
 the staging macros, since their count follows from the clock lead of the
 write-data registers and not from distance. The trials showed a larger
