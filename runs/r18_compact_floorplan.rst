@@ -37,7 +37,12 @@ Trial   Rows   Arrangement and tree             Overflow  Setup   Hold SS/FF   H
 3       424    as 2, tags under an M7 pair      0         +30.3   35.7/14.8    7,930, 8.32%      4.9%   2.48%/1.78%     drop, hold buffers
 4       424    as 3, hold repair only where     1         +30.2   16.5/12.1    2,914, 3.65%      2.9%   2.50%/2.13%     drop
                missed, M7 pairs over the tags
-5       424    as 4, M6 straps over the tags    0         +22.3   18.6/12.1    3,779, 4.47%      9.4%   within 2.4%     kept
+5       424    as 4, M6 straps over the tags    0         +22.3   18.6/12.1    3,779, 4.47%      9.4%   within 2.4%     port skew
+6       424    as 5, port skew step at 40 ps,   1         +26.7   20.0/12.1    3,986, 4.66%      7.8%   not run         port skew
+               indexed registers missed
+7       424    as 6, all port registers, taps   1         +29.1   16.4/12.1    not run           n/r    not run         port skew
+               off the unit gates' nets
+8       424    as 7, limit 30 ps                1         +16.2   15.1/12.1    2,891, 3.28%      7.7%   see section 6   kept
 ======  =====  ===============================  ========  ======  ===========  ================  =====  ==============  ==================
 
 Release 1.2 on the same measures (run r17, the layout of r15): overflow 0,
@@ -45,8 +50,10 @@ setup +8.4 ps and hold 28.6/14.3 ps by the flow's final report, 7,125 hold
 buffers (7.37%), SLVT 5.0%, drop 2.00% (VDD, at the queue) and 1.58% (VSS).
 
 The fifth trial's drop was judged by the sign-off command's grid analysis
-(``PASS  ir  2 of 2 items passed``), and its figures are those of the record
-run in section 4.
+(``PASS  ir  2 of 2 items passed``), and its figures are those of the first
+record run in section 4. Trials 6 to 8 change only the clock tree after
+placement (section 5); the placement and the power grid are the fifth
+trial's.
 
 2 Causes and fixes
 ==================
@@ -119,8 +126,8 @@ the macro inputs is 14.7 to 35.1 ps. The SRAM taps land 9.6 to 59.8 ps
 ahead of their launching registers, five of eleven inside 30 to 40 ps, as
 on release 1.2.
 
-4 Record run
-============
+4 First record run
+==================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of commit
 2695ee4 from 10:27. A first start at commit 1fced9e stopped after 28 s,
@@ -157,8 +164,7 @@ port skew is a miss of the layout. None of the trials ran the sign-off
 command's clock check, so it was first seen here. The fill registers
 stand behind the data unit's gate, which the flow delays by two buffers
 after the tree when the gate's enable misses setup, as it does on release
-1.2. Why release 2.0's data unit lands 53 ps after the mean was not traced,
-and no fix has run.
+1.2. Section 5 traces it and gives the fix.
 
 The sign-off command's verdicts of the run were the lines below, after
 about 95 minutes.
@@ -174,7 +180,71 @@ with the SRAM allowance and 383,898 um of wire, and its bench figures equal
 release 1.2's. The run wrote these into its clone's runs/signoff.csv, but
 they are not committed, since the run failed.
 
-5 Not run or not checked
+5 Port skew
+===========
+
+The first record run's port skew miss was traced on its own databases with
+the sign-off command's extraction at SS. The mean clock arrival of all
+registers was 355.4 ps. The data unit's gate stands behind two delay
+buffers (design specification, section 7), and its fill registers landed
+36 to 53 ps after the mean, the lookup unit's LRU registers up to 50 ps.
+The data gate's tree is about 150 ps deep below its clock gate. Its enable
+met setup by 63.6 ps after routing, while the flow had delayed it on a miss
+of 45.0 ps before repair. At the placement estimate the gate's port
+registers stood 30.8 ps after the mean once the delay buffers were in, and
+55.0 ps once the SRAM taps stood: two tap stages, for tags 1 and 3, hung 47
+um of wire on the net ahead of the gate's delay buffers, whose driver is a
+BUFx6f.
+
+Three trials followed, each from the fifth trial's placement (its
+3_place.def is the same byte for byte), and each judged by the port
+registers' distance from the mean at SS on extracted wires.
+
+======  ======================================  ================================================
+Trial   Change                                  Port registers at SS, furthest from the mean
+======  ======================================  ================================================
+6       a delayed gate loses delay buffers      u_lookup.lru_reg[10], 50.5 ps (the sign-off
+        while its port registers lie over 40    command's func timing session at SS; the run
+        ps from the mean                        was stopped before its verdict)
+7       as 6, port registers matched by the     u_pfq.request_slot_reg[2], 46.9 ps, 5 over
+        timer's names; taps keep off the nets   (the flow's extraction)
+        of the unit gates and their buffers
+8       as 7, limit 30 ps                       u_data.fill_valid_reg, 32.2 ps, none over
+                                                (the flow's extraction); see section 6
+======  ======================================  ================================================
+
+The sixth trial matched the port registers against the database's names,
+whose brackets are escaped, so only registers without an index were seen,
+and the lookup gate kept both delay buffers. After its data gate lost one
+buffer, the second round of tap placement put the data banks' taps back on
+the net ahead of that gate. The seventh trial compared the timer's names,
+stops if a gate's tree shows no timed register, and keeps the taps off the
+nets that clock a unit gate or its delay buffers while any other net is
+within reach. Its lookup and data gates each lost one buffer, but the
+prefetch queue's request_slot_reg[2] lay 35.1 ps after the mean at the
+placement estimate and 46.9 ps on extracted wires, because the mean fell
+by 7.6 ps and that register's arrival rose by 4 ps. The eighth trial
+lowers the limit to 30 ps, and the gates of the prefetch queue, lookup,
+data and issue units keep one delay buffer each (the decode unit's gate
+keeps two; it has no port register).
+
+On the eighth trial the SRAM taps land 8.5 to 65.5 ps ahead of their
+launching registers: the four tags at 36.6 to 37.6 ps, the queue at 29.2
+ps, the data banks 57.6 to 65.5 ps early and the staging macros 8.5 and
+12.2 ps, so four of eleven are inside 30 to 40 ps. The hold buffers fell to
+2,891 (3.28% of cell area). Counted as hold buffers whose chain of hold
+buffers ends at a macro input, 95 stand in front of the macros (87 at the
+sampler staging macro, 8 at the resource staging macro), against 470 on
+the fifth trial by the same count (237 at the sampler staging macro and
+233 at the data banks; section 3's 485 came from an earlier count).
+Setup fell from +22.3 to +16.2 ps at SS in the flow's final report.
+
+6 Second record run
+===================
+
+(written after the run)
+
+7 Not run or not checked
 ========================
 
 When this record was written the project's own checks of ``make signoff``

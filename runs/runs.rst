@@ -39,7 +39,10 @@ r18.1c  0455602*   final        +23.0     0           +13.8     4 (grt)     0   
 r18.2   0455602*   final        +30.7     0           +14.3     0 (grt)     0      13,981      tags by bank 0, queue at the edge (drop 4.36%)
 r18.3   3cb3353*   final        +30.3     0           +14.8     0 (grt)     0      13,981      tags under an M7 pair (drop 2.48%)
 r18.4   3cb3353    final        +30.2     0           +12.1     1 (grt)     0      13,981      hold repair only where missed (drop 2.50%)
-r18.5   eeef067    final        +22.3     0           +12.1     0 (grt)     0      13,981      M6 straps over the tags (kept)
+r18.5   eeef067    final        +22.3     0           +12.1     0 (grt)     0      13,981      M6 straps over the tags (port skew 52.9 ps)
+r18.6   f6d137b    final        +26.7     0           +12.1     1 (grt)     0      13,981      port skew step at 40 ps (LRU 50.5 ps)
+r18.7   f6d137b*   final        +29.1     0           +12.1     1 (grt)     0      13,981      taps off the unit gates' nets (46.9 ps)
+r18.8   0714b7b    final        +16.2     0           +12.1     1 (grt)     0      13,981      port skew limit 30 ps (kept)
 ======  =========  ===========  ========  ==========  ========  ==========  =====  ==========  ======================================
 
 A star marks a run made on a working tree that held, besides that commit,
@@ -98,8 +101,9 @@ the ECO's sign-off ran on the same clone at 4f5e0ed. Its area is release
 for dfu_eco.
 
 Run r18 is release 2.0, the function of release 1.2 in the compact outline
-of the design specification, section 14. Rows r18.1 to r18.5 are its
+of the design specification, section 14. Rows r18.1 to r18.8 are its
 trials at 424 rows (r18.1c at 416), each taken to the final database, with
-slacks from the flow's final report on extracted wires. A star marks a
+slacks from the flow's final report on extracted wires; r18.6 to r18.8
+change only the clock tree after the fifth trial's placement. A star marks a
 trial made on a working tree that held the next commit's flow change
 before it was committed. Its record is r18_compact_floorplan.rst.
