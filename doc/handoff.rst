@@ -331,6 +331,9 @@ GDS            New layout.
 The sign-off of release 2.0 proves the committed abstract, models and
 constraints equal to those that it rebuilds (``[[rebuilt]]`` in
 ``signoff/dfu_compact.toml``). The models against flat timing are listed in
-tests/views/differences_compact.txt. At tex_data[5] the models read 7.6 ps
-(SS) and 6.0 ps (FF) more hold slack than flat timing, so the chip should
-keep 8 ps of hold margin at that port.
+tests/views/differences_compact.txt. On the kept layout (run r18, eighth
+trial) no port reads more slack in the models than in flat timing by over
+5 ps; the largest such difference is 4.5 ps of hold at tex_data[4] at SS.
+The fifth trial's 7.6 ps (SS) and 6.0 ps (FF) at tex_data[5] are gone with
+its clock tree. The chip keeps the 5 ps of hold margin at the block's ports
+that the models' tolerance implies.

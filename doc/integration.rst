@@ -620,7 +620,7 @@ Pins                   Same names, edges, layers and shapes; new positions in
                        views/release_2_0/dfu.lef
 Bump array             First VDD bump at (25, 10) um from the lower-left corner
 Views                  All new, in views/release_2_0 with their manifest
-Hold margin            8 ps at tex_data[5], where the model is optimistic
+Hold margin            5 ps at the ports, the models' tolerance against flat timing
 =====================  ==============================================================
 
 The bumps over the block fall at the centres below (um from the block's
