@@ -35,78 +35,111 @@ or bench, and is chosen by ``FLOORPLAN=compact`` (``make compact-final``,
 ``make compact-handoff``). Its base layers, abstract and grid are new. The
 floorplan plan was reviewed before the first layout run (design review,
 section 4) and its arrangement again after the first trials (section 5).
-The five trials and their causes and fixes are recorded in
-runs/r18_compact_floorplan.rst.
+The eight trials and their causes and fixes are recorded in
+runs/r18_compact_floorplan.rst; the layout is the eighth trial's.
 
-Releases 1.1 and 1.2 stay as they were. The record run rebuilt release
-1.1's final DEF byte for byte (sha256 dcf2520c, as the release run of
-release 1.2), so the ECO's spare map still names its instances.
+Releases 1.1 and 1.2 stay as they were. Every record run of r18 rebuilt
+release 1.1's final DEF byte for byte (sha256 dcf2520c, as the release run
+of release 1.2), so the ECO's spare map still names its instances.
 
 1.1 Sign-off
 ------------
 
-The record run is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
-of commit 2695ee4, started at 10:27. It rebuilt releases 1.1 and 2.0 side by
-side, made the ECO of release 1.2, and ran the sign-off command on the three
-releases side by side. Release 1.1's final DEF came out byte for byte as in
-the release run of release 1.2 (sha256 dcf2520c), and release 2.0's equal
-to the fifth trial's (sha256 41cf581e). When these notes were written the
-sign-off command had given SIGNOFF PASS on release 1.1 (29 checks) and on
-release 1.2 (30 checks), as on their release runs, and SIGNOFF FAIL on
-release 2.0, which passed 27 checks and failed two:
+Three record runs of ``make signoff SIGNOFF_FLAGS=--record`` were made,
+each in a clean clone, and each rebuilt releases 1.1 and 2.0 side by side,
+made the ECO of release 1.2 and ran the sign-off command on the three
+releases side by side, then the project's own checks.
+
+* The first, of commit 2695ee4, gave SIGNOFF PASS on releases 1.1 and 1.2
+  and SIGNOFF FAIL on release 2.0: its fill registers reached 52.9 ps from
+  the mean clock arrival against at most 45.45 ps, and its configuration
+  repeated the locked aspect goal. Its own checks were stopped unfinished.
+* The second, of commit 35a00b2, carried the fix of the port skew
+  (runs/r18_compact_floorplan.rst, section 5; design specification,
+  section 14.6). Every port skew item of release 2.0 passed (33.1 ps at
+  most), and release 2.0 failed its clocks check only because the pending
+  row of the port skew no longer matched a failure. It ran for 146 minutes
+  and its own checks finished.
+* The third, of commit 8bfbc36 with that row taken out, started at 15:53
+  and gave the verdicts below after 108 minutes. Release 1.1's final DEF
+  came out as before (sha256 dcf2520c), and release 2.0's as in the
+  second run and the eighth trial (sha256 d51f088e); every figure of
+  release 2.0's report equalled the second run's but the RTL simulation
+  time.
 
 .. code-block:: text
 
-   FAIL  clocks       22 of 24 items passed, 3424 s
-           fail port_skew/func/SS/core_clk: 0.052925 ns (at most 0.04545), u_data.fill_valid_reg$_SDFF_PP0_/CLK at 0.4083, mean 0.3554; 102 of 1472 port registers over
-           fail port_skew/mbist/SS/core_clk: 0.052925 ns (at most 0.04545), u_data.fill_valid_reg$_SDFF_PP0_/CLK at 0.4083, mean 0.3554; 102 of 1472 port registers over
-   ERROR goals        8 of 9 items passed, 0 s
-           error die_aspect: die_aspect is already a figure; give the formula another name
+   SIGNOFF PASS dfu: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   SIGNOFF PASS dfu_compact: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   SIGNOFF PASS dfu_eco: 30 passed; not applicable: lock, antenna, levels, record
 
-The goals error was in the release's configuration, which repeated the
-locked limits' aspect goal. The goal was removed in the next commit, and
-the locked aspect goal stands alone, but no run of the whole configuration
-has been made since. The port skew is a miss of the layout: the fill
-registers sit behind the data unit's clock gate, which the flow delays by
-two buffers after the tree, and on release 2.0 they land 52.9 ps after the
-mean against at most 45.45 ps. It stands in signoff/pending, and no fix has
-run. Release 2.0 is therefore not signed off. The project's own checks of
-``make signoff`` were stopped unfinished, and the release run of release
-2.0 has not been made.
+Excerpts of release 2.0's report in that run:
+
+.. code-block:: text
+
+   slack setup/func/SS   0.018916 ns (at least 0), pref_valid to u_clkrst.gen_core_gate[0].u_gate.u_cell/ENA
+   slack hold/func/FF    0.008163 ns (at least 0), u_decode.out_data_reg[113]$_DFF_P_/QN to u_stage.u_smp.u_ram/wd_in[113]
+   clocks port_skew/func/SS/core_clk  0.033078 ns (at most 0.04545), u_pfq.request_slot_reg[1]$_DFF_P_/CLK at 0.3762, mean 0.3431; 0 of 1472 port registers over
+   ir drop/VDD  1.6814 % (at most 2.4), 11.8 mV at u_lookup.g_tag[3].u_tag.u_ram (26.299, 52.416)
+   ir drop/VSS  1.9339 % (at most 2.4), 13.5 mV at u_lookup.g_tag[1].u_tag.u_ram (26.299, 28.992)
+   power total  55.09 mW on the run test=workload, mode func, corner TT
+
+The record rows of release 2.0 in runs/signoff.csv are the third run's.
+The project's own checks of the second record run finished on the same
+layouts. On release 2.0 the threshold, hold-buffer, gating, spare, scan,
+reset, enable, bump, views and floorplan checks passed, and the power check
+failed on the quarter-load ratio alone (47.6% against at most 40%, listed
+in signoff/pending as on release 1.2; idle 10.1% against 15%). The GDS
+XOR of release 1.2 against release 1.1 held 34 layers with 0 differences,
+and its bad case failed as it should. The power comparison passed. On
+releases 1.1 and 1.2 the own checks failed only on the same ratio, and
+``make signoff`` exited with status 2 for it and for release 2.0's pending
+row. The own checks of the third run were stopped when its sign-off had
+finished, so that the release run could run alone; they would have run on
+the same layouts (the final DEFs are byte for byte the second run's).
 
 1.2 Figures
 -----------
 
 The table gives release 2.0 beside release 1.2. Flow figures are from the
-flow's final report and logs, sign-off figures from the sign-off command's
-record run, and power from ``make check-power`` on each layout.
+flow's final report and logs, sign-off figures from each release's record
+run (the third record run of r18 for both; release 1.2's layout and
+figures are those of r17), and power from ``make check-power`` on each
+layout in the second record run of r18.
 
 ========================================  ====================  ====================
-Figure                                    Release 1.2 (r17)     Release 2.0 (r18)
+Figure                                    Release 1.2           Release 2.0
 ========================================  ====================  ====================
 Die                                       204.77 x 127.98 um    190.08 x 118.80 um
 Die area                                  26,206 um2            22,582 um2 (-13.8%)
 Core utilization at synthesis             56.4%                 65.7%
-Placed cells, flow report                 43,769                41,029
-Cell area, flow report                    6,274.0 um2           6,115.0 um2
-Hold buffers                              7,125, 7.37%          3,779, 4.47%
-Hold buffers in front of the macros       971                   485
-SLVT share                                5.0%                  9.4%
-Wire length, detailed route               378,388 um            383,897 um
-Vias                                      446,523               432,650
-Global route overflow                     0                     0
-Setup at SS, func (sign-off)              +10.5 ps              +25.9 ps
-Hold at SS, TT, FF (sign-off)             +28.4, +20.0, +14.2   +18.8, +14.3, +10.0
-Static drop, VDD and VSS (sign-off)       2.00%, 1.58%          1.69%, 1.94%
+Placed cells, sign-off                    44,057                40,337
+Cell area, sign-off                       6,310.2 um2           6,059.2 um2
+Hold buffers                              7,125, 7.37%          2,891, 3.28%
+Hold buffers in front of the macros       684                   95
+SLVT share                                5.0%                  7.7%
+Wire length, sign-off                     378,759 um            383,197 um
+Vias, sign-off                            446,687               428,716
+Global route overflow                     0                     1 track, 1 gcell edge
+Setup at SS, func and mbist (sign-off)    +10.5, +10.5 ps       +18.9, +23.0 ps
+Hold at SS, TT, FF (sign-off)             +28.4, +20.0, +14.2   +13.9, +13.7, +8.2
+Port skew at SS (sign-off)                41.8 ps               33.1 ps
+Static drop, VDD and VSS (sign-off)       2.00%, 1.58%          1.68%, 1.93%
+Power at full load with SRAMs (sign-off)  55.03 mW              55.09 mW
+Cells at full load (check-power)          9.487 mW              9.535 mW
+Cells at quarter load, share of full      4.548 mW, 47.9%       4.534 mW, 47.6%
+Cells at idle, share of full              1.051 mW, 11.1%       0.961 mW, 10.1%
+Wall time of make signoff                 128 min (r17)         146 min (second record run)
 ========================================  ====================  ====================
 
-Power at the three workloads of release 2.0 was measured by ``make
-check-power`` on the first trial (r18.1b), whose netlist and wires differ
-from the kept layout: full load 9.580 mW of cells (45.798 mW with the
-SRAMs), quarter load 4.581 mW (47.8% of full load) and idle 1.069 mW
-(11.2%), against 9.487, 4.548 (47.9%) and 1.051 mW (11.1%) on release 1.2.
-The kept layout's figures come from the own checks of the record run,
-which were stopped unfinished.
+Hold buffers in front of the macros are counted on the final database as
+hold buffers whose chain of hold buffers ends at a macro input; by that
+count release 1.2 has 684 (run r15's count, which took each macro on its
+own, gave 971). Release 2.0's are 87 at the sampler staging macro and 8 at
+the resource staging macro. Its quarter-load ratio is 47.6% against release
+1.2's 47.9% (``make compact-power-compare``: 47.55% against 47.94%, a change
+of -0.39 points against at most +0.5). Static drop was taken at release
+2.0's own full-load power.
 
 1.3 Views
 ---------
@@ -120,21 +153,21 @@ files keep the clocks, budgets and exceptions and name new reference pins
 for the port budgets. The chip takes a new abstract and places the block
 on its bump array with the first VDD bump at (25, 10) um from the block's
 lower-left corner, in place of (25, 25) um (integration guide, section 13).
+No port reads more slack in the models than in flat timing by over 5 ps
+(tests/views/differences_compact.txt).
 
 1.4 Open items
 --------------
 
-Release 2.0 is not signed off. Its open items are the port skew of the
-fill registers (52.9 ps against at most 45.45 ps, in signoff/pending),
-a whole sign-off run of the corrected configuration, the project's own
-checks on the kept layout, its quarter-load ratio against release 1.2's
-(``make compact-power-compare``) and its release run. The open items of
-release 1.2 stand on release 2.0 as well: the quarter-load power ratio
-(47.8% on trial r18.1b against at most 40%), the SRAM clock taps (5 of 11
-inside 30 to 40 ps, 9.6 to 59.8 ps), five surviving mutants within the
-bars and the walk term W1. The models read 7.6 ps (SS) and 6.0 ps (FF) more
-hold slack than flat timing at tex_data[5], on the unsafe side, as
-tex_data[7] does on release 1.1.
+Release 2.0 is signed off by the third record run. Its release run is given in section 1.5. The
+open items of release 1.2 stand on release 2.0 as well: the quarter-load
+power ratio (47.6% against at most 40%), the SRAM clock taps (4 of 11 inside
+30 to 40 ps on release 2.0, at 8.5 to 65.5 ps by the flow's final report),
+five surviving mutants within the bars and the walk term W1. The global
+route of release 2.0 ends with 1 track of overflow on 1 gcell edge, which
+detailed routing clears (0 violations). The not-safe-side differences of
+the models at tex_data[5] on the fifth trial are gone; the largest is now
+4.5 ps at tex_data[4], within the views check's 5 ps.
 
 2 Release 1.2
 =============

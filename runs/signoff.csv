@@ -21,6 +21,28 @@ dfu,setup_slack_ns,0.010477
 dfu,synth_cells,32492
 dfu,timed_endpoints,55183
 dfu,wire_length_um,378389
+dfu_compact,bench_hit_accepts_per_cycle,1
+dfu_compact,bench_hit_stage_cycles,10
+dfu_compact,bench_issue_cycles,4
+dfu_compact,bench_miss_entries,24
+dfu_compact,bench_miss_line_cycles,8.36
+dfu_compact,bench_window_end_ns,4989.5
+dfu_compact,bench_window_start_ns,1353.5
+dfu_compact,cell_area_um2,6059.17
+dfu_compact,core_area_um2,21265.8
+dfu_compact,die_area_um2,22581.5
+dfu_compact,die_aspect,1.6
+dfu_compact,excepted_endpoints,8674
+dfu_compact,exceptions,15
+dfu_compact,hold_slack_ns,0.008163
+dfu_compact,max_delays_ns,15.909
+dfu_compact,miss_round_trip_cycles,200.64
+dfu_compact,period_ns,0.909
+dfu_compact,power_mw,55.0908
+dfu_compact,setup_slack_ns,0.018916
+dfu_compact,synth_cells,32644
+dfu_compact,timed_endpoints,55171
+dfu_compact,wire_length_um,383197
 dfu_eco,bench_hit_accepts_per_cycle,1
 dfu_eco,bench_hit_stage_cycles,10
 dfu_eco,bench_issue_cycles,4
