@@ -169,6 +169,14 @@ detailed routing clears (0 violations). The not-safe-side differences of
 the models at tex_data[5] on the fifth trial are gone; the largest is now
 4.5 ps at tex_data[4], within the views check's 5 ps.
 
+1.5 Release run
+---------------
+
+``signoff run signoff/dfu_compact.toml -j 4 --release`` was started alone
+on the third record run's clone, brought to commit 71b5d50, which holds the
+renewed record, at 17:42. When these notes were written it had not
+finished, and its verdict is not recorded here.
+
 2 Release 1.2
 =============
 

@@ -1304,12 +1304,18 @@ miss the margin, by a hook of the router (HOLD_REPAIR_HOOK), and the
 margins stay at 10 ps after the tree and 12 ps after routing. On the fourth
 trial the hold buffers fell from 7,930 (8.32% of cell area) to 2,914
 (3.65%), 6 of them in front of the macros, with hold at the macro inputs
-13.9 to 37.2 ps and the worst hold 12.1 ps at FF. The fifth trial, which
-is release 2.0, has 3,779 (4.47%), 485 in front of the macros (237 at the
-sampler staging macro and 245 at the data banks). Its SRAM taps land 9.6
-to 59.8 ps ahead of their registers, five of eleven inside 30 to 40 ps, as
-in release 1.2. The reserve in front of the staging pins (2.97 um) is
-kept. Release 1.1 is frozen and keeps its
+13.9 to 37.2 ps and the worst hold 12.1 ps at FF. The fifth trial has
+3,779 (4.47%), 485 in front of the macros (237 at the sampler staging
+macro and 245 at the data banks), and its SRAM taps land 9.6 to 59.8 ps
+ahead of their registers, five of eleven inside 30 to 40 ps, as in release
+1.2. The eighth trial, which is release 2.0, has 2,891 (3.28%), 95 in front
+of the macros by a count of the chains that end at a macro input (87 at
+the sampler staging macro, 8 at the resource staging macro; the fifth
+trial reads 470 by that count), and its taps land 8.5 to 65.5 ps ahead,
+four of eleven inside the window: the tags at 36.6 to 37.6 ps, the queue
+at 29.2 ps, the data banks 57.6 to 65.5 ps early and the staging macros
+late at 8.5 and 12.2 ps. The reserve in front of the staging pins (2.97
+um) is kept. Release 1.1 is frozen and keeps its
 padded buffers.
 
 14.7 Power grid and bumps

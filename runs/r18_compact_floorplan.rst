@@ -239,19 +239,69 @@ the fifth trial by the same count (237 at the sampler staging macro and
 233 at the data banks; section 3's 485 came from an earlier count).
 Setup fell from +22.3 to +16.2 ps at SS in the flow's final report.
 
-6 Second record run
-===================
+6 Second and third record runs
+==============================
 
-(written after the run)
+The second record run was ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean clone of commit 35a00b2, from 14:10 for 146 minutes on 15 cores. It
+rebuilt release 1.1's final DEF byte for byte (sha256 dcf2520c) and
+release 2.0's as on the eighth trial (sha256 d51f088e). It gave SIGNOFF
+PASS on releases 1.1 (29 checks) and 1.2 (30 checks). Release 2.0 passed 28
+checks, every port skew item among them, and failed its clocks check on a
+row of signoff/pending alone:
+
+.. code-block:: text
+
+   FAIL  clocks       24 of 25 items passed, 3671 s
+           fail pending/port_skew/*: nothing fails under the pending row dfu_compact:clocks:port_skew/*: remove the row
+
+The row was taken out at commit 8bfbc36. The run's own checks finished:
+on release 2.0 every one passed but the power check, which failed on the
+quarter-load ratio alone (47.6%, listed as on release 1.2), and the power
+comparison with release 1.2 passed (47.55% against 47.94%, -0.39 points).
+The GDS XOR of release 1.2 against release 1.1 held 34 layers with no
+difference, and its bad case failed. On releases 1.1 and 1.2 the own
+checks failed on the same ratio alone.
+
+The third record run, a clean clone of commit 8bfbc36 from 15:53, gave
+SIGNOFF PASS on all three releases after 108 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS dfu: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   SIGNOFF PASS dfu_compact: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   SIGNOFF PASS dfu_eco: 30 passed; not applicable: lock, antenna, levels, record
+
+Both layouts came out byte for byte as in the second run, and every figure
+of release 2.0's report equalled the second run's but the RTL simulation
+time. Its record rows are committed in runs/signoff.csv. Its own checks
+were stopped after the sign-off, so that the release run could run alone.
+
+==========================================  ====================  ====================
+Figure (sign-off, third record run)         Release 1.2           Release 2.0
+==========================================  ====================  ====================
+Setup at SS, func and mbist                 +10.5, +10.5 ps       +18.9, +23.0 ps
+Setup at SS, shift                          +6.17 ns              +6.24 ns
+Hold at SS, TT and FF                       +28.4, +20.0, +14.2   +13.9, +13.7, +8.2
+Port skew at SS                             41.8 ps               33.1 ps
+Static drop, VDD and VSS                    2.00%, 1.58%          1.68%, 1.93%
+Cell area                                   6,310.2 um2           6,059.2 um2
+Wire length                                 378,759 um            383,197 um
+Power at full load with SRAMs               55.03 mW              55.09 mW
+==========================================  ====================  ====================
 
 7 Not run or not checked
 ========================
 
-When this record was written the project's own checks of ``make signoff``
-(power, enables, scan, views, spares, the GDS XOR of release 1.2 and the
-power comparison of release 2.0 with release 1.2) were still running on the
-record run's clone, and they were stopped with the session, so their
-results on the kept layout are not known. The own checks of the kept layout were
-run before it only in part: the floorplan check and the views check passed
-on trial 5, and the power, gating, scan, enable and spare checks passed on
-trial 1b, whose layout differs. Release 2.0's release run has not been made.
+The own checks of the third record run were stopped after its sign-off;
+the second run's, on the same layouts, stand for them. The layout of
+release 2.0 has 1 track of global route overflow on 1 gcell edge, which
+detailed routing cleared (0 violations). The SRAM taps of release 2.0 land
+inside 30 to 40 ps for four of eleven macros; the data banks land 57.6 to
+65.5 ps early, which the plan's tap rule does not prefer, and their setup
+and hold were not traced beyond the sign-off command's slack checks, which
+pass. The hold at the macro inputs of the eighth trial was not measured
+apart from those checks. The estimate that the port skew step reads differs
+from extraction by up to 11.8 ps at one register (section 5); the step
+keeps 15 ps for it, and only the sign-off command's clock check judges the
+result.
