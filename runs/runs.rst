@@ -43,6 +43,7 @@ r18.5   eeef067    final        +22.3     0           +12.1     0 (grt)     0   
 r18.6   f6d137b    final        +26.7     0           +12.1     1 (grt)     0      13,981      port skew step at 40 ps (LRU 50.5 ps)
 r18.7   f6d137b*   final        +29.1     0           +12.1     1 (grt)     0      13,981      taps off the unit gates' nets (46.9 ps)
 r18.8   0714b7b    final        +16.2     0           +12.1     1 (grt)     0      13,981      port skew limit 30 ps (kept)
+r18     8bfbc36    sign-off     +18.9     0           +8.2      1 (grt)     0      13,981      release 2.0: third record run, SIGNOFF PASS
 ======  =========  ===========  ========  ==========  ========  ==========  =====  ==========  ======================================
 
 A star marks a run made on a working tree that held, besides that commit,
