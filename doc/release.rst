@@ -159,7 +159,8 @@ No port reads more slack in the models than in flat timing by over 5 ps
 1.4 Open items
 --------------
 
-Release 2.0 is signed off by the third record run. Its release run is given in section 1.5. The
+Release 2.0 is signed off by the third record run and by its release run
+(section 1.5). The
 open items of release 1.2 stand on release 2.0 as well: the quarter-load
 power ratio (47.6% against at most 40%), the SRAM clock taps (4 of 11 inside
 30 to 40 ps on release 2.0, at 8.5 to 65.5 ps by the flow's final report),
@@ -174,8 +175,17 @@ the models at tex_data[5] on the fifth trial are gone; the largest is now
 
 ``signoff run signoff/dfu_compact.toml -j 4 --release`` was started alone
 on the third record run's clone, brought to commit 71b5d50, which holds the
-renewed record, at 17:42. When these notes were written it had not
-finished, and its verdict is not recorded here.
+renewed record, at 17:42, and ran for 75 minutes. It gave SIGNOFF PASS
+under the release bars, with 30 checks passed, the record's 24 figures
+within their bounds, and lock, frozen, antenna and levels not applicable:
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS dfu_compact: 30 passed; not applicable: lock, frozen, antenna, levels
+
+Release 2.0 is released at commit 71b5d50; later commits change only
+documents.
 
 2 Release 1.2
 =============

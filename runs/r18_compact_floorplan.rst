@@ -290,6 +290,12 @@ Wire length                                 378,759 um            383,197 um
 Power at full load with SRAMs               55.03 mW              55.09 mW
 ==========================================  ====================  ====================
 
+The release run, ``signoff run signoff/dfu_compact.toml -j 4 --release``,
+ran alone on the third run's clone brought to commit 71b5d50, which holds
+the renewed record, from 17:42 for 75 minutes, and gave ``SIGNOFF PASS
+dfu_compact: 30 passed; not applicable: lock, frozen, antenna, levels``,
+with the record's 24 figures within their bounds.
+
 7 Not run or not checked
 ========================
 
