@@ -12,7 +12,24 @@
 # sign-off configuration, bump feed points, checks, views and pictures.
 FLOORPLAN ?= frozen
 
-ifeq ($(FLOORPLAN),compact)
+# GRADE = 1200 with FLOORPLAN = compact selects release 2.1, the 1.2 GHz
+# speed grade of release 2.0, in a build folder of its own.
+GRADE ?= 1100
+
+ifeq ($(FLOORPLAN)-$(GRADE),compact-1200)
+SIGNOFF_CONFIG = signoff/dfu_1200mhz.toml
+SIGNOFF_OUT    = build/signoff/dfu_1200mhz
+CHECK_DIR      = build/speed/checks
+BUMP_SOURCES   = signoff/bumps_compact.toml
+BUMP_FIRST     = $(shell sed -n "s/^export DFU_FIRST_BUMP *= *//p" flow/config_compact.mk)
+EQUIV_DIR      = build/speed/equiv
+HANDOFF_DIR    = build/speed/views
+VIEWS_DIR      = views/release_2_1
+VIEWS_LISTED   = tests/views/differences_1200mhz.txt
+PICTURE_PNG    = doc/layout_2_1.png
+PLACEMENT_PNG  = doc/placement_2_1.png
+export DFU_CORE_PERIOD = 833
+else ifeq ($(FLOORPLAN),compact)
 SIGNOFF_CONFIG = signoff/dfu_compact.toml
 SIGNOFF_OUT    = build/signoff/dfu_compact
 CHECK_DIR      = build/compact/checks
@@ -43,7 +60,7 @@ include eco/eco.mk
 .PHONY: help check-tools bench test early signoff signoff-run signoff-eco-run eco-checks
 
 help:
-	@echo "make test         CI: lock, design and bench sign-off checks of both releases, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make test         CI: lock, design and bench sign-off checks of every release, flow to placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench        lock, design and bench sign-off checks"
 	@echo "make place        synthesis, floorplan and placement"
 	@echo "make model        protocol models (outside CI)"
@@ -55,6 +72,8 @@ help:
 	@echo "make eco-bench    lock, design and bench sign-off checks of the patched copy"
 	@echo "make compact-T    target T for release 2.0, the patched sources in the compact floorplan (FLOORPLAN=compact)"
 	@echo "make compact-checks  the project's own checks on release 2.0's layout"
+	@echo "make speed-T      target T for release 2.1, the 1.2 GHz grade of release 2.0 (FLOORPLAN=compact GRADE=1200)"
+	@echo "make speed-checks the project's own checks on release 2.1's layout"
 
 # ------------------------------------------------------------------------------
 # Tools
@@ -89,7 +108,7 @@ CI_CHECK_CASES = check-vt-case check-hold-buffers-case check-gating-case check-s
                  check-scan-case check-cell-models-case check-bumps-case eco-timing-case compact-power-compare-case
 
 test: bench eco-bench place check-floorplan check-floorplan-case early equiv equiv-case checks-placed $(CI_CHECK_CASES) \
-      compact-place compact-check-floorplan compact-early
+      compact-place compact-check-floorplan compact-early speed-bench speed-place speed-check-floorplan speed-early
 
 # ------------------------------------------------------------------------------
 # Release 2.0
@@ -101,6 +120,12 @@ test: bench eco-bench place check-floorplan check-floorplan-case early equiv equ
 compact-%:
 	@$(MAKE) --no-print-directory eco-sources ECO_STAGING=build/compact/staging
 	@$(MAKE) --no-print-directory $* FLOORPLAN=compact
+
+# speed-TARGET makes TARGET for release 2.1, the same patched sources in the
+# compact outline at 833 ps.
+speed-%:
+	@$(MAKE) --no-print-directory eco-sources ECO_STAGING=build/speed/staging
+	@$(MAKE) --no-print-directory $* FLOORPLAN=compact GRADE=1200
 
 COMPACT_CHECKS = check-vt check-hold-buffers check-gating check-spares check-scan check-xprop check-enables \
                  check-bumps check-power check-views check-floorplan
@@ -122,6 +147,25 @@ compact-power-compare-case:
 	! python3 scripts/power_compare.py --before $(POWER_COMPARE_CASE)/before.txt --after $(POWER_COMPARE_CASE)/after.txt \
 	    > build/compact/checks/cases/power_compare.log
 	$(call expect_failures,build/compact/checks/cases/power_compare.log,$(POWER_COMPARE_CASE)/expected.txt)
+
+# ------------------------------------------------------------------------------
+# Release 2.1
+# ------------------------------------------------------------------------------
+
+# The grade runs release 1.2's patched sources. Their coverage and mutants
+# are judged by the grade's whole sign-off, as for release 2.0.
+speed-bench: eco-sources
+	signoff run signoff/dfu_1200mhz.toml --only lock,design,bench --out build/signoff/speed-bench
+
+speed-checks:
+	@$(MAKE) --no-print-directory eco-sources ECO_STAGING=build/speed/staging
+	@$(MAKE) --no-print-directory -k $(COMPACT_CHECKS) FLOORPLAN=compact GRADE=1200
+
+# The quarter-load ratio of release 2.1 may rise by at most half a point over
+# release 2.0's, both from the power check on their own layouts.
+speed-power-compare:
+	python3 scripts/power_compare.py --names release_2_0,release_2_1 \
+	    --before build/compact/checks/power/ratio.txt --after build/speed/checks/power/ratio.txt
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -155,10 +199,12 @@ eco-checks: eco
 signoff:
 	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory -j 1 picture & frozen=$$!; \
+	$(MAKE) --no-print-directory -j 1 speed-picture & speed=$$!; \
 	$(MAKE) --no-print-directory -j 1 compact-picture; compact=$$?; \
-	wait $$frozen && [ $$compact -eq 0 ]
+	wait $$frozen && wait $$speed && [ $$compact -eq 0 ]
 	status=0; \
-	$(MAKE) --no-print-directory -j 3 -k signoff-run signoff-eco-run compact-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -j 3 -k signoff-run signoff-eco-run compact-signoff-run speed-signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k checks check-cases check-floorplan check-floorplan-case eco-checks \
-	    check-gds-xor check-gds-xor-case compact-checks compact-power-compare compact-power-compare-case || status=1; \
+	    check-gds-xor check-gds-xor-case compact-checks compact-power-compare compact-power-compare-case \
+	    speed-checks speed-power-compare || status=1; \
 	exit $$status

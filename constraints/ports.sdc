@@ -33,6 +33,21 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 set ring_reference [at_mean_arrival ring_clk]
 
+# Synthesis counts a delay at a port on a real clock from the clock's source
+# and adds its own estimate of the tree. Given DFU_SYNTHESIS_PORT_CLOCKS, the
+# budgets go on virtual copies of the clocks before the tree, so that they
+# count from the registers' edge, as the mean-arrival reference does after
+# it, and a unit gate's enable is timed against the gate's early clock.
+if {[info exists ::env(DFU_SYNTHESIS_PORT_CLOCKS)] && $::env(DFU_SYNTHESIS_PORT_CLOCKS) ne ""
+    && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    create_clock -name core_clk_ports -period $core_period
+    create_clock -name ring_clk_ports -period $ring_period
+    set_clock_uncertainty -setup [expr {ceil(0.3 * $core_period) / 10.0}] [get_clocks core_clk_ports]
+    set_clock_uncertainty -setup [expr {ceil(0.3 * $ring_period) / 10.0}] [get_clocks ring_clk_ports]
+    set core_reference [list -clock core_clk_ports]
+    set ring_reference [list -clock ring_clk_ports]
+}
+
 # ------------------------------------------------------------------------------
 # West: prefetch request and texture issue
 # ------------------------------------------------------------------------------

@@ -14,7 +14,12 @@ flow_default_goal := $(.DEFAULT_GOAL)
 # in the compact outline, in a build folder of its own. The default is the
 # frozen floorplan of release 1.1.
 FLOORPLAN    ?= frozen
-ifeq ($(FLOORPLAN),compact)
+GRADE        ?= 1100
+ifeq ($(FLOORPLAN)-$(GRADE),compact-1200)
+FLOW_DIR      = build/speed
+FLOW_CONFIG   = flow/config_1200mhz.mk
+DESIGN_FILE   = speed/design.json
+else ifeq ($(FLOORPLAN),compact)
 FLOW_DIR      = build/compact
 FLOW_CONFIG   = flow/config_compact.mk
 DESIGN_FILE   = eco/design.json
@@ -58,7 +63,14 @@ SYNTHESIS_ENV  = SYNTHESIS_TOP=dfu \
                  SYNTHESIS_LEF="$(SYNTH_LEF)" \
                  SYNTHESIS_DONT_USE="$(SYNTH_DONT_USE)" \
                  SYNTHESIS_SDC=constraints/dfu.sdc \
-                 SYNTHESIS_THREADS=$(FLOW_CORES)
+                 SYNTHESIS_THREADS=$(FLOW_CORES) \
+                 $(SYNTHESIS_GRADE_ENV)
+
+# The speed grade's synthesis counts the port budgets from the registers'
+# edge (constraints, ports.sdc), as layout does after the clock tree.
+ifeq ($(FLOORPLAN)-$(GRADE),compact-1200)
+SYNTHESIS_GRADE_ENV = DFU_SYNTHESIS_PORT_CLOCKS=virtual
+endif
 
 # ------------------------------------------------------------------------------
 # Layout flow

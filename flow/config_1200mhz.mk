@@ -1,0 +1,28 @@
+# ==============================================================================
+# config_1200mhz.mk  Layout settings of release 2.1, the 1.2 GHz grade
+# ==============================================================================
+
+include flow/config_compact.mk
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+# The constraints take the core period from this setting (dfu.sdc).
+export DFU_CORE_PERIOD     = 833
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Sign-off's port-skew window is 5% of the period, 41.65 ps at 833 ps, and
+# extraction has read a port register 11.8 ps later than the placement
+# estimate (design specification, section 15.3).
+export DFU_PORT_SKEW_LIMIT = 29
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+$(RESULTS_DIR)/2_1_floorplan.odb:         flow/config_1200mhz.mk
+$(RESULTS_DIR)/4_1_cts.odb:               flow/config_1200mhz.mk
