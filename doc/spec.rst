@@ -1394,3 +1394,252 @@ sources, and goals of at most 23,585 um2 of die and an aspect of 1.59 to
 1.61. The quarter-load ratio of release 2.0 is compared with release 1.2's
 by ``make compact-power-compare``, which fails on a rise of more than half
 a point.
+
+15 Release 2.1: 1.2 GHz speed grade
+===================================
+
+Release 2.1 is the function of release 1.2 in release 2.0's outline (190.08
+x 118.80 um) with release 2.0's pins, closed with the core clock at 833 ps
+at SS, 0.63 V, 100 C. It takes release 2.0's place in the chip floorplan.
+The port delays keep their absolute values, so every input and output has
+76 ps less inside the block than at 909 ps, and the setup uncertainty is
+25 ps. Every other target of the requirements stands as written. The limits
+of the grade are the specification's own (signoff/dfu_1200mhz.limits.toml),
+with SRAM power for IR scaled with the clock (1.53 mW a data bank, 0.55 mW
+each other macro) and release 2.0's outline as goals.
+
+The grade is chosen by ``GRADE=1200`` beside ``FLOORPLAN=compact``, and
+``make speed-T`` makes target T for it, in build/speed. The constraints take
+the core period from one setting (constraints/grade_1200mhz.sdc for the
+sign-off command, DFU_CORE_PERIOD for the flow), so the SDC is the same file
+at both periods. The flow settings are release 2.0's with the changes below
+(flow/config_1200mhz.mk), and the RTL is release 1.2's patched copy.
+
+15.1 Release 2.0 at 833 ps
+--------------------------
+
+Release 2.0's routed netlist was timed at 833 ps by the timer alone, on its
+sign-off extraction at SS with 5% OCV and 25 ps of setup uncertainty
+(scripts/grade_paths.tcl and grade_paths.py, against the final DEF with
+sha256 d51f088e). Its worst path at 909 ps, pref_valid to the enable of the
+prefetch queue's unit gate (+18.9 ps), is 54.7 ps short at 833 ps. The
+failing ends are grouped below by path class and by start and end unit.
+
+========  ================================  ============  ==========  =====  =======  ========
+Mode      Class                             Start         End          Ends   WNS ps    TNS ps
+========  ================================  ============  ==========  =====  =======  ========
+func      port to unit gate enable          pref_valid    u_clkrst        2    -54.7    -105.4
+func      west port to register             tex_data      u_issue         3    -49.0    -134.9
+func      lookup address                    u_pfq         u_lookup        5    -38.1     -94.1
+func      local gate enable                 u_issue       u_pfq           1    -28.1     -28.1
+func      west port to register             pref_valid    u_pfq         119    -25.5   -1018.4
+func      macro address and write data      pref_valid    u_pfq           4    -14.9     -36.5
+func      port to unit gate enable          fill_valid    u_clkrst        1    -14.4     -14.4
+func      register to register              u_pfq         u_pfq           1     -3.5      -3.5
+func      local gate enable                 fill_valid    u_data          1     -3.4      -3.4
+mbist     port to unit gate enable          pref_valid    u_clkrst        1    -43.3     -43.3
+mbist     west port to register             tex_data      u_issue         3    -41.6    -112.7
+========  ================================  ============  ==========  =====  =======  ========
+
+In total 137 ends fail in func (TNS -1,438.7 ps) and 4 in mbist (-156.0
+ps). Shift is timed at 10 ns and keeps its slack. The classes that do not
+fail keep this much of the period at 833 ps.
+
+================================  ==========  =============================================================
+Class                             Worst ps    Worst path
+================================  ==========  =============================================================
+miss and fill ports               +7.8        fill_valid to u_data.fill_data_reg[486]
+macro read                        +27.3       tag 1 rd_out to a waiter register of miss entry 4
+miss tracking match and allocate  +32.9       entry 3 valid to u_mshr.miss_line_reg[44]
+field decoder                     +46.8       u_decode format entry to the pitch register of stage 2
+unit gate enable from registers   +54.3       u_pfq.kill_bit_reg to the lookup unit's gate
+staging write, ureg output        over +60
+================================  ==========  =============================================================
+
+The worst paths of the failing classes are these.
+
+* Port to unit gate enable. pref_valid passes its input buffer, an
+  inverter, three AND5 and a NAND2 to the enable of gen_core_gate[0]
+  (125 ps after the input buffer), and two OR4 and a buffer to that of
+  gen_core_gate[6] (138 ps). The gates' clock pins see the edge 127 and
+  160 ps after the clock source, against a mean of 374 ps at the
+  registers, and an ICGx8DC needs 53 to 57 ps of setup at SS.
+* West port to register. tex_data[2] passes the input buffer and twelve
+  SLVT cells, all of size x1 or x2, to tex_ready_reg, doubt_reg and
+  pref_ready_reg: the slot's staged and live bits are read by the slot in
+  tex_data, compared with the slot that a request clears in the same
+  cycle, and the result gates both readies. pref_valid reaches the 128
+  pending and 128 replay bits of the prefetch queue through three buffer
+  levels of fan-out 12, 25 and 36.
+* Lookup address. The 32 x 8 product of index and stride runs 35 cells
+  from u_pfq.launch_index_reg to u_lookup.t_product_reg[35], half of
+  them RVT or LVT.
+* Local gate enable. u_issue.head_reg reaches the enable of the live bits'
+  gate in the prefetch queue through 34 cells: the shown slot, the request
+  that it holds back, the applied bit and a read of the 128 live bits by
+  that bit.
+* Macro address. pref_valid reaches the queue macro's read enable through
+  an AO332x2 that drives 12.8 fF in 114 ps.
+
+15.2 Causes and fixes
+---------------------
+
+Synthesis counts a port delay on a real clock from the clock's source and
+adds its own estimate of the tree (170 ps for 8,193 registers, by its
+report). Behind a unit gate it takes the gate's clock as early by less
+than the layout gives it (the gate 200 to 250 ps ahead of its registers).
+The enables of the unit gates therefore had over 100 ps to spare in
+synthesis, and the late port was built into the deepest level of the
+enable's cone. The same estimate gave every output 170 ps less than it
+has. Release 2.1's synthesis puts the port budgets on virtual copies of the
+clocks (DFU_SYNTHESIS_PORT_CLOCKS), which count from the registers' edge as
+the mean-arrival reference does after the tree. On a trial synthesis at 833
+ps (not a layout), fill_valid then reaches the enable of gen_core_gate[3]
+through its input buffer and one OR2, and the enable of the live bits' gate
+is met with 16.7 ps to spare by synthesis's estimate. Releases 1.1 and 2.0
+keep their netlists: the setting is absent from their synthesis, and their
+netlists came out byte for byte the same with the changed constraints.
+
+The fixes of each class and the slack that each is expected to give are
+listed below. Expected slack is at sign-off at 833 ps.
+
+=============================  ======================================================  ===========
+Class                          Fix                                                     Expected
+=============================  ======================================================  ===========
+port to unit gate enable       port budgets on virtual clocks in synthesis, so the      +30 to +40
+                               port enters the enable's last gate (about 95 ps of
+                               the 125 ps on gate 0, 85 of 138 on gate 6)
+west port to register (issue)  same synthesis setting, then sizing and threshold by     0 to +10
+                               setup repair at 833 ps on cells now at x1
+west port to register (queue)  buffer trees from repair at 833 ps on the fan-out of     +10
+                               the accept to 256 bits
+lookup address                 threshold and sizing by repair on the product's cone,   +10
+                               half of whose cells are RVT or LVT now
+local gate enable              synthesis at 833 ps (met by +16.7 ps in its estimate)   +10
+                               and threshold by repair
+macro address (queue read)     sizing of the AO332x2 by repair                          +20
+=============================  ======================================================  ===========
+
+The west-port paths into the issue readies are the least certain, since
+their cells are already SLVT. If the first trial leaves them short, the
+fall-back is a change of RTL in a patch of the grade (speed/rtl.patch)
+that keeps every register: the staged and live bits of each slot are
+combined before the read by tex_data, so that one read of a 64-bit vector
+replaces two reads and the compare of the cleared slot. A second fall-back,
+for the live bits' gate, enables the gate on every applied request and not
+only on one whose live bit is clear, which takes the read of the 128 live
+bits off the enable, at the cost of clocking those 128 flops on each
+applied request. Neither is made unless a trial shows the class short, and
+each would be proved equal to release 1.2 by the equivalence check, since
+no register moves.
+
+15.3 Clock tree and SRAM taps
+-----------------------------
+
+The unit gates keep the delay stages of section 14.6. The port-skew window
+of sign-off is 5% of the period, 41.65 ps at 833 ps, and extraction read a
+port register 11.8 ps further from the mean than the placement estimate on
+run r18, so DFU_PORT_SKEW_LIMIT is 29 ps in place of 30. A later unit gate
+gives its enable more time but moves its port registers later, so the
+limit also bounds this useful skew.
+
+The lead of each macro's tap was set against the budgets of the paths into
+and out of it. A lead L moves the worst setup into the macro by -L and the
+worst setup out of it by +L, and the hold at its inputs by +L. The table
+gives each macro's lead at SS on release 2.0 by the timer (the mean clock
+arrival of the registers that launch into it less the macro's), the worst
+setup into and out of it at 833 ps, its worst hold at SS, and the window of
+leads that keeps 15 ps of setup on both sides.
+
+================  =======  ========  =========  =======  ========  ==============
+Macro             Lead ps  Setup in  Setup out  Hold in  Hold out  Window ps
+================  =======  ========  =========  =======  ========  ==============
+data bank 0       51.8     +28.1     +104.7     121.0    121.7     -37.9 to 64.9
+data bank 1       51.2     +24.1     +164.4     123.6    113.5     -98.2 to 60.3
+data bank 2       39.9     +21.9     +129.8     98.8     121.7     -74.9 to 46.8
+data bank 3       40.3     +19.9     +96.7      111.5    117.5     -41.4 to 45.2
+tag 0             45.1     +7.3      +35.2      121.2    238.6     24.9 to 37.4
+tag 1             45.5     +15.4     +12.2      127.4    202.8     none
+tag 2             45.7     +24.7     +26.6      130.7    211.2     34.1 to 55.4
+tag 3             46.3     +12.6     +21.4      133.3    262.4     39.9 to 43.9
+queue             24.9     -14.9     +23.1      42.7     177.7     none
+resource staging  15.0     +3.0      +76.2      79.2     158.9     -46.2 to 3.0
+sampler staging   9.9      +2.0      +96.6      88.6     157.4     -71.7 to -3.1
+================  =======  ========  =========  =======  ========  ==============
+
+The worst path into every data bank and tag macro starts at
+u_data.fill_id_reg (the fill's line address and enables), the worst path
+out of a tag macro ends at the enable of a miss entry's waiter gate, and
+the worst into a staging macro comes from u_issue.head_reg to its chip
+enable. The data banks' leads lie inside their windows and can fall by 40
+ps or more before their outputs bind, but their inputs carry the 512-bit
+fill data from registers of the same unit, where a smaller lead adds hold
+buffers on a bus that toggles at every fill. The tags' windows are a few
+picoseconds wide or empty, so the lead cannot buy both sides and the paths
+must gain in logic. The queue's input side fails on the port path of
+section 15.1 at any lead. The staging macros would need leads below 3 ps,
+and at a lead near 0 ps run r15 put 567 hold buffers on their write data.
+The taps therefore keep release 2.0's rule, aimed at 35 ps, and the paths
+into the tags, the queue and the staging macros are taken up by synthesis
+and repair at 833 ps. The trials record each macro's lead with its worst
+setup and hold into and out of it, and the holds at FF, which this table
+does not give.
+
+On release 2.0 the data banks' taps are driven from clknet_0__09424_, the
+net of the first buffer below the data unit's gate (gen_core_gate[3]), 57
+to 66 ps ahead of the banks' registers by the flow's measure. Within the
+tap search's 50 um of the banks' clock pins no strong net of the data
+unit's tree landed nearer 35 ps, and no gate copy did either. That lead is
+inside the banks' windows at 833 ps, so it is kept.
+
+15.4 Threshold budget
+---------------------
+
+Release 2.0 has 7.65% SLVT cells. The grade's repair takes SLVT where the
+classes above need it, within this budget of the limit of 25% of cells,
+which the threshold check holds.
+
+================================  ============  ==========
+Class                             Cells         Share
+================================  ============  ==========
+release 2.0 as built              about 3,100   7.7%
+west port to register             600           1.5%
+lookup address                    400           1.0%
+unit and local gate enables       100           0.3%
+queue macro and other paths       300           0.8%
+total                             about 4,500   11.3%
+================================  ============  ==========
+
+A trial over 15% of cells in SLVT is read as repair working where logic is
+missing, and its worst paths are taken back to the causes above.
+
+15.5 Cost
+---------
+
+Dynamic power scales with the clock by 909/833 = 1.091, and leakage stays,
+so cell power at full load is expected near 9.535 x 1.09, about 10.4 mW,
+quarter load about 4.9 mW and idle about 1.04 mW (release 2.0: 9.535, 4.534
+and 0.961 mW). The quarter-load ratio then stays near release 2.0's 47.6%,
+and the SLVT added on the issue and request paths raises it by less than
+half a point, since those paths switch at both loads. Idle stays near 10%.
+Sign-off power at full load with the SRAMs rises from 55.09 to about 60.1
+mW, so the static drop rises from 1.68% and 1.93% to about 1.84% and 2.11%,
+against the limit of 2.4% at full load. Cell area rises by the upsizing and
+buffer trees above, about 3% to 6,250 um2, inside the 14,603 um2 of
+placeable area in the fixed outline. Hold buffers stay near release 2.0's
+2,891 (3.28% of cell area), since hold is set by the tree and the fast
+corner, not the period. The upsizing lies in the west units and the lookup
+unit, away from the strip under the banks, so the strip's congestion is
+expected as on release 2.0 (one track on one gcell edge after global
+routing).
+
+15.6 Trials and sign-off
+------------------------
+
+Each trial is taken to the final database, and is recorded with WNS and TNS
+by mode, failing ends by class, SLVT share, hold buffers, overflow and the
+layout picture in runs/r20_speed_grade.rst. Release 2.1 is signed off by
+its own configuration, signoff/dfu_1200mhz.toml, which includes only the
+grade's limits, with release 2.0's bump feed points, and builds its own
+views (views/release_2_1). Its quarter-load ratio is compared with release
+2.0's and may rise by at most half a point without a traced cause.
