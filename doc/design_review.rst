@@ -278,3 +278,49 @@ D6     low        Tap leads are ranked without the 5% derate,   Stated in sectio
                   which costs a tap through four stages about   and the idle ratio of the power check         leads
                   6 ps, and the stages run in idle.             measure both.
 =====  =========  ============================================  ============================================  ==========================
+
+6 Release 2.1 plan
+==================
+
+The plan of the 1.2 GHz grade (design specification, section 15) was
+reviewed against the requirements, the locked limits of the grade and the
+plan alone, before the grade's first layout run. The findings and what was
+done with each are given below.
+
+=====  =========  ============================================  ============================================  ==========================
+No.    Severity   Failing case                                  Fix or reason                                 Covered by
+=====  =========  ============================================  ============================================  ==========================
+G1     high       Virtual port clocks move where a port delay   No change of the fix. On the trial netlist    section 15.2 table, first
+                  counts from, not how early synthesis takes    synthesis builds the enables as INV and       trial's sign-off timing
+                  a unit gate's clock. If it takes the gate     NAND2 (gate 0), OR2 (gate 3) and OR3 (gate
+                  170 ps early at most, the enables have 181    6), 23 to 31 ps with ideal clocks, against
+                  ps against the layout's 98 ps, and the        109 to 196 ps on release 2.0's netlist. The
+                  existing 152 ps cone would stay.              plan now gives that table.
+G2     high       At the rule's 35 ps lead the staging          The staging taps are aimed at 10 ps           first trial: final report
+                  macros' chip enables miss by 17 and 23 ps     (DFU_TAP_LEADS), the chip-enable path is a    leads and timing
+                  (3.0 and 2.0 ps at leads of 15.0 and 9.9      class of its own, and repair takes it up.
+                  ps), and no class covered that path.
+G3     medium     A port-skew limit of 29 ps leaves 0.85 ps     The limit is 26 ps, and each trial records    each trial: port skew at
+                  beyond the one measured estimate error of     the estimate's error again.                   sign-off against the flow
+                  11.8 ps, against 3.65 ps on release 2.0.
+G4     medium     The live-gate fall-back changes a gate's      Section 15.2 now says the check would fail    none (fall-back not made)
+                  enable, which the equivalence check           at that gate alone, listed ahead, with the
+                  compares, so "no register moves" does not     bench showing the live bits unchanged.
+                  carry its proof.
+G5     medium     The plan took 14,603 um2 (the design area)    Corrected to about 11,950 um2 outside the     each trial's congestion map
+                  as placeable area. The growth lands in the    macros, 52% filled, and the west channel is
+                  west channel, which the plan did not watch.   read on every congestion map.
+G6     medium     fill_valid to the fill registers (+7.8 ps)    Added as classes with their fixes, and the    first trial: timing by
+                  and the fill gate (-3.4 ps) and a prefetch    delay-stage interplay is stated.              class
+                  queue path (-3.5 ps) had no fix, and the
+                  fill paths lean on the data gate's delay
+                  stage, which a met enable may remove.
+G7     low        Section 15.6 let the quarter-load ratio       The grade's comparison fails on any rise      make speed-power-compare
+                  rise more than half a point with a traced     over half a point, as release 2.0's does.
+                  cause, looser than release 2.0's check.
+G8     low        Leads were quoted in two measures, so "57     Both measures are defined, and the bank       section 15.3
+                  to 66 ps inside the windows" was false        leads are given in the timer's measure
+                  against windows ending at 46.8 and 45.2 ps.   against the windows.
+G9     low        AO332 has no size above x2, so the queue      The fix is SLVT or a buffer on that cell.     first trial: timing by
+                  macro's read enable cannot be upsized.                                                      class
+=====  =========  ============================================  ============================================  ==========================

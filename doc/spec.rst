@@ -1496,7 +1496,18 @@ clocks (DFU_SYNTHESIS_PORT_CLOCKS), which count from the registers' edge as
 the mean-arrival reference does after the tree. On a trial synthesis at 833
 ps (not a layout), fill_valid then reaches the enable of gen_core_gate[3]
 through its input buffer and one OR2, and the enable of the live bits' gate
-is met with 16.7 ps to spare by synthesis's estimate. Releases 1.1 and 2.0
+is met with 16.7 ps to spare by synthesis's estimate. The enables of the
+three gates, timed on the two netlists with ideal clocks, are these.
+
+=================  ==========================================  ==================================
+Gate               Release 2.0's netlist                       Release 2.1's trial netlist
+=================  ==========================================  ==================================
+gen_core_gate[0]   INV, three AND5, NAND2 (194 ps)             INV, NAND2 (23 ps)
+gen_core_gate[3]   INV, AND4, AND5, INV (196 ps)               OR2 (23 ps)
+gen_core_gate[6]   two OR4 (109 ps)                            OR3 (31 ps)
+=================  ==========================================  ==================================
+
+Releases 1.1 and 2.0
 keep their netlists: the setting is absent from their synthesis, and their
 netlists came out byte for byte the same with the changed constraints.
 
@@ -1517,8 +1528,20 @@ lookup address                 threshold and sizing by repair on the product's c
                                half of whose cells are RVT or LVT now
 local gate enable              synthesis at 833 ps (met by +16.7 ps in its estimate)   +10
                                and threshold by repair
-macro address (queue read)     sizing of the AO332x2 by repair                          +20
+macro address (queue read)     SLVT or a buffer on the AO332x2_L, which has no size     +20
+                               above x2
+staging chip enable            taps of the staging macros aimed at 10 ps (section       +10
+                               15.3), repair on u_issue.head_reg to the enables
+fill port to data unit         buffer tree of fill_valid to 512 fill registers and      +10
+                               the fill gate from synthesis and repair at 833 ps
+prefetch queue internal        repair at 833 ps (replay to pointer, -3.5 ps)            +10
 =============================  ======================================================  ===========
+
+The fill paths (+7.8 ps to the fill registers, -3.4 ps to the fill gate)
+lean on the data unit's registers, which its gate's delay stage held up to
+30 ps after the mean on release 2.0. With the gate's enable met, the stage
+may come out, and the fill paths then lose up to that much before repair
+buffers them.
 
 The west-port paths into the issue readies are the least certain, since
 their cells are already SLVT. If the first trial leaves them short, the
@@ -1529,9 +1552,13 @@ replaces two reads and the compare of the cleared slot. A second fall-back,
 for the live bits' gate, enables the gate on every applied request and not
 only on one whose live bit is clear, which takes the read of the 128 live
 bits off the enable, at the cost of clocking those 128 flops on each
-applied request. Neither is made unless a trial shows the class short, and
-each would be proved equal to release 1.2 by the equivalence check, since
-no register moves.
+applied request (about 0.03 point on the quarter-load ratio, and none at
+idle). Neither is made unless a trial shows the class short. The first
+keeps every register and gate and would be proved equal to release 1.2 by
+the equivalence check. The second keeps every register's value but changes
+a gate's enable, which the check compares, so its report would fail at that
+gate alone, listed ahead, and the bench's replace and config runs would
+show the live bits unchanged.
 
 15.3 Clock tree and SRAM taps
 -----------------------------
@@ -1539,15 +1566,22 @@ no register moves.
 The unit gates keep the delay stages of section 14.6. The port-skew window
 of sign-off is 5% of the period, 41.65 ps at 833 ps, and extraction read a
 port register 11.8 ps further from the mean than the placement estimate on
-run r18, so DFU_PORT_SKEW_LIMIT is 29 ps in place of 30. A later unit gate
+run r18, one sample only. DFU_PORT_SKEW_LIMIT is therefore 26 ps in place
+of 30, which leaves 3.85 ps beyond that error, as release 2.0's limit left
+3.65 ps, and each trial records the error again. A later unit gate
 gives its enable more time but moves its port registers later, so the
 limit also bounds this useful skew.
 
 The lead of each macro's tap was set against the budgets of the paths into
 and out of it. A lead L moves the worst setup into the macro by -L and the
-worst setup out of it by +L, and the hold at its inputs by +L. The table
-gives each macro's lead at SS on release 2.0 by the timer (the mean clock
-arrival of the registers that launch into it less the macro's), the worst
+worst setup out of it by +L, and the hold at its inputs by +L. Two measures
+of the lead are in use. The flow's is taken at the placement estimate, as
+the tap search ranks it. The timer's, used below, is taken on the sign-off
+extraction at SS midway between early and late arrival. On release 2.0 they
+differ by up to 17 ps (banks 2 and 3: 56.8 and 57.0 ps by the flow, 39.9 and
+40.3 ps by the timer). The table gives each macro's lead at SS on release
+2.0 by the timer (the mean clock arrival of the registers that launch into
+it less the macro's), the worst
 setup into and out of it at 833 ps, its worst hold at SS, and the window of
 leads that keeps 15 ps of setup on both sides.
 
@@ -1571,26 +1605,29 @@ The worst path into every data bank and tag macro starts at
 u_data.fill_id_reg (the fill's line address and enables), the worst path
 out of a tag macro ends at the enable of a miss entry's waiter gate, and
 the worst into a staging macro comes from u_issue.head_reg to its chip
-enable. The data banks' leads lie inside their windows and can fall by 40
-ps or more before their outputs bind, but their inputs carry the 512-bit
-fill data from registers of the same unit, where a smaller lead adds hold
-buffers on a bus that toggles at every fill. The tags' windows are a few
-picoseconds wide or empty, so the lead cannot buy both sides and the paths
-must gain in logic. The queue's input side fails on the port path of
-section 15.1 at any lead. The staging macros would need leads below 3 ps,
-and at a lead near 0 ps run r15 put 567 hold buffers on their write data.
-The taps therefore keep release 2.0's rule, aimed at 35 ps, and the paths
-into the tags, the queue and the staging macros are taken up by synthesis
-and repair at 833 ps. The trials record each macro's lead with its worst
-setup and hold into and out of it, and the holds at FF, which this table
-does not give.
+enable. The data banks' leads by the timer (39.9 to 51.8 ps) lie inside
+their windows and can fall by 40 ps or more before their outputs bind, but
+their inputs carry the 512-bit fill data from registers of the same unit,
+where a smaller lead adds hold buffers on a bus that toggles at every fill.
+The tags' windows are a few picoseconds wide or empty, so the lead cannot
+buy both sides and the paths must gain in logic. With the 15 ps margin the
+queue's window is empty, since its input side fails on the port path of
+section 15.1. The staging macros would need leads below 3 ps, and at a lead
+near 0 ps run r15 put 567 hold buffers on their write data (41 um2, 0.66%
+of cell area). At the rule's 35 ps their chip enables would miss by 17 and
+23 ps, so the grade aims the staging taps at 10 ps (DFU_TAP_LEADS), where
+release 2.0's landed, and repair takes up the chip enables. The other taps
+keep release 2.0's rule, aimed at 35 ps by the flow's measure. The trials
+record each macro's lead with its worst setup and hold into and out of it,
+and the holds at FF, which this table does not give.
 
 On release 2.0 the data banks' taps are driven from clknet_0__09424_, the
 net of the first buffer below the data unit's gate (gen_core_gate[3]), 57
-to 66 ps ahead of the banks' registers by the flow's measure. Within the
-tap search's 50 um of the banks' clock pins no strong net of the data
-unit's tree landed nearer 35 ps, and no gate copy did either. That lead is
-inside the banks' windows at 833 ps, so it is kept.
+to 66 ps ahead of the banks' registers by the flow's measure (39.9 to 51.8
+ps by the timer). Within the tap search's 50 um of the banks' clock pins no
+strong net of the data unit's tree landed nearer 35 ps, and no gate copy
+did either. By the timer those leads are inside the banks' windows at 833
+ps, so they are kept.
 
 15.4 Threshold budget
 ---------------------
@@ -1625,13 +1662,16 @@ half a point, since those paths switch at both loads. Idle stays near 10%.
 Sign-off power at full load with the SRAMs rises from 55.09 to about 60.1
 mW, so the static drop rises from 1.68% and 1.93% to about 1.84% and 2.11%,
 against the limit of 2.4% at full load. Cell area rises by the upsizing and
-buffer trees above, about 3% to 6,250 um2, inside the 14,603 um2 of
-placeable area in the fixed outline. Hold buffers stay near release 2.0's
+buffer trees above, about 3% to 6,250 um2. The compact core holds about
+11,950 um2 outside the macros (21,160 um2 of core less 9,211 um2), so the
+cells fill about 52% of it against 51% on release 2.0, and the whole core
+about 73%. Hold buffers stay near release 2.0's
 2,891 (3.28% of cell area), since hold is set by the tree and the fast
 corner, not the period. The upsizing lies in the west units and the lookup
-unit, away from the strip under the banks, so the strip's congestion is
-expected as on release 2.0 (one track on one gcell edge after global
-routing).
+unit, so it lands in the west channel, which section 14.5 names with the
+strip under the banks as the places where congestion shows first. Both are
+read on each trial's congestion map, against release 2.0's one track of
+overflow on one gcell edge after global routing.
 
 15.6 Trials and sign-off
 ------------------------
@@ -1642,4 +1682,5 @@ layout picture in runs/r20_speed_grade.rst. Release 2.1 is signed off by
 its own configuration, signoff/dfu_1200mhz.toml, which includes only the
 grade's limits, with release 2.0's bump feed points, and builds its own
 views (views/release_2_1). Its quarter-load ratio is compared with release
-2.0's and may rise by at most half a point without a traced cause.
+2.0's by ``make speed-power-compare``, which fails on a rise of more than
+half a point, as the comparison of release 2.0 with release 1.2 does.
