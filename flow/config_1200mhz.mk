@@ -17,8 +17,13 @@ export DFU_CORE_PERIOD     = 833
 
 # Sign-off's port-skew window is 5% of the period, 41.65 ps at 833 ps, and
 # extraction has read a port register 11.8 ps later than the placement
-# estimate (design specification, section 15.3).
-export DFU_PORT_SKEW_LIMIT = 29
+# estimate, so the limit leaves about 4 ps beyond that (design
+# specification, section 15.3).
+export DFU_PORT_SKEW_LIMIT = 26
+
+# The staging macros' chip enables have about 3 ps at 833 ps with their taps
+# 10 to 15 ps ahead, so their taps are aimed at 10 ps, not 35.
+export DFU_TAP_LEADS       = u_stage.* 10
 
 # ------------------------------------------------------------------------------
 # Stage inputs

@@ -103,6 +103,20 @@ proc clear_of_units {nets} {
 # extraction reached the timer.
 set tap_lead   35.0
 set tap_window 5.0
+
+# A release may aim the taps of some macros elsewhere, by the budgets of the
+# paths into and out of them: DFU_TAP_LEADS holds pairs of an instance
+# pattern and a lead in ps, and the first pattern that matches counts.
+proc macro_tap_lead {inst_name default} {
+    if {[info exists ::env(DFU_TAP_LEADS)]} {
+        foreach {pattern lead} $::env(DFU_TAP_LEADS) {
+            if {[string match $pattern $inst_name]} {
+                return $lead
+            }
+        }
+    }
+    return $default
+}
 set tap_reach  50.0
 set tap_cells  {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set tap_delay_stages [expr {[info exists ::env(DFU_TAP_DELAY_STAGES)] ? $::env(DFU_TAP_DELAY_STAGES) : 0}]
@@ -158,6 +172,7 @@ dict for {inst_name root_name} $roots {
     set inst  [$block findInst $inst_name]
     set root  [$block findNet $root_name]
     set pins  [lmap mterm [dict get $mterms $inst_name] {$inst findITerm $mterm}]
+    set macro_lead [macro_tap_lead $inst_name $tap_lead]
 
     # Place beside the first clock pin, on the macro's pin edge
     set pin_box [[lindex $pins 0] getBBox]
@@ -182,9 +197,9 @@ dict for {inst_name root_name} $roots {
     [$buffer findITerm Y] connect $tap_net
     $buffer setPlacementStatus PLACED
     set nets [clear_of_units [within_reach [strong_nets [tree_nets $root]] $x $y $tap_reach]]
-    set buffer_best [place_tap $buffer [$buffer findITerm A] $nets $tap_cells $pins $launch [list $x $y] $tap_lead]
+    set buffer_best [place_tap $buffer [$buffer findITerm A] $nets $tap_cells $pins $launch [list $x $y] $macro_lead]
     set lead [lindex $buffer_best 2]
-    set tap  [list $buffer [$buffer findITerm A] $nets $tap_cells $pins $launch [list $x $y] $tap_lead]
+    set tap  [list $buffer [$buffer findITerm A] $nets $tap_cells $pins $launch [list $x $y] $macro_lead]
 
     # Where the unit's tree starts too late, as when the launching registers
     # sit under another unit gate, a copy of the unit gate with the same
@@ -192,7 +207,7 @@ dict for {inst_name root_name} $roots {
     # copy drives one buffer, so smaller gates are tried too: several copies
     # may share a tree net, and with the unit gate's x8 clock pins on one net
     # the lead of data bank 0 fell from 35.9 ps alone to 13.3 ps.
-    if {abs($lead - $tap_lead) > $tap_window} {
+    if {abs($lead - $macro_lead) > $tap_window} {
         lassign $buffer_best buffer_net buffer_cell
         set unit_gate [[driver_of $root] getInst]
         set gate [odb::dbInst_create $block [$unit_gate getMaster] "sram_clock_gate_$index"]
@@ -212,8 +227,8 @@ dict for {inst_name root_name} $roots {
         set gate_flavor [regsub {^ICGx[0-9p]+(DC)?} $gate_master ""]
         set gate_cells  [list ICGx2$gate_flavor ICGx4$gate_flavor $gate_master]
         set gate_place [list $x [expr {$y + round(2.0 * $dbu)}]]
-        set gate_lead  [lindex [place_tap $gate [$gate findITerm CLK] $gate_nets $gate_cells $pins $launch $gate_place $tap_lead] 2]
-        set gate_tap   [list $gate [$gate findITerm CLK] $gate_nets $gate_cells $pins $launch $gate_place $tap_lead]
+        set gate_lead  [lindex [place_tap $gate [$gate findITerm CLK] $gate_nets $gate_cells $pins $launch $gate_place $macro_lead] 2]
+        set gate_tap   [list $gate [$gate findITerm CLK] $gate_nets $gate_cells $pins $launch $gate_place $macro_lead]
 
         # Where the tree builder drives its middle levels with small buffers,
         # the strong nets are the leaves, which land late, and the nets near
@@ -221,7 +236,7 @@ dict for {inst_name root_name} $roots {
         # clock pin then bring an early net into the window, one stage at a
         # time. The frozen floorplan takes no stage.
         set delays {}
-        for {set stage 1} {$stage <= $tap_delay_stages && abs($gate_lead - $tap_lead) > $tap_window} {incr stage} {
+        for {set stage 1} {$stage <= $tap_delay_stages && abs($gate_lead - $macro_lead) > $tap_window} {incr stage} {
             set delay     [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tap_cells 0]] "sram_clock_delay_${index}_$stage"]
             set delay_net [odb::dbNet_create $block "sram_clock_delay_net_${index}_$stage"]
             $delay_net setSigType CLOCK
@@ -234,13 +249,13 @@ dict for {inst_name root_name} $roots {
             $delay setPlacementStatus PLACED
             set delay_place [list $x [expr {$y - round(2.0 * $stage * $dbu)}]]
             set delay_cell  [list [lindex $tap_cells 0]]
-            set delay_lead  [lindex [place_tap $delay [$delay findITerm A] $gate_nets $delay_cell $pins $launch $delay_place $tap_lead] 2]
-            set gate_tap    [list $delay [$delay findITerm A] $gate_nets $delay_cell $pins $launch $delay_place $tap_lead]
+            set delay_lead  [lindex [place_tap $delay [$delay findITerm A] $gate_nets $delay_cell $pins $launch $delay_place $macro_lead] 2]
+            set gate_tap    [list $delay [$delay findITerm A] $gate_nets $delay_cell $pins $launch $delay_place $macro_lead]
             set gate_lead   $delay_lead
             lappend delays $delay
         }
 
-        if {abs($gate_lead - $tap_lead) < abs($lead - $tap_lead)} {
+        if {abs($gate_lead - $macro_lead) < abs($lead - $macro_lead)} {
             set tap $gate_tap
             lappend kept_delays {*}$delays
         } else {
@@ -258,7 +273,7 @@ dict for {inst_name root_name} $roots {
             }
             odb::dbInst_destroy $gate
             odb::dbNet_destroy $gate_net
-            place_tap $buffer [$buffer findITerm A] [list $buffer_net] [list $buffer_cell] $pins $launch [list $x $y] $tap_lead
+            place_tap $buffer [$buffer findITerm A] [list $buffer_net] [list $buffer_cell] $pins $launch [list $x $y] $macro_lead
         }
     }
 
@@ -304,9 +319,9 @@ global_connect
 set chosen [dict create]
 foreach round {1 2 3} {
     dict for {inst_name tap} $taps {
-        lassign $tap tap_inst input nets cells pins launch
+        lassign $tap tap_inst input nets cells pins launch place macro_lead
         set lead [expr {[mean_arrival $launch] - [late_arrival [sta_pin [lindex $pins 0]]]}]
-        if {$round > 1 && abs($lead - $tap_lead) <= $tap_window} {
+        if {$round > 1 && abs($lead - $macro_lead) <= $tap_window} {
             continue
         }
         lassign [place_tap {*}$tap] net cell
