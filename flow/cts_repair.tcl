@@ -129,6 +129,7 @@ source [file join [file dirname [info script]] clock_taps.tcl]
 proc place_tap {tap input nets cells pins launch place tap_lead} {
     $tap setLocation {*}$place
     set best {}
+    set tried {}
     foreach net $nets {
         foreach cell $cells {
             set master [[ord::get_db] findMaster $cell]
@@ -139,11 +140,13 @@ proc place_tap {tap input nets cells pins launch place tap_lead} {
             $input connect $net
             estimate_parasitics -placement
             set lead [expr {[mean_arrival $launch] - [late_arrival [sta_pin [lindex $pins 0]]]}]
+            lappend tried [format %.0f $lead]
             if {![llength $best] || abs($lead - $tap_lead) < abs([lindex $best 2] - $tap_lead)} {
                 set best [list $net $cell $lead]
             }
         }
     }
+    puts "dfu clock: [$tap getName] aimed at $tap_lead ps, leads tried [lsort -integer -unique $tried]"
 
     lassign $best net cell lead
     set master [[ord::get_db] findMaster $cell]
@@ -236,6 +239,9 @@ dict for {inst_name root_name} $roots {
         # clock pin then bring an early net into the window, one stage at a
         # time. The frozen floorplan takes no stage.
         set delays {}
+        set stage_taps [list $gate_tap]
+        set best_stage 0
+        set best_lead  $gate_lead
         for {set stage 1} {$stage <= $tap_delay_stages && abs($gate_lead - $macro_lead) > $tap_window} {incr stage} {
             set delay     [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tap_cells 0]] "sram_clock_delay_${index}_$stage"]
             set delay_net [odb::dbNet_create $block "sram_clock_delay_net_${index}_$stage"]
@@ -253,6 +259,33 @@ dict for {inst_name root_name} $roots {
             set gate_tap    [list $delay [$delay findITerm A] $gate_nets $delay_cell $pins $launch $delay_place $macro_lead]
             set gate_lead   $delay_lead
             lappend delays $delay
+            lappend stage_taps $gate_tap
+            if {abs($gate_lead - $macro_lead) < abs($best_lead - $macro_lead)} {
+                set best_stage $stage
+                set best_lead  $gate_lead
+            }
+        }
+
+        # A stage of about 25 ps can step over the window. Given
+        # DFU_TAP_NEAREST_STAGE, the stages past the one that landed nearest
+        # the lead come out again, and the chain's head is placed anew.
+        if {[info exists ::env(DFU_TAP_NEAREST_STAGE)] && $best_stage < [llength $delays]} {
+            while {[llength $delays] > $best_stage} {
+                set delay     [lindex $delays end]
+                set delays    [lrange $delays 0 end-1]
+                set delay_net [[$delay findITerm Y] getNet]
+                set stage_net [[$delay findITerm A] getNet]
+                foreach iterm [$delay_net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm disconnect
+                        $iterm connect $stage_net
+                    }
+                }
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $delay_net
+            }
+            set gate_tap  [lindex $stage_taps $best_stage]
+            set gate_lead [lindex [place_tap {*}$gate_tap] 2]
         }
 
         if {abs($gate_lead - $macro_lead) < abs($lead - $macro_lead)} {

@@ -6,11 +6,17 @@
 # Mode
 # ------------------------------------------------------------------------------
 
-# The periods come from the func line of the block's constraints.
+# The periods come from the func line of the block's constraints, and the
+# core period from the speed grade's setting as there, else its default.
 set dfu_mode func
 set block_sdc [open constraints/dfu.sdc]
-regexp -line {^\s*func\s+\{([^\}]*)\}} [read $block_sdc] -> func_periods
+set block_text [read $block_sdc]
 close $block_sdc
+regexp -line {^\s*set func_period ([0-9.]+)} $block_text -> func_period
+if {[info exists ::env(DFU_CORE_PERIOD)] && $::env(DFU_CORE_PERIOD) ne ""} {
+    set func_period $::env(DFU_CORE_PERIOD)
+}
+regexp -line {^\s*func\s+\{([^\}]*)\}} $block_text -> func_periods
 eval $func_periods
 
 # ------------------------------------------------------------------------------
