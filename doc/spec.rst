@@ -1413,7 +1413,10 @@ The grade is chosen by ``GRADE=1200`` beside ``FLOORPLAN=compact``, and
 the core period from one setting (constraints/grade_1200mhz.sdc for the
 sign-off command, DFU_CORE_PERIOD for the flow), so the SDC is the same file
 at both periods. The flow settings are release 2.0's with the changes below
-(flow/config_1200mhz.mk), and the RTL is release 1.2's patched copy.
+(flow/config_1200mhz.mk), and the RTL is release 1.2's patched copy. Every
+signal port is fixed where release 2.0's committed abstract has it
+(flow/pins_abstract.tcl), since the port placer would place the ports by
+the new netlist's cells.
 
 15.1 Release 2.0 at 833 ps
 --------------------------
@@ -1617,7 +1620,11 @@ near 0 ps run r15 put 567 hold buffers on their write data (41 um2, 0.66%
 of cell area). At the rule's 35 ps their chip enables would miss by 17 and
 23 ps, so the grade aims the staging taps at 10 ps (DFU_TAP_LEADS), where
 release 2.0's landed, and repair takes up the chip enables. The other taps
-keep release 2.0's rule, aimed at 35 ps by the flow's measure. The trials
+keep release 2.0's rule, aimed at 35 ps by the flow's measure. A delay
+stage ahead of a gate copy moves its lead by about 25 ps, which can step
+over the 10 ps window, so the grade keeps the stage count that lands
+nearest the lead (DFU_TAP_NEAREST_STAGE), where release 2.0 keeps the last
+one tried. The trials
 record each macro's lead with its worst setup and hold into and out of it,
 and the holds at FF, which this table does not give.
 
