@@ -21,6 +21,28 @@ dfu,setup_slack_ns,0.010477
 dfu,synth_cells,32492
 dfu,timed_endpoints,55183
 dfu,wire_length_um,378389
+dfu_1200mhz,bench_hit_accepts_per_cycle,1
+dfu_1200mhz,bench_hit_stage_cycles,10
+dfu_1200mhz,bench_issue_cycles,4
+dfu_1200mhz,bench_miss_entries,24
+dfu_1200mhz,bench_miss_line_cycles,8.36
+dfu_1200mhz,bench_window_end_ns,4583.2
+dfu_1200mhz,bench_window_start_ns,1251.2
+dfu_1200mhz,cell_area_um2,6230.53
+dfu_1200mhz,core_area_um2,21265.8
+dfu_1200mhz,die_area_um2,22581.5
+dfu_1200mhz,die_aspect,1.6
+dfu_1200mhz,excepted_endpoints,8704
+dfu_1200mhz,exceptions,15
+dfu_1200mhz,hold_slack_ns,0.008347
+dfu_1200mhz,max_delays_ns,15.833
+dfu_1200mhz,miss_round_trip_cycles,200.64
+dfu_1200mhz,period_ns,0.833
+dfu_1200mhz,power_mw,60.4224
+dfu_1200mhz,setup_slack_ns,0.02066
+dfu_1200mhz,synth_cells,32126
+dfu_1200mhz,timed_endpoints,55187
+dfu_1200mhz,wire_length_um,384242
 dfu_compact,bench_hit_accepts_per_cycle,1
 dfu_compact,bench_hit_stage_cycles,10
 dfu_compact,bench_issue_cycles,4
