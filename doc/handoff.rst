@@ -337,3 +337,41 @@ trial) no port reads more slack in the models than in flat timing by over
 The fifth trial's 7.6 ps (SS) and 6.0 ps (FF) at tex_data[5] are gone with
 its clock tree. The chip keeps the 5 ps of hold margin at the block's ports
 that the models' tolerance implies.
+
+10 Release 2.1
+==============
+
+Release 2.1 is the 1.2 GHz grade of release 2.0 (design specification,
+section 15). ``make speed-handoff`` writes its views from
+``build/speed/results/asap7/dfu/base/6_final.odb`` into
+``views/release_2_1/`` with a manifest of its own, by the same scripts as
+above, with the core clock at 833 ps. The table below says how each view
+differs from release 2.0's.
+
+=============  ==============================================================
+View           Change against release 2.0
+=============  ==============================================================
+LEF abstract   Same size, pins, positions, layers, supply straps and
+               obstructions. The 76 pins on the west edge and the 514 on the
+               east edge are drawn 0.070 um deep where release 2.0 has
+               0.069 um, since the flow places each port at release 2.0's
+               position with the placement command, which draws its own
+               depth. No other line differs.
+Liberty        New tables at SS, TT and FF, timed against the core clock at
+               833 ps. The arcs and pins are the same.
+SDC            core_clk at 833 ps with 25 ps of setup uncertainty in func
+               and mbist. The port budgets keep their absolute values and
+               name the register nearest the mean clock arrival of release
+               2.1's tree as their reference pin.
+Netlist        New instances from the grade's synthesis of the same RTL.
+SPEF           New extraction.
+GDS            New layout in the same outline.
+=============  ==============================================================
+
+The sign-off of release 2.1 proves the committed abstract, models and
+constraints equal to those that it rebuilds (``[[rebuilt]]`` in
+``signoff/dfu_1200mhz.toml``). The models against flat timing are listed in
+tests/views/differences_1200mhz.txt. The check passes with the reset
+bounds of release 2.0 and three inputs where the model reads 5.1 to 9.6 ps
+less hold slack than flat timing, which is on the safe side. The chip keeps
+the 5 ps of hold margin at the block's ports.

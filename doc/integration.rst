@@ -641,9 +641,34 @@ VSS at 21.25 um and VDD at 23.75 um modulo 5 um on M8 and M9, and adds M6
 straps and M7 pairs over the tag and queue macros inside the block. The
 chip's M8 and M9 grid must lie on the block's straps as before.
 
-On the layout of run r18 the sign-off command's grid analysis gave a static
-drop of 1.69% on VDD and 1.94% on VSS at full-load power (limit 2.4%), and
-hold slack of +18.8, +14.3 and +10.0 ps at SS, TT and FF. Release 2.0 is not
-signed off: its fill registers reach 52.9 ps from the mean clock arrival
-against the port skew limit of 45.45 ps (release notes, section 1), so the
-port budgets of section 5 hold for release 2.0 only once that is mended.
+On the signed-off layout of run r18 the sign-off command's grid analysis
+gave a static drop of 1.68% on VDD and 1.93% on VSS at full-load power
+(limit 2.4%), hold slack of +13.9, +13.7 and +8.2 ps at SS, TT and FF, and
+33.1 ps of port skew against 45.45 ps (release notes, section 2).
+
+14 Release 2.1
+==============
+
+Release 2.1 (run r20) is the 1.2 GHz grade of release 2.0 (design
+specification, section 15). It takes release 2.0's place in the chip
+floorplan: outline, pins, supply straps, bump alignment and obstructions
+are release 2.0's, and interface, modes, resets, port budgets, crossings,
+the ring, scan and BIST are as in the sections above. The chip sees the
+changes below.
+
+=====================  ==============================================================
+Item                   Release 2.1
+=====================  ==============================================================
+Core clock             core_clk at 833 ps in func and mbist, 25 ps of setup
+                       uncertainty; ring_clk and scan shift as before
+Port budgets           The same absolute delays (400, 320, 450 and 380 ps), so
+                       the chip keeps the same budget outside the block at the
+                       faster clock
+Abstract               Release 2.0's, but the 590 pins on the west and east
+                       edges are 0.070 um deep in place of 0.069 um (hand-off
+                       document, section 10)
+Timing models          New tables, in views/release_2_1 with their manifest
+Power                  Full-load power and static drop of release notes,
+                       section 1, with the SRAM power for IR scaled with the
+                       clock
+=====================  ==============================================================

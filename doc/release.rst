@@ -12,18 +12,180 @@ slots of one core, caches them in a 16 KB four-way descriptor cache, decodes
 each once and stages it by wave slot, and a texture instruction reads both
 decoded descriptors in one cycle. It is one flat ASAP7 layout with eleven
 SRAM macros, closed at 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, and the GPU
-places it 96 times. Release 2.0 measures 190.080 x 118.800 um, and releases
-1.0 to 1.2 measure 204.768 x 127.980 um.
+places it 96 times. Release 2.1 is its 1.2 GHz grade, closed at 0.833 ns.
+Releases 2.0 and 2.1 measure 190.080 x 118.800 um, and releases 1.0 to 1.2
+measure 204.768 x 127.980 um.
 
-Release 2.0, run r18, is described in section 1, release 1.2, run r17, in
-section 2 and release 1.1, run r15, in section 3. Release 1.0 is run r13, rebuilt by ``make signoff SIGNOFF_FLAGS=--record``
+Release 2.1, run r20, is described in section 1, release 2.0, run r18, in
+section 2, release 1.2, run r17, in section 3 and release 1.1, run r15, in
+section 4. Release 1.0 is run r13, rebuilt by ``make signoff SIGNOFF_FLAGS=--record``
 from a clean clone of commit a015925. Later commits change documents, the
 sign-off record and pictures of r13 and the equivalence bad case only. The
 release run, ``make signoff SIGNOFF_FLAGS=--release``, ran alone in a clean
 clone of commit bb2bd1f, which holds the renewed record, and rebuilt the
 same layout.
 
-1 Release 2.0
+1 Release 2.1
+=============
+
+Release 2.1 is the 1.2 GHz grade of release 2.0: the function of release
+1.2 in release 2.0's outline and pins, closed with the core clock at 0.833
+ns at SS (design specification, section 15). It takes release 2.0's place
+in the chip floorplan. The RTL, model and bench are release 1.2's patched
+copy, unchanged, so no patch of the grade's own was needed and the
+equivalence to release 1.2 is that of the same sources. It is chosen by
+``GRADE=1200`` beside ``FLOORPLAN=compact`` (``make speed-final``, ``make
+speed-handoff``) and signed off by signoff/dfu_1200mhz.toml, which includes
+the grade's limits alone. The plan was reviewed before the first layout run
+(design review, section 6), and the three trials and their causes are
+recorded in runs/r20_speed_grade.rst. The layout is the third trial's.
+
+Releases 1.1, 1.2 and 2.0 stay as they were. The record run rebuilt release
+1.1's final DEF (sha256 dcf2520c) and release 2.0's (sha256 d51f088e) byte
+for byte, and release 2.1's final DEF is the third trial's (sha256
+a423ee08).
+
+1.1 Sign-off
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of commit
+adf2e47 from 21:47. It rebuilt the layouts of releases 1.1, 2.0 and 2.1 side
+by side, made the ECO of release 1.2, ran the sign-off command on the four
+releases, then the project's own checks on each. The sign-off command's
+verdicts were these, and the final DEFs of releases 1.1 and 2.0 came out
+as before.
+
+.. code-block:: text
+
+   SIGNOFF PASS dfu_compact: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   SIGNOFF PASS dfu_1200mhz: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   SIGNOFF PASS dfu: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   SIGNOFF PASS dfu_eco: 30 passed; not applicable: lock, antenna, levels, record
+
+Excerpts of release 2.1's report in that run:
+
+.. code-block:: text
+
+   slack setup/func/SS   0.02066 ns (at least 0), tex_valid to u_clkrst.gen_core_gate[6].u_gate.u_cell/ENA
+   slack setup/mbist/SS  0.02066 ns (at least 0), tex_valid to u_clkrst.gen_core_gate[6].u_gate.u_cell/ENA
+   slack hold/func/FF    0.008347 ns (at least 0), u_decode.out_data_reg[173]$_DFF_P_/QN to u_stage.u_res.u_ram/wd_in[173]
+   clocks port_skew/func/SS/core_clk  0.0098305 ns (at most 0.04165), u_data.fill_data_reg[59]$_SDFF_PP0_/CLK at 0.3578, mean 0.3677; 0 of 1473 port registers over
+   ir drop/VDD  1.8451 % (at most 2.4), 12.9 mV at u_lookup.g_tag[3].u_tag.u_ram (26.299, 52.416)
+   ir drop/VSS  2.1197 % (at most 2.4), 14.8 mV at u_lookup.g_tag[1].u_tag.u_ram (26.299, 28.992)
+   power total  60.42 mW on the run test=workload, mode func, corner TT
+
+The project's own checks then ran on each release to the end. On release
+2.1 the threshold (11.97% SLVT), hold-buffer (4.94%), gating (98.22% of
+flip-flops behind two levels), spare (0.47%), scan (9 chains, 3,067
+shifts), reset (no unknown control output after reset on the RTL and the
+netlist), enable, bump, views and floorplan checks passed. Its power check
+failed on the quarter-load ratio alone (49.5% against at most 40%, listed
+as on release 2.0; idle 13.2% against at most 15%), and ``make
+speed-power-compare`` failed: the ratio rose 1.95 points over release
+2.0's 47.55%, against at most half a point. The cause is traced in section
+1.2, and the rise stands in signoff/pending. On releases 1.1, 1.2 and 2.0
+the own checks failed only on the same ratio (47.9%, 47.9% and 47.6%), the
+GDS XOR of release 1.2 against release 1.1 held 34 layers with 0
+differences, and the comparison of release 2.0 with release 1.2 passed
+(-0.39 points). ``make signoff`` ran for 222 minutes and ended in an error
+for these listed misses alone.
+
+1.2 Figures
+-----------
+
+The table gives release 2.1 at 0.833 ns beside release 2.0 at 0.909 ns.
+Sign-off figures are from each release's report in the record run of r20
+(release 2.0's equal those of its own record run), flow figures from the
+flow's final report and logs, and power from ``make check-power`` on each
+layout in the same run.
+
+==================================  ================================  ================================
+Figure                              Release 2.0 (0.909 ns)            Release 2.1 (0.833 ns)
+==================================  ================================  ================================
+Setup WNS at SS, func and mbist     +18.9, +23.0 ps                   +20.7, +20.7 ps
+Setup TNS at SS, func and mbist     0, 0                              0, 0
+Setup WNS at SS, shift              +6.24 ns                          +6.25 ns
+Hold at SS, TT, FF                  +13.9, +13.7, +8.2 ps             +14.9, +14.8, +8.3 ps
+Port skew, worst corner             33.1 ps of 45.45                  11.2 ps of 41.65
+SRAM tap leads (final report)       tags 36.6 to 37.6, queue 29.2,    banks 7.2 to 37.5, tags 28.1 to
+                                    banks 57.6 to 65.5, staging 8.5   31.6, queue 30.1, staging 12.2
+                                    and 12.2 ps; 4 of 11 inside       and 28.0 ps; 5 of 11 inside
+SLVT share (check-vt)               7.65%                             11.97%
+Cell area, sign-off                 6,059.2 um2                       6,230.5 um2
+Utilization of the core, sign-off   72.3%                             73.1%
+Placed cells, sign-off              40,337                            41,397
+Hold buffers (check-hold-buffers)   2,891, 3.28%                      4,218, 4.94%
+Wire length, sign-off               383,197 um                        384,242 um
+Vias, sign-off                      428,716                           433,635
+Global route overflow               1 track, 1 gcell edge             2 tracks, 2 gcell edges
+Router violations                   0                                 0
+Static drop, VDD and VSS            1.68%, 1.93%                      1.85%, 2.12%
+Power at full load with SRAMs       55.09 mW                          60.42 mW
+Cells at full load (check-power)    9.535 mW                          9.977 mW
+Cells at quarter load, share        4.534 mW, 47.6%                   4.939 mW, 49.5%
+Cells at idle, share                0.961 mW, 10.1%                   1.316 mW, 13.2%
+Wall time of make signoff           108 and 146 min (three            222 min (four releases)
+                                    releases)
+==================================  ================================  ================================
+
+The power check simulates the bench at its own clock of 0.909 ns for every
+release, so release 2.1's cell power in the table is that of its netlist at
+1.1 GHz. At 1.2 GHz its dynamic part rises by 909/833, to about 10.9 mW at
+full load, and the shares move by less than 0.1 point, since leakage is
+under 0.1 mW at each load. The sign-off command's 60.42 mW is taken at
+0.833 ns.
+
+The quarter-load and idle shares rose because the free-running part of the
+clock tree grew, and a rise that is the same at every load raises the
+shares of the lighter loads most. Before repair at 833 ps every one of the
+nine unit gates had its enable short of setup, so each got two delay
+buffers (18, against 6 on five gates on release 2.0), and none came out
+under the port-skew limit. The SRAM taps keep 15 delay stages ahead of
+their gate copies, where release 2.0 kept none. These buffers switch in
+every cycle at every load. By the power check's breakdown, clock power
+rose by 0.198 mW at idle, 0.206 mW at quarter load and 0.175 mW at full
+load, and 794 hold buffers of the HB4 kind, which release 2.0 does not
+use, draw 0.063 mW at idle and 0.078 mW at quarter load. Together they
+account for about 0.26 mW of the 0.36 mW rise at idle and 0.28 mW of the
+0.41 mW at quarter load. The rest was not traced.
+
+1.3 Views
+---------
+
+``make speed-handoff`` wrote the views of release 2.1 into
+views/release_2_1 with their manifest. The abstract is release 2.0's with
+one difference: the 76 pins on the west edge and the 514 on the east edge
+are drawn 0.070 um deep, where release 2.0's are 0.069 um, since the flow
+fixes each port at release 2.0's position by the placement command, which
+draws its own depth (hand-off document, section 10). Positions, layers,
+widths, supply straps and obstructions are the same. The timing models
+have new tables timed against 0.833 ns, and the SDC files carry core_clk at
+833 ps and name new reference pins for the port budgets. The models
+against flat timing are listed in tests/views/differences_1200mhz.txt.
+
+1.4 Open items
+--------------
+
+The open items of release 2.0 stand on release 2.1: the quarter-load power
+ratio (49.5% against at most 40%, listed in signoff/pending), the SRAM
+clock taps (5 of 11 inside their windows at the flow's final report; data
+banks 1 and 2 at 7.2 and 12.7 ps, tags 0 to 2 at 28.1 to 29.9 ps and the
+sampler staging macro at 28.0 ps against its aim of 10 ps, listed in
+signoff/pending), five surviving mutants within the bars and the walk term
+W1. Every macro keeps at least 39 ps of setup into it and 52 ps out of it
+at SS on the sign-off extraction, and positive hold at SS and FF (run
+r20's record, section 6). No change of RTL was needed, so the grade
+carries no patch of its own (design specification, section 15.2).
+
+1.5 Release run
+---------------
+
+``signoff run signoff/dfu_1200mhz.toml -j 4 --release`` was started alone
+on the record run's clone, brought to commit 585cff9, which holds the
+renewed record, at 01:31, after the record run's own checks had ended. It
+had not ended when this section was written.
+
+2 Release 2.0
 =============
 
 Release 2.0 is the function of release 1.2, texel formats 0x0C and 0x17
@@ -42,7 +204,7 @@ Releases 1.1 and 1.2 stay as they were. Every record run of r18 rebuilt
 release 1.1's final DEF byte for byte (sha256 dcf2520c, as the release run
 of release 1.2), so the ECO's spare map still names its instances.
 
-1.1 Sign-off
+2.1 Sign-off
 ------------
 
 Three record runs of ``make signoff SIGNOFF_FLAGS=--record`` were made,
@@ -98,7 +260,7 @@ row. The own checks of the third run were stopped when its sign-off had
 finished, so that the release run could run alone; they would have run on
 the same layouts (the final DEFs are byte for byte the second run's).
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The table gives release 2.0 beside release 1.2. Flow figures are from the
@@ -141,7 +303,7 @@ the resource staging macro. Its quarter-load ratio is 47.6% against release
 of -0.39 points against at most +0.5). Static drop was taken at release
 2.0's own full-load power.
 
-1.3 Views
+2.3 Views
 ---------
 
 ``make compact-handoff`` wrote the views of release 2.0 into
@@ -156,11 +318,11 @@ lower-left corner, in place of (25, 25) um (integration guide, section 13).
 No port reads more slack in the models than in flat timing by over 5 ps
 (tests/views/differences_compact.txt).
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Release 2.0 is signed off by the third record run and by its release run
-(section 1.5). The
+(section 2.5). The
 open items of release 1.2 stand on release 2.0 as well: the quarter-load
 power ratio (47.6% against at most 40%), the SRAM clock taps (4 of 11 inside
 30 to 40 ps on release 2.0, at 8.5 to 65.5 ps by the flow's final report),
@@ -170,7 +332,7 @@ detailed routing clears (0 violations). The not-safe-side differences of
 the models at tex_data[5] on the fifth trial are gone; the largest is now
 4.5 ps at tex_data[4], within the views check's 5 ps.
 
-1.5 Release run
+2.5 Release run
 ---------------
 
 ``signoff run signoff/dfu_compact.toml -j 4 --release`` was started alone
@@ -187,7 +349,7 @@ within their bounds, and lock, frozen, antenna and levels not applicable:
 Release 2.0 is released at commit 71b5d50; later commits change only
 documents.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 adds texel formats 0x0C (RGB9E5) and 0x17 (ASTC 4x4) to the
@@ -207,7 +369,7 @@ RTL, model and bench changes are patches in eco/, applied to a copy in
 build/eco/src. ``make eco`` builds release 1.2 from a clean checkout, and
 ``make signoff`` signs off both releases.
 
-2.1 Sign-off
+3.1 Sign-off
 ------------
 
 The record run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
@@ -256,7 +418,7 @@ lie on existing M1. The check's bad case, release 1.1 against a copy with
 one flip-flop moved by a site, fails on 14 held layers. ``make signoff``
 now runs both.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 Release 1.2 keeps release 1.1's placed instances (44,057), cell area
@@ -266,7 +428,7 @@ and full-load power by 0.006 mW of 55.02 mW. Cell power at full load is
 47.9% and 11.1%. The spares left are 236 gates, all 36 buffers and all 36
 flip-flops among them.
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make eco-handoff`` wrote the views of release 1.2 into views/release_1_2
@@ -275,15 +437,15 @@ release 1.1's, and the timing models differ in their tables. The chip can
 keep release 1.1's abstract and constraints and takes the new models,
 netlist, SPEF and GDS.
 
-2.4 Open items
+3.4 Open items
 --------------
 
-The open items of release 1.1 (section 3.4) stand on release 1.2 with the
+The open items of release 1.1 (section 4.4) stand on release 1.2 with the
 same figures: the quarter-load power ratio (47.9% against at most 40%),
 the SRAM clock taps (5 of 11 inside 30 to 40 ps), five surviving mutants
 within the bars and the walk term W1 reached by no run.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is run r15, made by ``make signoff SIGNOFF_FLAGS=--record``
@@ -294,7 +456,7 @@ transfer. Ports, interface, outline, latencies and rates are those of
 release 1.0. The change was reviewed before its RTL (design review, section
 2), and its record is runs/r15_transfer_enables.rst.
 
-3.1 Sign-off
+4.1 Sign-off
 ------------
 
 The record run and the release run gave the results below.
@@ -336,7 +498,7 @@ clone, passing but for the quarter-load ratio.
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF PASS dfu: 30 passed; not applicable: lock, frozen, antenna, levels
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The figures of release 1.1 that differ from release 1.0 are given below.
@@ -361,7 +523,7 @@ SRAM clock taps inside 30 to 40 ps              8 of 11             5 of 11
 Hold buffers in front of the macros             393                 971
 ==============================================  ==================  ==================
 
-3.3 Views
+4.3 Views
 ---------
 
 ``make handoff`` wrote the views of release 1.1 from the routed database of
@@ -372,7 +534,7 @@ every port but those listed in tests/views/differences.txt, among them a
 hold difference of 5.5 ps on the unsafe side at tex_data[7], for which the
 integration guide asks for margin.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The items below are open on release 1.1. The first two stand in the
@@ -427,7 +589,7 @@ is listed and not written, since the testbench stays at its release 1.0
 content.
 
 
-4 Sign-off of release 1.0
+5 Sign-off of release 1.0
 =========================
 
 The sign-off command gave SIGNOFF PASS on run r13 (29 checks passed, lock,
@@ -471,7 +633,7 @@ control draw, with mutant 99 proved equivalent and replaced. ``make
 signoff`` took 82 minutes of wall time and exited with status 2, from the
 quarter-load ratio alone.
 
-5 Figures of release 1.0
+6 Figures of release 1.0
 ========================
 
 The main figures of the block are given below. Cell power is the project's
@@ -503,7 +665,7 @@ Miss round trip, cycles a line x entries        200.64                          
 Hits, accepts a cycle                           1.000                               r13
 ==============================================  ==================================  =====
 
-6 Views of release 1.0
+7 Views of release 1.0
 ======================
 
 The views of release 1.0 were written by ``make handoff`` from the routed
@@ -571,7 +733,7 @@ holds the time that it was written.
 How the views are used in the chip is given in the integration guide, and
 their content in the hand-off views document.
 
-7 Known limitations
+8 Known limitations
 ===================
 
 The limitations below hold for run r13 and follow from the kit or from what
@@ -605,7 +767,7 @@ was run.
   test for 99 would need. It is listed and not written, since the testbench
   stays at its release 1.0 content.
 
-8 Open items of release 1.0
+9 Open items of release 1.0
 ===========================
 
 The items below are open. The first two stand in the sign-off pending list.

@@ -1665,7 +1665,10 @@ so cell power at full load is expected near 9.535 x 1.09, about 10.4 mW,
 quarter load about 4.9 mW and idle about 1.04 mW (release 2.0: 9.535, 4.534
 and 0.961 mW). The quarter-load ratio then stays near release 2.0's 47.6%,
 and the SLVT added on the issue and request paths raises it by less than
-half a point, since those paths switch at both loads. Idle stays near 10%.
+half a point, since those paths switch at both loads. Idle stays near 10%. On
+the record run the quarter-load ratio rose by 1.95 points and idle by 3.1
+points instead, through the free-running clock tree (run r20's record,
+section 8).
 Sign-off power at full load with the SRAMs rises from 55.09 to about 60.1
 mW, so the static drop rises from 1.68% and 1.93% to about 1.84% and 2.11%,
 against the limit of 2.4% at full load. Cell area rises by the upsizing and

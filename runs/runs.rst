@@ -44,6 +44,11 @@ r18.6   f6d137b    final        +26.7     0           +12.1     1 (grt)     0   
 r18.7   f6d137b*   final        +29.1     0           +12.1     1 (grt)     0      13,981      taps off the unit gates' nets (46.9 ps)
 r18.8   0714b7b    final        +16.2     0           +12.1     1 (grt)     0      13,981      port skew limit 30 ps (kept)
 r18     8bfbc36    sign-off     +18.9     0           +8.2      1 (grt)     0      13,981      release 2.0: third record run, SIGNOFF PASS
+r20.1   fe4acc4    final        +3.4      0           +12.1     2 (grt)     0      13,789      release 2.1 at 833 ps, ports by the placer
+r20.2   e7ebced*   final        +22.2     0           +11.9     1 (grt)     0      13,789      ports fixed at release 2.0's abstract
+r20.3   e7ebced*   final        +22.1     0           +12.0     2 (grt)     0      13,789      tap stages nearest the lead (kept)
+r20.4   e7ebced*   final        -16.0     -16.0       +12.0     1 (grt)     0      13,789      pin shapes drawn from the abstract (not kept)
+r20     adf2e47    sign-off     +20.7     0           +8.3      2 (grt)     0      13,789      release 2.1: record run, SIGNOFF PASS
 ======  =========  ===========  ========  ==========  ========  ==========  =====  ==========  ======================================
 
 A star marks a run made on a working tree that held, besides that commit,
@@ -108,3 +113,10 @@ slacks from the flow's final report on extracted wires; r18.6 to r18.8
 change only the clock tree after the fifth trial's placement. A star marks a
 trial made on a working tree that held the next commit's flow change
 before it was committed. Its record is r18_compact_floorplan.rst.
+
+Run r20 is release 2.1, the 1.2 GHz grade of release 2.0 of the design
+specification, section 15, at 833 ps. Rows r20.1 to r20.4 are its trials,
+each taken to the final database, with slacks from the flow's final report
+on extracted wires. Trial r20.4 ran on a working tree whose change of the
+pin shapes was taken back, and r20.3 is the kept layout. Its record is
+r20_speed_grade.rst.
