@@ -37,7 +37,7 @@ equivalence to release 1.2 is that of the same sources. It is chosen by
 ``GRADE=1200`` beside ``FLOORPLAN=compact`` (``make speed-final``, ``make
 speed-handoff``) and signed off by signoff/dfu_1200mhz.toml, which includes
 the grade's limits alone. The plan was reviewed before the first layout run
-(design review, section 6), and the three trials and their causes are
+(design review, section 6), and the four trials and their causes are
 recorded in runs/r20_speed_grade.rst. The layout is the third trial's.
 
 Releases 1.1, 1.2 and 2.0 stay as they were. The record run rebuilt release
