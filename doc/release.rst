@@ -182,8 +182,17 @@ carries no patch of its own (design specification, section 15.2).
 
 ``signoff run signoff/dfu_1200mhz.toml -j 4 --release`` was started alone
 on the record run's clone, brought to commit 585cff9, which holds the
-renewed record, at 01:31, after the record run's own checks had ended. It
-had not ended when this section was written.
+renewed record, at 01:31, after the record run's own checks had ended, and
+ran for 70 minutes. It gave SIGNOFF PASS under the release bars, with
+30 checks passed:
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS dfu_1200mhz: 30 passed; not applicable: lock, frozen, antenna, levels
+
+Release 2.1 is released at commit 585cff9. Later commits change only
+documents and the pending list.
 
 2 Release 2.0
 =============

@@ -104,7 +104,11 @@ as the third trial's (sha256 a423ee08), release 2.0's as before (sha256
 d51f088e) and release 1.1's as before (sha256 dcf2520c). Release 2.1's
 sign-off gave SIGNOFF PASS with 29 checks passed. Its worst setup path,
 tex_valid to the enable of the issue unit's gate, has +20.7 ps at SS in
-func and mbist, and hold is +14.9, +14.8 and +8.3 ps at SS, TT and FF.
+func and mbist, and hold is +14.9, +14.8 and +8.3 ps at SS, TT and FF. The
+release run, ``signoff run signoff/dfu_1200mhz.toml -j 4 --release``, ran
+alone on the record run's clone at commit 585cff9 after the own checks had
+ended, and gave SIGNOFF PASS under the release bars with 30 checks passed
+and the record's 24 figures within their bounds.
 
 6 SRAM leads at sign-off
 ========================
