@@ -20,17 +20,7 @@ if {$dfu_mode eq "shift"} {
 # BIST mux select
 # ------------------------------------------------------------------------------
 
-# The BIST muxes in front of the macros follow active_reg of dfu_mbist, which a
-# start from the ring sets. Its output pin is QN on the mapped flip-flops, so
-# the value is inverted there.
-set bist_select_register u_mbist.active_reg*
-set bist_select_pin [get_pins -of_objects [get_cells $bist_select_register] -filter "direction == output"]
-set bist_selected   [expr {$dfu_mode eq "mbist"}]
-if {[string match *QN [get_full_name $bist_select_pin]]} {
-    set bist_selected [expr {!$bist_selected}]
-}
-
-if {$dfu_mode ne "shift"} {
-    # Mission mode times the functional arms of the BIST muxes, mbist the test arms.
-    set_case_analysis $bist_selected $bist_select_pin
-}
+# A BIST start from the ring sets active_reg of dfu_mbist during functional
+# operation, one cycle ahead of the first March write, so the select of the
+# BIST muxes gets no constant. func and mbist time the select and both arms of
+# every mux at core_clk.

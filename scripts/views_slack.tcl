@@ -30,13 +30,6 @@ if {$view eq "flat"} {
 
 read_sdc tests/views/dfu_wrapper.sdc
 
-# The BIST mux select is held as the block's constraints hold it in func, as
-# it was when the model was written.
-if {$view eq "flat"} {
-    set bist_select_pin [get_pins -of_objects [get_cells u_dfu/u_mbist.active_reg*] -filter "direction == output"]
-    set_case_analysis [string match *QN [get_full_name $bist_select_pin]] $bist_select_pin
-}
-
 # ------------------------------------------------------------------------------
 # Slack at every port
 # ------------------------------------------------------------------------------
