@@ -13,10 +13,25 @@
 FLOORPLAN ?= frozen
 
 # GRADE = 1200 with FLOORPLAN = compact selects release 2.1, the 1.2 GHz
-# speed grade of release 2.0, in a build folder of its own.
-GRADE ?= 1100
+# speed grade of release 2.0, in a build folder of its own, and MENDED = yes
+# adds release 2.2, the grade with the mended RTL and constraints.
+GRADE  ?= 1100
+MENDED ?= no
 
-ifeq ($(FLOORPLAN)-$(GRADE),compact-1200)
+ifeq ($(FLOORPLAN)-$(GRADE)-$(MENDED),compact-1200-yes)
+SIGNOFF_CONFIG = signoff/dfu_2_2.toml
+SIGNOFF_OUT    = build/signoff/dfu_2_2
+CHECK_DIR      = build/mend/checks
+BUMP_SOURCES   = signoff/bumps_compact.toml
+BUMP_FIRST     = $(shell sed -n "s/^export DFU_FIRST_BUMP *= *//p" flow/config_compact.mk)
+EQUIV_DIR      = build/mend/equiv
+HANDOFF_DIR    = build/mend/views
+VIEWS_DIR      = views/release_2_2
+VIEWS_LISTED   = tests/views/differences_2_2.txt
+PICTURE_PNG    = doc/layout_2_2.png
+PLACEMENT_PNG  = doc/placement_2_2.png
+export DFU_CORE_PERIOD = 833
+else ifeq ($(FLOORPLAN)-$(GRADE),compact-1200)
 SIGNOFF_CONFIG = signoff/dfu_1200mhz.toml
 SIGNOFF_OUT    = build/signoff/dfu_1200mhz
 CHECK_DIR      = build/speed/checks
@@ -56,6 +71,8 @@ include scripts/power_breakdown.mk
 include model/protocol/model.mk
 include eco/function.mk
 include eco/eco.mk
+include mend/function.mk
+include mend/checks.mk
 
 .PHONY: help check-tools bench test early signoff signoff-run signoff-eco-run eco-checks
 
@@ -166,6 +183,15 @@ speed-checks:
 speed-power-compare:
 	python3 scripts/power_compare.py --names release_2_0,release_2_1 \
 	    --before build/compact/checks/power/ratio.txt --after build/speed/checks/power/ratio.txt
+
+# ------------------------------------------------------------------------------
+# Release 2.2
+# ------------------------------------------------------------------------------
+
+# mend-TARGET makes TARGET for release 2.2, the grade with the mended sources.
+mend-%:
+	@$(MAKE) --no-print-directory mend-sources
+	@$(MAKE) --no-print-directory $* FLOORPLAN=compact GRADE=1200 MENDED=yes
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -11,22 +11,33 @@ include flow/sram.mk
 flow_default_goal := $(.DEFAULT_GOAL)
 
 # FLOORPLAN = compact builds release 2.0, the patched sources of release 1.2
-# in the compact outline, in a build folder of its own. The default is the
-# frozen floorplan of release 1.1.
+# in the compact outline, in a build folder of its own, GRADE = 1200 adds
+# release 2.1 and MENDED = yes release 2.2. The default is the frozen
+# floorplan of release 1.1. Release 2.2's layout runs on eight threads, the
+# others on four.
 FLOORPLAN    ?= frozen
 GRADE        ?= 1100
-ifeq ($(FLOORPLAN)-$(GRADE),compact-1200)
+MENDED       ?= no
+ifeq ($(FLOORPLAN)-$(GRADE)-$(MENDED),compact-1200-yes)
+FLOW_DIR      = build/mend
+FLOW_CONFIG   = flow/config_1200mhz.mk
+DESIGN_FILE   = mend/design.json
+FLOW_CORES    = 8
+else ifeq ($(FLOORPLAN)-$(GRADE),compact-1200)
 FLOW_DIR      = build/speed
 FLOW_CONFIG   = flow/config_1200mhz.mk
 DESIGN_FILE   = speed/design.json
+FLOW_CORES    = 4
 else ifeq ($(FLOORPLAN),compact)
 FLOW_DIR      = build/compact
 FLOW_CONFIG   = flow/config_compact.mk
 DESIGN_FILE   = eco/design.json
+FLOW_CORES    = 4
 else
 FLOW_DIR      = build/flow
 FLOW_CONFIG   = flow/config.mk
 DESIGN_FILE   = design.json
+FLOW_CORES    = 4
 endif
 
 FLOW_RESULTS  = $(FLOW_DIR)/results/asap7/dfu/base
@@ -34,7 +45,6 @@ FLOW_REPORTS  = $(FLOW_DIR)/reports/asap7/dfu/base
 SYNTH_DIR     = $(FLOW_DIR)/synth
 SYNTH_STAMP   = $(SYNTH_DIR)/synthesis.done
 SYNTH_NETLIST = $(FLOW_DIR)/netlist/dfu.v
-FLOW_CORES    = 4
 
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SDC_FILES     = $(wildcard constraints/*.sdc)
