@@ -73,6 +73,7 @@ include eco/function.mk
 include eco/eco.mk
 include mend/function.mk
 include mend/checks.mk
+include mend/bench.mk
 
 .PHONY: help check-tools bench test early signoff signoff-run signoff-eco-run eco-checks
 
