@@ -326,8 +326,9 @@ sign-off command checked the structure of these crossings against the list
 in the sign-off configuration on run r15. Gray coding and the stability of
 qualified data were left to the testbench (test=config, test=resets and
 test=bist). The constraints bound the paths between the two clocks to one
-core_clk period (0.909 ns) in the func and mbist modes, with clock latency
-ignored, which keeps qualified data ahead of its synchronized request.
+core_clk period of the release (0.909 ns, or 0.833 ns in release 2.1) in the
+func and mbist modes, with clock latency ignored, which keeps qualified data
+ahead of its synchronized request.
 
 The block synchronizes nothing at its ports except the release of each
 reset. The chip must therefore:

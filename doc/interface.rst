@@ -442,14 +442,14 @@ counts one for the issue.
 --------------------
 
 Each outstanding miss holds one of 24 miss entries (MISS_ENTRIES), and its
-miss ID is the entry number. Lookups of the same line share one miss
-request: a line is never requested again while its entry is waiting, and
-two misses to the same line in consecutive cycles give one request. An ID is not used again
-until its fill has returned. A fill is taken only when its ID names an entry
-that has sent its request and is waiting. Every other fill, and every fill
-while the core is in reset, is dropped. Dropped fills outside reset are
-counted in ERR_FILL. The fill register is written in every cycle, so fills
-may arrive on consecutive cycles.
+miss ID is the entry number. Lookups of one heap share a miss request for
+each line. A line of one heap is never requested again while its entry is
+waiting, and two misses to it in consecutive cycles give one request. An ID
+is not used again until its fill has returned. A fill is taken only when its
+ID names an entry that has sent its request and is waiting. Every other
+fill, and every fill while the core is in reset, is dropped. Dropped fills
+outside reset are counted in ERR_FILL. The fill register is written in every
+cycle, so fills may arrive on consecutive cycles.
 
 6.4 Cases on one address or resource
 ------------------------------------
@@ -470,7 +470,7 @@ Texture issue waiting, then a new-index request for    The request is held until
 the same slot                                          The issue gets the old descriptor.
 Hit and fill in one set                                A lookup whose tag read and bank read straddle a fill
                                                        of its set is retried. The result is the same line.
-Second miss to the same line in the next cycle         Merged into the first entry. One miss request.
+Second miss to the same line and heap, next cycle      Merged into the first entry. One miss request.
 Fills on consecutive cycles                            Each is written and served. No fill is lost.
 Fill for an ID that is not waiting                     Dropped, ERR_FILL counts one.
 Configuration commit under traffic                     Requests accepted before the load use the old
@@ -487,11 +487,15 @@ Ring writes while a commit is in transfer              The transfer keeps its sn
 Without contention, a request that hits is staged within 12 cycles of its
 acceptance, and a texture issue whose descriptors are staged raises
 ureg_valid within 4 cycles of its acceptance (the acceptance edge counts as
-cycle 1). With requests and texture issues both offered in every cycle and
-every request hitting, the unit accepts one of them each cycle. On an
-all-miss stream against a 200-cycle fill, each miss entry is held for about
-204 cycles, so the unit returns one line every 204 / MISS_ENTRIES cycles,
-8.5 cycles with the 24 entries of this design.
+cycle 1). For an issue, contention is a staging write to a memory that it
+reads in the cycle in which it would read, an earlier issue not yet read, or
+ureg_ready low. For a request, it is a fill, replay or retried lookup ahead
+of it, or an issue for its slot that has not read staging. With requests and
+texture issues both offered in every cycle, every request hitting and every
+issue finding its descriptors staged, the unit accepts one of them each
+cycle. On an all-miss stream against a 200-cycle fill, each miss entry is
+held for about 204 cycles, so the unit returns one line every
+204 / MISS_ENTRIES cycles, 8.5 cycles with the 24 entries of this design.
 
 7 Resets
 ========

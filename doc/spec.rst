@@ -146,10 +146,11 @@ A request that is not coalesced replaces the old index. Every pipeline stage
 that holds the same slot and kind drops its lookup, and the bit of that slot
 and kind is cleared in every waiter mask. The request also clears the staged
 bit of its slot and kind, and only its own staging write, or its null
-result, sets that bit again. A new-index request is held in the request
-register, with pref_ready low, until every accepted texture issue for the
-same slot has read staging. The picker and the lookup pipeline keep running
-meanwhile, so the issue that holds the request always completes.
+result, sets that bit again. A new-index request for a slot with an
+accepted texture issue that has not yet read staging is held in the
+one-entry parking register, and requests for other slots are still taken.
+The picker and the lookup pipeline keep running meanwhile, so the issue that
+holds the request always completes.
 
 The picker serves replays first, then a round robin over the 128 pending
 bits, and reads the picked entry one cycle later. An idle queue bypasses the
@@ -185,12 +186,11 @@ issue register with tex_ready low.
 
 Staging writes come only from the decoder, whose output is known three cycles
 ahead, and the decoder never stalls, so a write has priority at the staging
-port. tex_ready is low in the cycle before a staging write, so a newly
-accepted issue never meets one, and a waiting issue reads in the first cycle
-without a write. A hit accepted in cycle n writes staging in cycle n + 9 and
-an issue accepted in cycle m reads it in cycle m + 1. Requests and issues
-that alternate are accepted in cycles of opposite parity, so they never meet
-at staging.
+port. An issue, newly accepted or waiting, reads staging in the first cycle
+without a write to a macro that it reads. A hit accepted in cycle n writes
+staging in cycle n + 9 and an issue accepted in cycle m reads it in cycle
+m + 1. Requests and issues that alternate are accepted in cycles of opposite
+parity, so they never meet at staging.
 
 The read data register and the skid buffer hold results while ureg_ready is
 low, and tex_ready falls when the skid buffer has no room for another issue.
