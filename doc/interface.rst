@@ -218,9 +218,14 @@ prefetch queue, [1] lookup, [2] miss tracking, [3] data banks, [4] field
 decoder, [5] staging, [6] issue, [7] memory BIST, [8] the core side of the
 ring node. A set bit keeps that gate open in every cycle.
 
-The first failing macro in BIST_STATUS is numbered as follows: 0 prefetch
-queue, 1 to 4 tag ways 0 to 3, 5 to 8 data banks 0 to 3, 9 resource staging,
-10 sampler staging.
+BIST_CTRL reads 0, and the response to a write of it carries 0. STATUS[1] is
+high from the BIST_CTRL write that starts a BIST until the four-phase
+handshake that passes the start to the core has returned to idle, a few
+ring_clk cycles after the core has raised its ready outputs again.
+
+BIST_STATUS[5:2] is 0 unless BIST_STATUS[1] is 1. The first failing macro is
+numbered as follows: 0 prefetch queue, 1 to 4 tag ways 0 to 3, 5 to 8 data
+banks 0 to 3, 9 resource staging, 10 sampler staging.
 
 4.3 Configuration commit
 ------------------------
@@ -267,7 +272,7 @@ every staged descriptor and every tag valid bit, and then raises both ready
 outputs again. A texture issue after the BIST for a slot that has not
 been requested again returns the null descriptor and counts an error. The
 result stands in BIST_STATUS until the next start. A write to BIST_CTRL
-while a BIST is in progress is ignored. The contents of every memory are
+while STATUS[1] is 1 is ignored. The contents of every memory are
 lost.
 
 5 Descriptor formats
@@ -437,6 +442,11 @@ before the issue. It waits, with tex_ready low, until that descriptor is
 staged. If no request for that slot and kind was accepted since the last
 core reset or BIST, the null descriptor is returned at once and ERR_ISSUE
 counts one for the issue.
+The count is made after the issue reads staging, in issue order, and no
+later than the cycle in which its uniform register write is valid. A read of
+ERR_ISSUE or ERR_FILL sampled on ring_in at the third ring_clk edge after a
+count, or later, shows that count. An error while ring_rst_n is low, or
+before the fifth ring_clk edge after it rises, may or may not be counted.
 
 6.3 Misses and fills
 --------------------
@@ -446,10 +456,13 @@ miss ID is the entry number. Lookups of one heap share a miss request for
 each line. A line of one heap is never requested again while its entry is
 waiting, and two misses to it in consecutive cycles give one request. An ID
 is not used again until its fill has returned. A fill is taken only when its
-ID names an entry that has sent its request and is waiting. Every other
-fill, and every fill while the core is in reset, is dropped. Dropped fills
-outside reset are counted in ERR_FILL. The fill register is written in every
-cycle, so fills may arrive on consecutive cycles.
+ID names an entry that has sent its request and is waiting. An entry counts
+as sent from the edge at which its miss request transfers, so its fill may
+return at that edge. Every other fill, and every fill while the core is in
+reset, is dropped. Dropped fills outside reset are counted in ERR_FILL, but
+one sampled at any of the first four core_clk edges after core_rst_n rises
+may or may not be counted. The fill register is written in every cycle, so
+fills may arrive on consecutive cycles.
 
 6.4 Cases on one address or resource
 ------------------------------------
@@ -515,19 +528,21 @@ reset, the copy is loaded as all zero, so every request returns the null
 descriptor until the first commit. The minimum length of a core reset is 8
 core_clk cycles. A core reset during a BIST leaves the start pending in the
 ring, so the BIST runs again once the core has reloaded its copy.
+A commit that the core has not acknowledged when a core reset begins is
+loaded after the reset, and STATUS[0] stays high until it has been.
 
 7.2 Ring reset alone
 --------------------
 
 A ring reset returns every ring register to 0 and drops a commit or BIST
 start in transfer. ring_out_valid is low from the first ring_clk edge in
-reset. The core's configuration copy is not changed until the next commit,
-and a core that has not yet loaded a commit in transfer abandons it. A BIST
-already running in the core runs to its end, and its result is lost. The
-minimum length of a ring reset is 40 ns (8 ring_clk cycles). Packets
-sampled at the first two ring_clk edges after ring_rst_n rises are dropped
-by the reset synchronizer, so the first packet may be sent at the third
-edge.
+reset. The core's configuration copy is not changed until the next commit. A
+core that has not yet loaded a commit in transfer abandons it, and one still
+draining for a BIST abandons the start. A BIST whose March test has begun
+runs to its end, and its result is lost. The minimum length of a ring reset
+is 40 ns (8 ring_clk cycles). Packets sampled at the first two ring_clk
+edges after ring_rst_n rises are dropped by the reset synchronizer, so the
+first packet may be sent at the third edge.
 
 7.3 Both resets
 ---------------
