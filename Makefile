@@ -78,11 +78,11 @@ include mend/bench.mk
 .PHONY: help check-tools bench test early signoff signoff-run signoff-eco-run eco-checks
 
 help:
-	@echo "make test         CI: lock, design and bench sign-off checks of every release, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make test         CI: release 2.2's bench, coverage and mutants, flow to placement, equivalence, early sign-off, floorplan and case checks"
 	@echo "make bench        lock, design and bench sign-off checks"
 	@echo "make place        synthesis, floorplan and placement"
 	@echo "make model        protocol models (outside CI)"
-	@echo "make signoff      every level from a clean checkout to GDS and the picture, then the whole sign-off and own checks"
+	@echo "make signoff      release 2.2 from a clean checkout to GDS and the picture, then the whole sign-off and own checks"
 	@echo "make handoff      LEF, Liberty, SDC, netlist, SPEF and GDS of the routed block into views/ and build/views/"
 	@echo "make check-views  model against flat timing at the ports, at SS and FF"
 	@echo "make power-breakdown  cell power of check-power's runs by unit, kind, transfer and clock gate"
@@ -92,6 +92,8 @@ help:
 	@echo "make compact-checks  the project's own checks on release 2.0's layout"
 	@echo "make speed-T      target T for release 2.1, the 1.2 GHz grade of release 2.0 (FLOORPLAN=compact GRADE=1200)"
 	@echo "make speed-checks the project's own checks on release 2.1's layout"
+	@echo "make mend-T       target T for release 2.2, the grade with the mended sources (FLOORPLAN=compact GRADE=1200 MENDED=yes)"
+	@echo "make mend-checks  the project's own checks on release 2.2's layout"
 
 # ------------------------------------------------------------------------------
 # Tools
@@ -122,11 +124,12 @@ early: place
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_CHECK_CASES = check-vt-case check-hold-buffers-case check-gating-case check-spares-case check-spares-eco-case check-xprop-case \
-                 check-scan-case check-cell-models-case check-bumps-case eco-timing-case compact-power-compare-case
+# CI builds release 2.2 alone. The earlier releases' targets stay, outside CI.
+CI_CHECK_CASES = check-vt-case check-hold-buffers-case check-gating-case check-spares-case check-xprop-case \
+                 check-scan-case check-cell-models-case check-bumps-case check-select-case check-gray check-gray-case \
+                 bench-release-2-1
 
-test: bench eco-bench place check-floorplan check-floorplan-case early equiv equiv-case checks-placed $(CI_CHECK_CASES) \
-      compact-place compact-check-floorplan compact-early speed-bench speed-place speed-check-floorplan speed-early
+test: $(addprefix mend-,bench place check-floorplan check-floorplan-case early equiv equiv-case checks-placed $(CI_CHECK_CASES))
 
 # ------------------------------------------------------------------------------
 # Release 2.0
@@ -206,7 +209,9 @@ SIGNOFF_FLAGS ?=
 
 signoff-run: final
 	$(MAKE) --no-print-directory views
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+
+SIGNOFF_JOBS ?= 4
 
 # Release 1.2 is signed off on the ECO's layout, beside release 1.1.
 ECO_SIGNOFF_CONFIG = signoff/dfu_eco.toml
@@ -219,19 +224,20 @@ eco-checks: eco
 	$(MAKE) --no-print-directory -k check-spares-eco check-spares-eco-case eco-equiv-release-1-1 \
 	    eco-equiv-release-1-1-case eco-bench-release-1-1 eco-timing-case eco-layout-checks
 
-# The layouts of releases 1.1 and 2.0 are built side by side, and the three
-# releases are signed off side by side. The patched copy is made once ahead.
-# Each layout's flow runs serially, since the flow's own makefile fails under
-# -j.
+# make signoff builds and signs off release 2.2 alone, the layout first and
+# then the sign-off on eight jobs, and the project's own checks run after it
+# whatever its verdict. Releases 1.1 to 2.1 keep their layouts and are rebuilt
+# by make signoff at commit fb737a8.
+MEND_CHECKS = $(COMPACT_CHECKS) check-select check-cases check-floorplan-case check-select-case \
+              check-gray check-gray-case mend-bench-release-2-1
+
+mend-checks:
+	@$(MAKE) --no-print-directory mend-sources
+	@$(MAKE) --no-print-directory -k $(MEND_CHECKS) FLOORPLAN=compact GRADE=1200 MENDED=yes
+
 signoff:
-	$(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory -j 1 picture & frozen=$$!; \
-	$(MAKE) --no-print-directory -j 1 speed-picture & speed=$$!; \
-	$(MAKE) --no-print-directory -j 1 compact-picture; compact=$$?; \
-	wait $$frozen && wait $$speed && [ $$compact -eq 0 ]
+	$(MAKE) --no-print-directory -j 1 mend-picture
 	status=0; \
-	$(MAKE) --no-print-directory -j 3 -k signoff-run signoff-eco-run compact-signoff-run speed-signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k checks check-cases check-floorplan check-floorplan-case eco-checks \
-	    check-gds-xor check-gds-xor-case compact-checks compact-power-compare compact-power-compare-case \
-	    speed-checks speed-power-compare || status=1; \
+	$(MAKE) --no-print-directory mend-signoff-run SIGNOFF_JOBS=8 || status=1; \
+	$(MAKE) --no-print-directory -k mend-checks || status=1; \
 	exit $$status

@@ -9,7 +9,7 @@ MEND_SOURCES = build/mend/src
 MEND_STAGING = build/mend/staging
 MEND_PATCHES = $(ECO_PATCHES) $(wildcard mend/rtl.patch mend/model.patch mend/bench.patch)
 
-.PHONY: mend-sources mend-bench
+.PHONY: mend-sources
 
 # ------------------------------------------------------------------------------
 # Patched copy
@@ -26,10 +26,3 @@ mend-sources:
 	        || { echo "mend-sources: $$patch does not apply"; exit 1; }; \
 	done
 	@rsync -rc --delete --out-format='mend-sources: %n' $(MEND_STAGING)/ $(MEND_SOURCES)/
-
-# ------------------------------------------------------------------------------
-# Bench on the mended copy
-# ------------------------------------------------------------------------------
-
-mend-bench: mend-sources
-	signoff run signoff/dfu_2_2.toml --only lock,design,bench --out build/signoff/mend-bench
