@@ -197,18 +197,19 @@ two BUFx4f ahead of their clock pin.
 Three modes are timed, each with its own SDC among the views (section 10).
 Their periods and case values are given below.
 
-=======  =================  =================  ==========  =========  ==============
-Mode     core_clk           ring_clk           scan_mode   scan_en    BIST select
-=======  =================  =================  ==========  =========  ==============
-func     0.909 ns           5.0 ns             0           0          0
-shift    10 ns              10 ns              1           1          not set
-mbist    0.909 ns           5.0 ns             0           0          1
-=======  =================  =================  ==========  =========  ==============
+=======  =================  =================  ==========  =========
+Mode     core_clk           ring_clk           scan_mode   scan_en
+=======  =================  =================  ==========  =========
+func     0.909 ns           5.0 ns             0           0
+shift    10 ns              10 ns              1           1
+mbist    0.909 ns           5.0 ns             0           0
+=======  =================  =================  ==========  =========
 
-The BIST select is the flip-flop u_mbist.active_reg, which gives the eleven
-memories to the BIST. The mapped flip-flop drives it from QN, and the SDC
-sets the inverted case value on that pin. Outside test, the chip must hold
-scan_mode and scan_en at 0.
+The core period is 0.833 ns in releases 2.1 and 2.2. The BIST select, the
+flip-flop u_mbist.active_reg, gives the eleven memories to the BIST. A BIST
+start from the ring sets it during functional operation, so it has no case
+value, and func and mbist time it with both arms of every BIST multiplexer.
+Outside test, the chip must hold scan_mode and scan_en at 0.
 
 4 Resets
 ========
@@ -313,7 +314,8 @@ commit and BIST request and acknowledge,    both             two-flop synchroniz
 reload request
 configuration snapshot, holding registers   ring to core     qualified, stable while the request stands
 BIST status                                 core to ring     qualified, stable while the acknowledge stands
-error counters                              core to ring     8-bit Gray code, each bit synchronized
+error counters                              core to ring     valid bit over an 8-bit Gray code, each bit
+                                                             synchronized, one bit changing at an edge
 reset release                               pin to domain    two-flop reset synchronizer
 pref_ready and tex_ready clear              core_rst_n pin   asynchronous clear, recovery bounded, no removal
 ==========================================  ===============  ==============================================
@@ -323,12 +325,14 @@ Their removal is not timed, because the synchronized reset holds both
 flops' D at their reset value for two core_clk edges after the release
 (design specification, section 2.2), which the testbench asserts. The
 sign-off command checked the structure of these crossings against the list
-in the sign-off configuration on run r15. Gray coding and the stability of
-qualified data were left to the testbench (test=config, test=resets and
-test=bist). The constraints bound the paths between the two clocks to one
-core_clk period of the release (0.909 ns, or 0.833 ns in release 2.1) in the
-func and mbist modes, with clock latency ignored, which keeps qualified data
-ahead of its synchronized request.
+in the sign-off configuration on run r15. The stability of qualified data
+was left to the testbench (test=config, test=resets and test=bist). That
+each error count's code changes in at most one bit at any core_clk edge
+outside a ring reset is checked by a monitor over test=resets (make
+check-gray). The constraints bound the paths between the two clocks to one
+core_clk period of the release (0.909 ns, or 0.833 ns in releases 2.1 and
+2.2) in the func and mbist modes, with clock latency ignored, which keeps
+qualified data ahead of its synchronized request.
 
 The block synchronizes nothing at its ports except the release of each
 reset. The chip must therefore:

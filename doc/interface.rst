@@ -384,8 +384,9 @@ Bits        Field         Description
 
 The decoded sampler descriptor is 256 bits. Every conversion to binary32 is
 exact. A binary16 subnormal becomes a normal binary32, infinities stay
-infinities, and a NaN keeps its sign and its payload shifted left by 13
-bits. A fixed-point zero becomes +0.0.
+infinities, and a NaN becomes a quiet NaN with its sign and its payload
+shifted left by 13 bits (border_r = 0x7C01 gives 0x7FC02000). A fixed-point
+zero becomes +0.0.
 
 ==========  ============  ================================================
 Bits        Field         Value
@@ -530,6 +531,11 @@ core_clk cycles. A core reset during a BIST leaves the start pending in the
 ring, so the BIST runs again once the core has reloaded its copy.
 A commit that the core has not acknowledged when a core reset begins is
 loaded after the reset, and STATUS[0] stays high until it has been.
+
+ERR_FILL and ERR_ISSUE are cleared to 0 by a core reset while the ring runs
+on. A read of either sampled on ring_in at the third ring_clk edge after
+core_rst_n falls, or later, returns 0, or the errors counted since the
+reset. A read sampled earlier returns the count before the reset or 0.
 
 7.2 Ring reset alone
 --------------------

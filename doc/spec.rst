@@ -125,14 +125,16 @@ Three modes are timed, under the names that the specification's limits use.
 =======  ======================================  ================================================
 Mode     Clocks                                  Case analysis
 =======  ======================================  ================================================
-func     core_clk 0.909 ns, ring_clk 5.0 ns      scan_mode 0, scan_en 0, BIST multiplexers off
+func     core_clk 0.909 ns, ring_clk 5.0 ns      scan_mode 0, scan_en 0
 shift    core_clk and ring_clk 10 ns             scan_mode 1, scan_en 1
-mbist    core_clk 0.909 ns, ring_clk 5.0 ns      scan_mode 0, scan_en 0, BIST multiplexers on
+mbist    core_clk 0.909 ns, ring_clk 5.0 ns      scan_mode 0, scan_en 0
 =======  ======================================  ================================================
 
-The BIST multiplexers are selected by the flop active_reg in dfu_mbist, on
-which the case analysis is set, so the flop must keep that name through
-synthesis.
+The core period is 0.833 ns in releases 2.1 and 2.2. The BIST multiplexers
+are selected by the flop active_reg in dfu_mbist, which a BIST start from
+the ring sets during functional operation, one cycle before the first March
+write. The select therefore carries no case analysis, and func and mbist
+both time it at core_clk together with both arms of every multiplexer.
 
 3 Pipeline
 ==========
@@ -368,8 +370,18 @@ reload request              core to ring     dfu_sync, answered by a commit
 snapshot or holding data    ring to core     qualified, stable while the request stands
 BIST start and done         both             dfu_sync, four-phase
 BIST status                 core to ring     qualified, stable while the acknowledge stands
-error counters              core to ring     8-bit Gray code, each bit through dfu_sync
+error counters              core to ring     valid bit and 8-bit Gray code, each bit
+                                             through dfu_sync, one bit changing at an edge
 ==========================  ===============  ================================================
+
+Each error count crosses as a valid bit above the Gray code of the count,
+and the ring reads the count as 0 while the valid bit is low. A core reset
+drops the valid bit, clears the set Gray bits one an edge, lowest first, and
+raises the valid bit once they are all 0. The code then steps up one count
+an edge to the errors counted meanwhile, so it changes in at most one bit at
+any edge. The ring's synchronizers are held in a ring reset, so the code is
+then loaded at once. The counts learn whether the ring is in reset from a
+copy of the ring-up flag that the core reset does not clear.
 
 7 Clock gating
 ==============
