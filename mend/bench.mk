@@ -36,13 +36,27 @@ check-gray: mend-sources
 	@echo "check-gray: $$(sed -n 's/^GRAY PASS //p' $(MEND_CHECK_DIR)/gray/resets.log), BENCH PASS"
 
 # Release 2.1's ring clears each code in one step, so the monitor must report
-# a change of more than one bit there.
+# a change of more than one bit there. Release 2.2's ring with the idle edges
+# around the valid bit taken out must break the order of the valid bit.
+GRAY_NO_SETTLE     = tests/cases/gray_no_settle
+GRAY_NO_SETTLE_DIR = $(MEND_CHECK_DIR)/cases/gray_no_settle
+
 check-gray-case: mend-sources eco-sources
 	@mkdir -p $(MEND_CHECK_DIR)/cases
 	@$(call gray_run,$(RELEASE_2_1_RTL_FILES),$(MEND_CHECK_DIR)/cases/gray.log)
 	@grep -E '^GRAY FAIL .* [0-9a-f]+ -> [0-9a-f]+$$' $(MEND_CHECK_DIR)/cases/gray.log > $(MEND_CHECK_DIR)/cases/gray_steps.txt \
 	    || { echo "check-gray-case: no change of more than one bit on release 2.1 ($(MEND_CHECK_DIR)/cases/gray.log)"; exit 1; }
 	@echo "check-gray-case: $$(wc -l < $(MEND_CHECK_DIR)/cases/gray_steps.txt) changes of more than one bit on release 2.1, as expected"
+	@rm -rf $(GRAY_NO_SETTLE_DIR)
+	@mkdir -p $(GRAY_NO_SETTLE_DIR)
+	@cp -r $(MEND_SOURCES)/rtl $(GRAY_NO_SETTLE_DIR)/
+	@patch -p1 -d $(GRAY_NO_SETTLE_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet < $(GRAY_NO_SETTLE)/ring.patch \
+	    || { echo "check-gray-case: $(GRAY_NO_SETTLE)/ring.patch does not apply"; exit 1; }
+	@$(call gray_run,$(patsubst $(MEND_SOURCES)/%,$(GRAY_NO_SETTLE_DIR)/%,$(MEND_RTL_FILES)),$(GRAY_NO_SETTLE_DIR).log)
+	@grep -E '^GRAY FAIL .* (Gray bit changed at the edge after the valid bit fell|valid bit rose at the edge after a Gray bit changed)$$' \
+	    $(GRAY_NO_SETTLE_DIR).log > $(GRAY_NO_SETTLE_DIR)_steps.txt \
+	    || { echo "check-gray-case: no Gray bit change next to the valid bit without the idle edges ($(GRAY_NO_SETTLE_DIR).log)"; exit 1; }
+	@echo "check-gray-case: $$(wc -l < $(GRAY_NO_SETTLE_DIR)_steps.txt) Gray bit changes next to the valid bit without the idle edges, as expected"
 
 # ------------------------------------------------------------------------------
 # Mended bench on the RTL of release 2.1

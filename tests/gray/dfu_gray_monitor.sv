@@ -7,6 +7,11 @@
 // edge is skipped while either value is unknown or the ring is in reset,
 // because the ring's synchronizers are held then and a code may be loaded
 // in one step. The first edge after a skip only takes the values.
+//
+// A bit may reach the ring up to one core period late, so with a valid bit
+// no Gray bit may change at the edge after the valid bit falls, nor at the
+// edge before it rises. Either order could show the ring a count that never
+// existed.
 module dfu_gray_monitor;
 
   logic [8:0] fill_now;
@@ -16,6 +21,11 @@ module dfu_gray_monitor;
   bit         compare      = 1'b0;
   longint     edges        = 0;
   longint     wide_steps   = 0;
+  longint     close_steps  = 0;
+  bit         fill_fell    = 1'b0;
+  bit         fill_moved   = 1'b0;
+  bit         issue_fell   = 1'b0;
+  bit         issue_moved  = 1'b0;
   int         fill_resets  = 0;
   int         issue_resets = 0;
 
@@ -28,11 +38,24 @@ module dfu_gray_monitor;
     return int'(count);
   endfunction
 
-  function automatic void step(string name, logic [8:0] old_code, logic [8:0] new_code);
+  function automatic void step(string name, int width, logic [8:0] old_code, logic [8:0] new_code,
+                                ref bit fell, ref bit moved);
+    bit gray_moved;
     if ($countones(old_code ^ new_code) > 1) begin
       wide_steps++;
       $display("GRAY FAIL %0t %0s %03h -> %03h", $realtime, name, old_code, new_code);
     end
+    gray_moved = old_code[7:0] != new_code[7:0];
+    if (width == 9 && fell && gray_moved) begin
+      close_steps++;
+      $display("GRAY FAIL %0t %0s Gray bit changed at the edge after the valid bit fell", $realtime, name);
+    end
+    if (width == 9 && moved && !old_code[8] && new_code[8]) begin
+      close_steps++;
+      $display("GRAY FAIL %0t %0s valid bit rose at the edge after a Gray bit changed", $realtime, name);
+    end
+    fell  = old_code[8] && !new_code[8];
+    moved = gray_moved;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -43,11 +66,16 @@ module dfu_gray_monitor;
     fill_now  = dfu_tb.dut.u_ring.fill_gray_reg;
     issue_now = dfu_tb.dut.u_ring.issue_gray_reg;
     if ($isunknown({fill_now, issue_now}) || dfu_tb.dut.u_ring.ring_up_reg !== 1'b1) begin
-      compare = 1'b0;
+      compare     = 1'b0;
+      fill_fell   = 1'b0;
+      fill_moved  = 1'b0;
+      issue_fell  = 1'b0;
+      issue_moved = 1'b0;
     end else begin
       if (compare) begin
-        step("fill_gray_reg", fill_before, fill_now);
-        step("issue_gray_reg", issue_before, issue_now);
+        step("fill_gray_reg", $bits(dfu_tb.dut.u_ring.fill_gray_reg), fill_before, fill_now, fill_fell, fill_moved);
+        step("issue_gray_reg", $bits(dfu_tb.dut.u_ring.issue_gray_reg), issue_before, issue_now, issue_fell,
+             issue_moved);
         edges++;
       end
       fill_before  = fill_now;
@@ -78,7 +106,9 @@ module dfu_gray_monitor;
     if (issue_resets == 0) $display("GRAY FAIL no core reset met a count of 2 or more in issue_gray_reg");
     if (wide_steps > 0)
       $display("GRAY FAIL %0d changes of more than one bit in %0d edges checked", wide_steps, edges);
-    else if (fill_resets > 0 && issue_resets > 0)
+    if (close_steps > 0)
+      $display("GRAY FAIL %0d Gray bit changes next to a change of the valid bit in %0d edges checked", close_steps, edges);
+    if (wide_steps == 0 && close_steps == 0 && fill_resets > 0 && issue_resets > 0)
       $display("GRAY PASS %0d core resets with counts of 2 or more, %0d edges checked",
                fill_resets < issue_resets ? fill_resets : issue_resets, edges);
   end
