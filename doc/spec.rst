@@ -379,9 +379,12 @@ and the ring reads the count as 0 while the valid bit is low. A core reset
 drops the valid bit, clears the set Gray bits one an edge, lowest first, and
 raises the valid bit once they are all 0. The code then steps up one count
 an edge to the errors counted meanwhile, so it changes in at most one bit at
-any edge. The ring's synchronizers are held in a ring reset, so the code is
-then loaded at once. The counts learn whether the ring is in reset from a
-copy of the ring-up flag that the core reset does not clear.
+any edge. The crossing bound lets a bit arrive up to one core period late,
+so one edge is left idle after the valid bit falls and before it rises, and
+a clear takes the number of set Gray bits plus four edges. The ring's
+synchronizers are held in a ring reset, so the code is then loaded at once.
+The counts learn whether the ring is in reset from a copy of the ring-up
+flag that the core reset does not clear.
 
 7 Clock gating
 ==============
