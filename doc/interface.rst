@@ -535,7 +535,9 @@ loaded after the reset, and STATUS[0] stays high until it has been.
 ERR_FILL and ERR_ISSUE are cleared to 0 by a core reset while the ring runs
 on. A read of either sampled on ring_in at the third ring_clk edge after
 core_rst_n falls, or later, returns 0, or the errors counted since the
-reset. A read sampled earlier returns the count before the reset or 0.
+reset. A read sampled earlier returns the count before the reset or 0. The
+clear ends at most 12 core_clk edges after core_rst_n falls, and errors
+counted before it ends reach the ring one count a core_clk edge after it.
 
 7.2 Ring reset alone
 --------------------
