@@ -228,7 +228,7 @@ core_rst_n alone     8 core_clk cycles (7.3 ns)    the core reloads its configur
                                                    clears the tags in 64 cycles, then raises
                                                    pref_ready and tex_ready
 ring_rst_n alone     8 ring_clk cycles (40 ns)     the ring registers are 0, and the first packet may
-                                                   be sent at the third ring_clk edge
+                                                   be sent at the fourth ring_clk edge
 both together        40 ns                         the ring registers are 0, the configuration is all
                                                    zero, and both ready outputs rise after the tag walk
 ===================  ============================  ===================================================
@@ -511,12 +511,13 @@ BIST_CTRL[0] (address 0x09) starts it while STATUS[1] (0x0D) is 0. The core
 then lowers pref_ready and tex_ready, completes the requests and texture
 issues already accepted, and runs a March C- test on the eleven macros, one
 at a time, at core_clk. The test takes 14,720 core_clk cycles (13.4 us)
-after the drain, and STATUS[1] is high while it runs. BIST_STATUS (0x0A)
+after the drain. STATUS[1] is high from the start until a few ring_clk
+cycles after the core raises both ready outputs again. BIST_STATUS (0x0A)
 then holds done in bit 0, fail in bit 1 and the first failing macro in bits
 5:2 until the next start. The contents of all eleven memories are lost,
-staged descriptors included. The mbist mode times the test, and the
-interface specification, section 4.4, gives the full sequence and the
-numbering of the macros.
+staged descriptors included. The mbist mode times the test. The
+interface specification gives the full sequence in section 4.4 and the
+numbering of the macros in section 4.2.
 
 10 Views
 ========

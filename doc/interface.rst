@@ -549,8 +549,10 @@ core that has not yet loaded a commit in transfer abandons it, and one still
 draining for a BIST abandons the start. A BIST whose March test has begun
 runs to its end, and its result is lost. The minimum length of a ring reset
 is 40 ns (8 ring_clk cycles). Packets sampled at the first two ring_clk
-edges after ring_rst_n rises are dropped by the reset synchronizer, so the
-first packet may be sent at the third edge.
+edges after ring_rst_n rises are dropped by the reset synchronizer, and one
+at the third edge is dropped too when the rise comes within the
+synchronizer's recovery time of the first edge, so the first packet may be
+sent at the fourth edge.
 
 7.3 Both resets
 ---------------
