@@ -41,6 +41,13 @@ check-gray: mend-sources
 GRAY_NO_SETTLE     = tests/cases/gray_no_settle
 GRAY_NO_SETTLE_DIR = $(MEND_CHECK_DIR)/cases/gray_no_settle
 
+# The sign-off command's mutant 108 takes out the idle edge after the valid
+# bit of the issue count falls. It changes no port in zero-delay simulation,
+# since the ring reads 0 while the valid bit is low, so the monitor must
+# catch it.
+GRAY_ISSUE_SETTLE     = tests/cases/gray_issue_settle
+GRAY_ISSUE_SETTLE_DIR = $(MEND_CHECK_DIR)/cases/gray_issue_settle
+
 check-gray-case: mend-sources eco-sources
 	@mkdir -p $(MEND_CHECK_DIR)/cases
 	@$(call gray_run,$(RELEASE_2_1_RTL_FILES),$(MEND_CHECK_DIR)/cases/gray.log)
@@ -57,6 +64,19 @@ check-gray-case: mend-sources eco-sources
 	    $(GRAY_NO_SETTLE_DIR).log > $(GRAY_NO_SETTLE_DIR)_steps.txt \
 	    || { echo "check-gray-case: no Gray bit change next to the valid bit without the idle edges ($(GRAY_NO_SETTLE_DIR).log)"; exit 1; }
 	@echo "check-gray-case: $$(wc -l < $(GRAY_NO_SETTLE_DIR)_steps.txt) Gray bit changes next to the valid bit without the idle edges, as expected"
+	@rm -rf $(GRAY_ISSUE_SETTLE_DIR)
+	@mkdir -p $(GRAY_ISSUE_SETTLE_DIR)
+	@cp -r $(MEND_SOURCES)/rtl $(GRAY_ISSUE_SETTLE_DIR)/
+	@patch -p1 -d $(GRAY_ISSUE_SETTLE_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet < $(GRAY_ISSUE_SETTLE)/ring.patch \
+	    || { echo "check-gray-case: $(GRAY_ISSUE_SETTLE)/ring.patch does not apply"; exit 1; }
+	@$(call gray_run,$(patsubst $(MEND_SOURCES)/%,$(GRAY_ISSUE_SETTLE_DIR)/%,$(MEND_RTL_FILES)),$(GRAY_ISSUE_SETTLE_DIR).log)
+	@grep -E '^GRAY FAIL .* issue_gray_reg Gray bit changed at the edge after the valid bit fell$$' \
+	    $(GRAY_ISSUE_SETTLE_DIR).log > $(GRAY_ISSUE_SETTLE_DIR)_steps.txt \
+	    || { echo "check-gray-case: no issue count Gray bit change after the valid bit fell with mutant 108 ($(GRAY_ISSUE_SETTLE_DIR).log)"; exit 1; }
+	@if grep -E '^GRAY FAIL .* fill_gray_reg' $(GRAY_ISSUE_SETTLE_DIR).log; then \
+	    echo "check-gray-case: the fill count failed with a change to the issue count alone ($(GRAY_ISSUE_SETTLE_DIR).log)"; exit 1; \
+	fi
+	@echo "check-gray-case: $$(wc -l < $(GRAY_ISSUE_SETTLE_DIR)_steps.txt) issue count Gray bit changes after the valid bit fell with mutant 108, as expected"
 
 # ------------------------------------------------------------------------------
 # Mended bench on the RTL of release 2.1
