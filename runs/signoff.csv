@@ -43,6 +43,28 @@ dfu_1200mhz,setup_slack_ns,0.02066
 dfu_1200mhz,synth_cells,32126
 dfu_1200mhz,timed_endpoints,55187
 dfu_1200mhz,wire_length_um,384242
+dfu_2_2,bench_hit_accepts_per_cycle,1
+dfu_2_2,bench_hit_stage_cycles,10
+dfu_2_2,bench_issue_cycles,4
+dfu_2_2,bench_miss_entries,24
+dfu_2_2,bench_miss_line_cycles,8.36
+dfu_2_2,bench_window_end_ns,4583.2
+dfu_2_2,bench_window_start_ns,1251.2
+dfu_2_2,cell_area_um2,6126.85
+dfu_2_2,core_area_um2,21265.8
+dfu_2_2,die_area_um2,22581.5
+dfu_2_2,die_aspect,1.6
+dfu_2_2,excepted_endpoints,8904
+dfu_2_2,exceptions,14
+dfu_2_2,hold_slack_ns,0.00975
+dfu_2_2,max_delays_ns,15.833
+dfu_2_2,miss_round_trip_cycles,200.64
+dfu_2_2,period_ns,0.833
+dfu_2_2,power_mw,60.2329
+dfu_2_2,setup_slack_ns,0.021392
+dfu_2_2,synth_cells,32045
+dfu_2_2,timed_endpoints,55423
+dfu_2_2,wire_length_um,390134
 dfu_compact,bench_hit_accepts_per_cycle,1
 dfu_compact,bench_hit_stage_cycles,10
 dfu_compact,bench_issue_cycles,4
