@@ -375,3 +375,36 @@ tests/views/differences_1200mhz.txt. The check passes with the reset
 bounds of release 2.0 and three inputs where the model reads 5.1 to 9.6 ps
 less hold slack than flat timing, which is on the safe side. The chip keeps
 the 5 ps of hold margin at the block's ports.
+
+11 Release 2.2
+==============
+
+Release 2.2 is release 2.1 with three faults mended (release notes, section
+1). ``make mend-handoff`` writes its views from
+``build/mend/results/asap7/dfu/base/6_final.odb`` into
+``views/release_2_2/`` with a manifest of its own, by the same scripts, with
+the core clock at 833 ps. The table below says how each view differs from
+release 2.1's.
+
+=============  ==============================================================
+View           Change against release 2.1
+=============  ==============================================================
+LEF abstract   None. The file equals release 2.1's.
+Liberty        New tables at SS, TT and FF. The arcs and pins are the same.
+SDC            No case analysis on the BIST select in func and mbist, so the
+               two modes carry the same constants. The port budgets name the
+               register nearest the mean clock arrival of release 2.2's tree
+               as their reference pin.
+Netlist        New instances from synthesis of the mended RTL.
+SPEF           New extraction.
+GDS            New layout in the same outline.
+=============  ==============================================================
+
+The sign-off of release 2.2 proves the committed abstract, models and
+constraints equal to those that it rebuilds (``[[rebuilt]]`` in
+``signoff/dfu_2_2.toml``). The models against flat timing are listed in
+tests/views/differences_2_2.txt. The check passes with the reset bounds of
+release 2.1 and five hold differences at pref_data[0], [2], [4] and [5],
+where the model reads 5.3 to 13.9 ps less slack than flat timing, which is
+on the safe side. The chip keeps the 5 ps of hold margin at the block's
+ports.

@@ -650,7 +650,7 @@ chip's M8 and M9 grid must lie on the block's straps as before.
 On the signed-off layout of run r18 the sign-off command's grid analysis
 gave a static drop of 1.68% on VDD and 1.93% on VSS at full-load power
 (limit 2.4%), hold slack of +13.9, +13.7 and +8.2 ps at SS, TT and FF, and
-33.1 ps of port skew against 45.45 ps (release notes, section 2).
+33.1 ps of port skew against 45.45 ps (release notes, section 3).
 
 14 Release 2.1
 ==============
@@ -675,6 +675,29 @@ Abstract               Release 2.0's, but the 590 pins on the west and east
                        document, section 10)
 Timing models          New tables, in views/release_2_1 with their manifest
 Power                  Full-load power and static drop of release notes,
-                       section 1, with the SRAM power for IR scaled with the
+                       section 2, with the SRAM power for IR scaled with the
                        clock
+=====================  ==============================================================
+
+15 Release 2.2
+==============
+
+Release 2.2 (run r21) is release 2.1 with three faults mended (release
+notes, section 1). It takes release 2.1's place in the chip floorplan with
+the same abstract, and the chip sees the changes below.
+
+=====================  ==============================================================
+Item                   Release 2.2
+=====================  ==============================================================
+Border colours         A signalling NaN border converts to a quiet NaN with its
+                       sign and payload (interface specification, section 5.2)
+Error counts           A read of ERR_FILL or ERR_ISSUE around a core reset returns
+                       the count before it or 0, and 0 from the third ring_clk
+                       edge after core_rst_n falls (interface specification,
+                       section 7.1)
+Modes                  No constant on the BIST select in func and mbist (section
+                       3.3), so both SDC files time a BIST start at core_clk
+Timing models          New tables, in views/release_2_2 with their manifest
+Power                  Full-load power and static drop of release notes, section
+                       1.3
 =====================  ==============================================================

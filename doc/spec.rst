@@ -818,10 +818,12 @@ test=replace      slot reuse with a miss in flight, random replacement traffic, 
                   after a staged one, a request behind a waiting issue (R4, S1, S3)
 test=config       commits with misses outstanding, ring writes during a drain, bounds at
                   count - 1, count and 2 GB with the largest stride, ring forwarding and
-                  responses (R5, R11, S2, S4, S6)
+                  responses, NaN border colours against written words (R5, R11, S2, S4,
+                  S6)
 test=resets       each reset alone in mid-traffic and in each cycle of a commit, both
                   together, at minimum length, valid high at assertion, an access in the
-                  first cycle after release (R7, R8, R9, S5)
+                  first cycle after release, error count reads around core resets with
+                  counts of 2 or more (R7, R8, R9, S5)
 test=bist         BIST start under full load, then traffic against the reference model
                   (R10, S4)
 ================  ==========================================================================
@@ -859,17 +861,22 @@ protocol models document.
 12.3 Checks and sign-off
 ------------------------
 
-Sign-off is the installed ``signoff`` command with signoff/dfu.toml, which
-includes the locked signoff/dfu.limits.toml. ``make signoff`` rebuilds the
-block from a clean checkout to GDS and runs it. CI runs the lock, design and
-bench checks, the flow through global placement with an equivalence check of
-its netlist against the RTL, and the early sign-off of the placed design.
+Sign-off is the installed ``signoff`` command with one configuration for
+each release, each including a locked limits file: signoff/dfu.toml for
+release 1.1 and signoff/dfu_2_2.toml for release 2.2, with the grade's
+limits. ``make signoff`` rebuilds release 2.2 from a clean checkout to GDS
+and runs it. CI runs the lock, design, bench, coverage and mutants checks,
+the flow through global placement with an equivalence check of its netlist
+against the RTL, and the early sign-off of the placed design.
 
 The project's own scripts cover what the command does not measure. They
 simulate a scan shift through every chain, run a four-state simulation in
 which no control output may be unknown after reset, compare idle and
 quarter-load power with full load, check the SRAM enables, and measure the
-share of gated flops, the hold buffer area and the SLVT share. A script in
+share of gated flops, the hold buffer area and the SLVT share. From release
+2.2 they also time every path from the BIST select in func and mbist, and
+a monitor beside test=resets checks that each error count's code changes
+in at most one bit at any core_clk edge. A script in
 CI holds the placed design to the floorplan and scan targets (utilization,
 halos, pin sides, macro orientation, chains and routing layers).
 
@@ -1709,3 +1716,18 @@ grade's limits, with release 2.0's bump feed points, and builds its own
 views (views/release_2_1). Its quarter-load ratio is compared with release
 2.0's by ``make speed-power-compare``, which fails on a rise of more than
 half a point, as the comparison of release 2.0 with release 1.2 does.
+
+16 Release 2.2: mends
+=====================
+
+Release 2.2 is release 2.1 with three faults mended where they arise: a
+signalling NaN border colour now converts to a quiet NaN (interface
+specification, section 5.2), a core reset clears each error count's code one
+bit an edge behind its valid bit (section 6.2), and the constraints set no
+constant on the BIST select (section 2.3). The mends of the RTL, the
+reference model and the bench are patches applied after release 1.2's, and
+the layout is a new run with the grade's limits, flow settings and pins of
+section 15. Each mend has a test that fails on release 2.1: the NaN border
+case of test=config, the Gray count monitor over test=resets and the timing
+check of the BIST select (section 12.3). The runs are recorded in
+runs/r21_mends.rst.
