@@ -12,20 +12,183 @@ slots of one core, caches them in a 16 KB four-way descriptor cache, decodes
 each once and stages it by wave slot, and a texture instruction reads both
 decoded descriptors in one cycle. It is one flat ASAP7 layout with eleven
 SRAM macros, closed at 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, and the GPU
-places it 96 times. Release 2.1 is its 1.2 GHz grade, closed at 0.833 ns.
-Releases 2.0 and 2.1 measure 190.080 x 118.800 um, and releases 1.0 to 1.2
-measure 204.768 x 127.980 um.
+places it 96 times. Releases 2.1 and 2.2 are its 1.2 GHz grade, closed at
+0.833 ns. Releases 2.0 to 2.2 measure 190.080 x 118.800 um, and releases
+1.0 to 1.2 measure 204.768 x 127.980 um.
 
-Release 2.1, run r20, is described in section 1, release 2.0, run r18, in
-section 2, release 1.2, run r17, in section 3 and release 1.1, run r15, in
-section 4. Release 1.0 is run r13, rebuilt by ``make signoff SIGNOFF_FLAGS=--record``
-from a clean clone of commit a015925. Later commits change documents, the
-sign-off record and pictures of r13 and the equivalence bad case only. The
-release run, ``make signoff SIGNOFF_FLAGS=--release``, ran alone in a clean
-clone of commit bb2bd1f, which holds the renewed record, and rebuilt the
-same layout.
+Release 2.2, run r21, is described in section 1, release 2.1, run r20, in
+section 2, release 2.0, run r18, in section 3, release 1.2, run r17, in
+section 4 and release 1.1, run r15, in section 5. Release 1.0 is run r13,
+rebuilt by ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit a015925. Later commits change documents, the sign-off record and
+pictures of r13 and the equivalence bad case only. The release run, ``make
+signoff SIGNOFF_FLAGS=--release``, ran alone in a clean clone of commit
+bb2bd1f, which holds the renewed record, and rebuilt the same layout.
 
-1 Release 2.1
+Releases 1.0 to 2.1 carry three faults that release 2.2 mends: a signalling
+NaN border colour converts to a signalling NaN, a core reset clears the
+Gray-coded error counts in one step while the ring samples them, and the
+constraints hold the BIST select constant in func and mbist, so its switch
+is timed in no mode at core_clk (section 1). Their layouts stay as they
+were.
+
+1 Release 2.2
+=============
+
+Release 2.2 is release 2.1 with those three faults mended at their cause:
+the border conversion of dfu_decode.v and of the reference model, the clear
+of the error counts in dfu_ring.v (design specification, section 6.2), and
+the case analysis on u_mbist.active_reg, which the constraints no longer
+set (design specification, section 2.3). The mends, the model's change and
+the new tests are patches of their own in mend/, applied after release
+1.2's patches (``make mend-sources``). The layout is a new run at 833 ps
+with the grade's limits, flow settings and pins, chosen by ``MENDED=yes``
+beside ``FLOORPLAN=compact GRADE=1200`` (``make mend-final``, ``make
+mend-handoff``) and signed off by signoff/dfu_2_2.toml, which includes the
+grade's limits alone. The two trials and their causes are recorded in
+runs/r21_mends.rst, and the layout is the second trial's.
+
+``make signoff`` and CI build release 2.2 alone from this release on. The
+layouts of releases 1.1 to 2.1, with the ECO of release 1.2 and its scripts
+(eco/eco.mk, eco/eco.tcl, eco/spares.tsv, tools/eco_layers.tcl), stay in
+the tree outside the build and CI, and ``make signoff`` at commit fb737a8
+rebuilds and signs them off.
+
+1.1 Tests of the mends
+----------------------
+
+Each mend has a test that fails on release 2.1 and passes on release 2.2.
+
+==========================  =========================================  ============================================
+Fault                       Test                                       On release 2.1
+==========================  =========================================  ============================================
+Signalling NaN border       NaN border case in test=config, words      border_r, border_g and border_a fail with
+                            written in the bench                       0x7F802000, 0xFF80A000, 0x7FAAA000
+                                                                       (``make mend-bench-release-2-1``)
+Gray count clear            monitor over test=resets, at most one      11 changes of more than one bit
+                            bit a core_clk edge (``make check-gray``)  (``make check-gray-case``)
+BIST select untimed         every path from u_mbist.active_reg timed   no timed path to a macro or gate end in
+                            and met (``make check-select``)            func or mbist (``make check-select-case``)
+==========================  =========================================  ============================================
+
+The monitor also fails on release 2.2's ring with the idle edges around
+the valid bit taken out, with 36 Gray bit changes next to the valid bit.
+The bench's reads of ERR_FILL and ERR_ISSUE around five core resets check
+at the ports that every read returns the count before the reset or 0, and
+0 from the third ring_clk edge after core_rst_n falls (interface
+specification, section 7.1).
+
+1.2 Sign-off
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of commit
+1db60fd in 35 minutes, with the sign-off command on eight jobs. It rebuilt
+the second trial's final DEF byte for byte (sha256 eb4a4763) and gave
+SIGNOFF PASS on release 2.2 with 29 checks passed. Lock, frozen, antenna,
+levels and record were not applicable: the clone has no lock to compare,
+the configuration freezes nothing, the kit has no antenna rules, no macro
+is a hardened block, and a record run writes the record instead of
+comparing it. Its 22 figures of release 2.2 are in runs/signoff.csv
+(commit 4285878). The project's own checks ran to the end and passed but
+for the quarter-load power ratio (48.6%), so ``make signoff`` exited
+non-zero, and every case check failed as it must.
+
+The mutant check caught 90% of the general draw and 85% of the control
+draw. Six drawn mutants survive. Five are of the kinds that survive on
+the earlier releases (section 5.4): a bit of the core's copy of
+GATE_FORCE (5), the sampler staging macro's enable held during BIST (12),
+the pointer
+comparison of the replay order (28), the parked slot's match (90) and the
+BIST failure that only a faulty macro shows (94). The sixth, 108, takes
+out the idle edge after the issue count's valid bit falls at a core reset.
+It changes no port in zero-delay simulation, since the ring reads 0 while
+the valid bit is low, and the Gray count monitor catches it with 11 Gray
+bit changes after the valid bit fell (``make check-gray-case``, whose case
+of mutant 108 was added after the record run and run on the same sources).
+The sign-off command's mutant check does not count that monitor, since its
+bench may not reach inside the design.
+
+1.3 Figures
+-----------
+
+The table gives release 2.2 beside release 2.1, both at 0.833 ns.
+Sign-off figures are from each release's record run, flow figures from the
+flow's final report, and cell power from ``make check-power`` with the
+bench at its own 0.909 ns.
+
+==================================  ================================  ================================
+Figure                              Release 2.1 (run r20)             Release 2.2 (run r21)
+==================================  ================================  ================================
+Setup WNS at SS, func and mbist     +20.7, +20.7 ps                   +21.4, +21.4 ps
+Setup WNS at SS, shift              +6.25 ns                          +6.27 ns
+Hold at SS, TT, FF                  +14.9, +14.8, +8.3 ps             +11.9, +13.6, +9.8 ps
+Port skew, worst corner             11.2 ps of 41.65                  31.9 ps of 41.65
+Timing exceptions                   15                                14
+SLVT share (check-vt)               11.97%                            8.55%
+Cell area, sign-off                 6,230.5 um2                       6,126.9 um2
+Utilization of the core, sign-off   73.1%                             72.6%
+Placed cells, sign-off              41,397                            40,259
+Hold buffers (check-hold-buffers)   4,218, 4.94%                      3,157, 3.60%
+Wire length, sign-off               384,242 um                        390,134 um
+Vias, sign-off                      433,635                           435,749
+Global route overflow               2 tracks, 2 gcell edges           4 tracks, 4 gcell edges
+Router violations                   0                                 0
+Static drop, VDD and VSS            1.85%, 2.12%                      1.84%, 2.12%
+Power at full load with SRAMs       60.42 mW                          60.23 mW
+Cells at full load (check-power)    9.977 mW                          9.801 mW
+Cells at quarter load, share        4.939 mW, 49.5%                   4.765 mW, 48.6%
+Cells at idle, share                1.316 mW, 13.2%                   1.203 mW, 12.3%
+Gated flip-flops (check-gating)     98.22%                            98.15%
+Spare cells (check-spares)          0.47%                             0.48%
+==================================  ================================  ================================
+
+The worst setup path of release 2.2 runs from core_rst_n into
+u_ring.fill_gray_reg, under the reset's one-period bound through the
+synchronizer's scan-mode mux, which is closed outside shift. The clear
+logic of the counts made it deeper than release 2.1's. The paths from the
+BIST select meet setup at SS with +82.98 ps at the macro inputs and
++149.70 ps at the gate enables, and hold at FF with +41.87 and +123.34 ps
+(runs/r21_mends.rst, section 3).
+
+1.4 Views
+---------
+
+``make mend-handoff`` wrote the views of release 2.2 into
+views/release_2_2 with their manifest. The abstract equals release 2.1's.
+The timing models have new tables, and the SDC files set no constant on
+the BIST select. The models against flat timing are listed in
+tests/views/differences_2_2.txt: five hold differences at pref_data
+inputs, where the model reads 5.3 to 13.9 ps less slack than flat timing,
+on the safe side.
+
+1.5 Open items
+--------------
+
+The quarter-load power ratio (48.6% against at most 40%) and the SRAM
+clock taps (4 of 11 inside 30 to 40 ps at the flow's final report) stay
+open and are listed in signoff/pending, with six surviving mutants within
+the bars (section 1.2) and the walk term W1.
+
+1.6 Release run
+---------------
+
+``signoff run signoff/dfu_2_2.toml -j 8 --release --out
+build/signoff/dfu_2_2-release`` was started alone on the record run's
+clone, brought to commit 4285878, which holds the renewed record, at
+14:00, after the record run had ended, and ran for 21 minutes. It gave
+SIGNOFF PASS under the release bars, with 30 checks passed, and the same
+mutant figures and survivors as the record run:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 678 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS dfu_2_2: 30 passed; not applicable: lock, frozen, antenna, levels
+
+Release 2.2 is released at commit 4285878. Later commits change only
+documents.
+
+2 Release 2.1
 =============
 
 Release 2.1 is the 1.2 GHz grade of release 2.0: the function of release
@@ -45,7 +208,7 @@ Releases 1.1, 1.2 and 2.0 stay as they were. The record run rebuilt release
 for byte, and release 2.1's final DEF is the third trial's (sha256
 a423ee08).
 
-1.1 Sign-off
+2.1 Sign-off
 ------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of commit
@@ -83,14 +246,14 @@ failed on the quarter-load ratio alone (49.5% against at most 40%, listed
 as on release 2.0; idle 13.2% against at most 15%), and ``make
 speed-power-compare`` failed: the ratio rose 1.95 points over release
 2.0's 47.55%, against at most half a point. The cause is traced in section
-1.2, and the rise stands in signoff/pending. On releases 1.1, 1.2 and 2.0
+2.2, and the rise stands in signoff/pending. On releases 1.1, 1.2 and 2.0
 the own checks failed only on the same ratio (47.9%, 47.9% and 47.6%), the
 GDS XOR of release 1.2 against release 1.1 held 34 layers with 0
 differences, and the comparison of release 2.0 with release 1.2 passed
 (-0.39 points). ``make signoff`` ran for 222 minutes and ended in an error
 for these listed misses alone.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The table gives release 2.1 at 0.833 ns beside release 2.0 at 0.909 ns.
@@ -149,7 +312,7 @@ use, draw 0.063 mW at idle and 0.078 mW at quarter load. Together they
 account for about 0.26 mW of the 0.36 mW rise at idle and 0.28 mW of the
 0.41 mW at quarter load. The rest was not traced.
 
-1.3 Views
+2.3 Views
 ---------
 
 ``make speed-handoff`` wrote the views of release 2.1 into
@@ -163,7 +326,7 @@ have new tables timed against 0.833 ns, and the SDC files carry core_clk at
 833 ps and name new reference pins for the port budgets. The models
 against flat timing are listed in tests/views/differences_1200mhz.txt.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The open items of release 2.0 stand on release 2.1: the quarter-load power
@@ -177,7 +340,7 @@ at SS on the sign-off extraction, and positive hold at SS and FF (run
 r20's record, section 6). No change of RTL was needed, so the grade
 carries no patch of its own (design specification, section 15.2).
 
-1.5 Release run
+2.5 Release run
 ---------------
 
 ``signoff run signoff/dfu_1200mhz.toml -j 4 --release`` was started alone
@@ -194,7 +357,7 @@ ran for 70 minutes. It gave SIGNOFF PASS under the release bars, with
 Release 2.1 is released at commit 585cff9. Later commits change only
 documents and the pending list.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
 Release 2.0 is the function of release 1.2, texel formats 0x0C and 0x17
@@ -213,7 +376,7 @@ Releases 1.1 and 1.2 stay as they were. Every record run of r18 rebuilt
 release 1.1's final DEF byte for byte (sha256 dcf2520c, as the release run
 of release 1.2), so the ECO's spare map still names its instances.
 
-2.1 Sign-off
+3.1 Sign-off
 ------------
 
 Three record runs of ``make signoff SIGNOFF_FLAGS=--record`` were made,
@@ -269,7 +432,7 @@ row. The own checks of the third run were stopped when its sign-off had
 finished, so that the release run could run alone; they would have run on
 the same layouts (the final DEFs are byte for byte the second run's).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The table gives release 2.0 beside release 1.2. Flow figures are from the
@@ -312,7 +475,7 @@ the resource staging macro. Its quarter-load ratio is 47.6% against release
 of -0.39 points against at most +0.5). Static drop was taken at release
 2.0's own full-load power.
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make compact-handoff`` wrote the views of release 2.0 into
@@ -327,11 +490,11 @@ lower-left corner, in place of (25, 25) um (integration guide, section 13).
 No port reads more slack in the models than in flat timing by over 5 ps
 (tests/views/differences_compact.txt).
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Release 2.0 is signed off by the third record run and by its release run
-(section 2.5). The
+(section 3.5). The
 open items of release 1.2 stand on release 2.0 as well: the quarter-load
 power ratio (47.6% against at most 40%), the SRAM clock taps (4 of 11 inside
 30 to 40 ps on release 2.0, at 8.5 to 65.5 ps by the flow's final report),
@@ -341,7 +504,7 @@ detailed routing clears (0 violations). The not-safe-side differences of
 the models at tex_data[5] on the fifth trial are gone; the largest is now
 4.5 ps at tex_data[4], within the views check's 5 ps.
 
-2.5 Release run
+3.5 Release run
 ---------------
 
 ``signoff run signoff/dfu_compact.toml -j 4 --release`` was started alone
@@ -358,7 +521,7 @@ within their bounds, and lock, frozen, antenna and levels not applicable:
 Release 2.0 is released at commit 71b5d50; later commits change only
 documents.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 adds texel formats 0x0C (RGB9E5) and 0x17 (ASTC 4x4) to the
@@ -378,7 +541,7 @@ RTL, model and bench changes are patches in eco/, applied to a copy in
 build/eco/src. ``make eco`` builds release 1.2 from a clean checkout, and
 ``make signoff`` signs off both releases.
 
-3.1 Sign-off
+4.1 Sign-off
 ------------
 
 The record run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
@@ -427,7 +590,7 @@ lie on existing M1. The check's bad case, release 1.1 against a copy with
 one flip-flop moved by a site, fails on 14 held layers. ``make signoff``
 now runs both.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 Release 1.2 keeps release 1.1's placed instances (44,057), cell area
@@ -437,7 +600,7 @@ and full-load power by 0.006 mW of 55.02 mW. Cell power at full load is
 47.9% and 11.1%. The spares left are 236 gates, all 36 buffers and all 36
 flip-flops among them.
 
-3.3 Views
+4.3 Views
 ---------
 
 ``make eco-handoff`` wrote the views of release 1.2 into views/release_1_2
@@ -446,15 +609,15 @@ release 1.1's, and the timing models differ in their tables. The chip can
 keep release 1.1's abstract and constraints and takes the new models,
 netlist, SPEF and GDS.
 
-3.4 Open items
+4.4 Open items
 --------------
 
-The open items of release 1.1 (section 4.4) stand on release 1.2 with the
+The open items of release 1.1 (section 5.4) stand on release 1.2 with the
 same figures: the quarter-load power ratio (47.9% against at most 40%),
 the SRAM clock taps (5 of 11 inside 30 to 40 ps), five surviving mutants
 within the bars and the walk term W1 reached by no run.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is run r15, made by ``make signoff SIGNOFF_FLAGS=--record``
@@ -465,7 +628,7 @@ transfer. Ports, interface, outline, latencies and rates are those of
 release 1.0. The change was reviewed before its RTL (design review, section
 2), and its record is runs/r15_transfer_enables.rst.
 
-4.1 Sign-off
+5.1 Sign-off
 ------------
 
 The record run and the release run gave the results below.
@@ -507,7 +670,7 @@ clone, passing but for the quarter-load ratio.
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF PASS dfu: 30 passed; not applicable: lock, frozen, antenna, levels
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The figures of release 1.1 that differ from release 1.0 are given below.
@@ -532,7 +695,7 @@ SRAM clock taps inside 30 to 40 ps              8 of 11             5 of 11
 Hold buffers in front of the macros             393                 971
 ==============================================  ==================  ==================
 
-4.3 Views
+5.3 Views
 ---------
 
 ``make handoff`` wrote the views of release 1.1 from the routed database of
@@ -543,7 +706,7 @@ every port but those listed in tests/views/differences.txt, among them a
 hold difference of 5.5 ps on the unsafe side at tex_data[7], for which the
 integration guide asks for margin.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The items below are open on release 1.1. The first two stand in the
@@ -598,7 +761,7 @@ is listed and not written, since the testbench stays at its release 1.0
 content.
 
 
-5 Sign-off of release 1.0
+6 Sign-off of release 1.0
 =========================
 
 The sign-off command gave SIGNOFF PASS on run r13 (29 checks passed, lock,
@@ -642,7 +805,7 @@ control draw, with mutant 99 proved equivalent and replaced. ``make
 signoff`` took 82 minutes of wall time and exited with status 2, from the
 quarter-load ratio alone.
 
-6 Figures of release 1.0
+7 Figures of release 1.0
 ========================
 
 The main figures of the block are given below. Cell power is the project's
@@ -674,7 +837,7 @@ Miss round trip, cycles a line x entries        200.64                          
 Hits, accepts a cycle                           1.000                               r13
 ==============================================  ==================================  =====
 
-7 Views of release 1.0
+8 Views of release 1.0
 ======================
 
 The views of release 1.0 were written by ``make handoff`` from the routed
@@ -742,7 +905,7 @@ holds the time that it was written.
 How the views are used in the chip is given in the integration guide, and
 their content in the hand-off views document.
 
-8 Known limitations
+9 Known limitations
 ===================
 
 The limitations below hold for run r13 and follow from the kit or from what
@@ -776,8 +939,8 @@ was run.
   test for 99 would need. It is listed and not written, since the testbench
   stays at its release 1.0 content.
 
-9 Open items of release 1.0
-===========================
+10 Open items of release 1.0
+============================
 
 The items below are open. The first two stand in the sign-off pending list.
 

@@ -99,7 +99,7 @@ further.
 ============
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of commit
-adf2e47 (release notes, section 1.1). It rebuilt release 2.1's final DEF
+adf2e47 (release notes, section 2.1). It rebuilt release 2.1's final DEF
 as the third trial's (sha256 a423ee08), release 2.0's as before (sha256
 d51f088e) and release 1.1's as before (sha256 dcf2520c). Release 2.1's
 sign-off gave SIGNOFF PASS with 29 checks passed. Its worst setup path,
@@ -148,7 +148,7 @@ below the 30 to 40 ps window.
 ==================
 
 The table gives release 2.1 at 0.833 ns beside release 2.0 at 0.909 ns,
-from the record run of r20 (release notes, section 1.2, which says where
+from the record run of r20 (release notes, section 2.2, which says where
 each figure comes from).
 
 ==================================  ================================  ================================
@@ -197,7 +197,7 @@ check ran the bench at its own 0.909 ns for both releases.
 
 * The power check was not run with the bench at 0.833 ns. Its figures for
   release 2.1 are at the bench's 0.909 ns, and the scaled estimate is given
-  in the release notes, section 1.2.
+  in the release notes, section 2.2.
 * No trial removed the unit gates' delay buffers where repair met the
   enables without them, which the power rise points to.
 * The leads of data banks 1 and 2 after the last tap rounds were not traced.

@@ -49,6 +49,9 @@ r20.2   e7ebced*   final        +22.2     0           +11.9     1 (grt)     0   
 r20.3   e7ebced*   final        +22.1     0           +12.0     2 (grt)     0      13,789      tap stages nearest the lead (kept)
 r20.4   e7ebced*   final        -16.0     -16.0       +12.0     1 (grt)     0      13,789      pin shapes drawn from the abstract (not kept)
 r20     adf2e47    sign-off     +20.7     0           +8.3      2 (grt)     0      13,789      release 2.1: record run, SIGNOFF PASS
+r21.1   f73461b    final        +4.4      0           +12.1     1 (grt)     0      13,823      release 2.2, three mends (RTL hazard)
+r21.2   cc544a0    final        +15.0     0           +12.0     4 (grt)     0      13,789      idle edges around the valid bit (kept)
+r21     1db60fd    sign-off     +21.4     0           +9.8      4 (grt)     0      13,789      release 2.2: record run, SIGNOFF PASS
 ======  =========  ===========  ========  ==========  ========  ==========  =====  ==========  ======================================
 
 A star marks a run made on a working tree that held, besides that commit,
@@ -120,3 +123,10 @@ each taken to the final database, with slacks from the flow's final report
 on extracted wires. Trial r20.4 ran on a working tree whose change of the
 pin shapes was taken back, and r20.3 is the kept layout. Its record is
 r20_speed_grade.rst.
+
+Run r21 is release 2.2, release 2.1 with three faults mended: signalling
+NaN border colours, the one-step clear of the Gray-coded error counts at a
+core reset, and the untimed BIST select. Rows r21.1 and r21.2 are its
+trials, each taken to the final database in a clean clone of its commit on
+eight threads, with slacks from the flow's final report on extracted
+wires, and r21.2 is the kept layout. Its record is r21_mends.rst.
